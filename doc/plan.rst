@@ -53,28 +53,28 @@ exact before its shift, ``clamp(a, lo, hi)`` limits ``a`` to the range, and ``C`
 Units
 -----
 
-================  ==================  ===========================================================================
-Unit              Module              Job
-================  ==================  ===========================================================================
-Stream input      ``tpe_stream_in``   Two-beat skid buffer behind ``s_axis_tready``; splits sample beats into two
-                                      sensor items and passes configuration beats on, one item a cycle
-Configuration     ``tpe_config``      Decodes configuration packets; writes registers, map words (through the
-                                      lanes) and mover state
-Frame control     ``tpe_frame_ctrl``  Strobes, frame start and end, walk count, timeout, fault flag, counters,
-                                      coast count
-Arctangent lane   ``tpe_atan_lane``   CORDIC, linearity correction, unwrap
-Router            ``tpe_router``      Segment lookup, matching sensors to movers, closing movers
-Noise unit        ``tpe_noise_unit``  Variance lookup and interpolation
-Queue             ``tpe_meas_queue``  Four measurement slots per mover, counts, closing count
-Scheduler         ``tpe_scheduler``   Predict, update and emit issue, loop interlock, output credits
-Kalman lane       ``tpe_kalman_lane`` Predict and update datapath with the reciprocal, state memories' ports
-Stream output     ``tpe_stream_out``  16-beat output buffer, status beat
-Wrappers          ``tpe_sram_map``,   Macro input registers, macro, read-capture registers; clock gate; reset
-                  ``tpe_sram_state``, synchronizer
+================  ===================  ===========================================================================
+Unit              Module               Job
+================  ===================  ===========================================================================
+Stream input      ``tpe_stream_in``    Two-beat skid buffer behind ``s_axis_tready``; splits sample beats into two
+                                       sensor items and passes configuration beats on, one item a cycle
+Configuration     ``tpe_config``       Decodes configuration packets; writes registers, map words (through the
+                                       lanes) and mover state
+Frame control     ``tpe_frame_ctrl``   Strobes, frame start and end, walk count, timeout, fault flag, counters,
+                                       coast count
+Arctangent lane   ``tpe_atan_lane``    CORDIC, linearity correction, unwrap
+Router            ``tpe_router``       Segment lookup, matching sensors to movers, closing movers
+Noise unit        ``tpe_noise_unit``   Variance lookup and interpolation
+Queue             ``tpe_meas_queue``   Four measurement slots per mover, counts, closing count
+Scheduler         ``tpe_scheduler``    Predict, update and emit issue, loop interlock, output credits
+Kalman lane       ``tpe_kalman_lane``  Predict and update datapath with the reciprocal, state memories' ports
+Stream output     ``tpe_stream_out``   16-beat output buffer, status beat
+Wrappers          ``tpe_sram_map``,    Macro input registers, macro, read-capture registers; clock gate; reset
+                  ``tpe_sram_state``,  synchronizer
                   ``tpe_sram_queue``,
                   ``tpe_clock_gate``,
                   ``tpe_reset_sync``
-================  ==================  ===========================================================================
+================  ===================  ===========================================================================
 
 Sensor items
 ^^^^^^^^^^^^
@@ -300,16 +300,16 @@ only once would make the unwrap pick the wrong pitch.
 Memories
 --------
 
-=============  =====  =============================  ================================  ========================
-Macros         Count  Master                         Contents                          Ports
-=============  =====  =============================  ================================  ========================
-L0 to L3       4      RM_IHPSG13_1P_512x64_c2_bm...  Linearity bins ``4k`` to ``4k+3``  Lane read or map write
-N0 to N3       4      RM_IHPSG13_1P_512x64_c2_bm...  Noise bins ``2k`` and ``2k+1``     Noise read or map write
-S0 to S3       4      RM_IHPSG13_2P_256x32_c2_bm...  S0 ``x``; S1 ``v`` (23:0) and      A read, B write
-                                                     ``lost`` (24); S2 and S3 the
-                                                     covariance
-Q0, Q1         2      RM_IHPSG13_2P_512x32_c2_bm...  Q0 ``z``; Q1 ``R``                 A write, B read
-=============  =====  =============================  ================================  ========================
+=============  =====  ===============================  =================================  ========================
+Macros         Count  Master                           Contents                           Ports
+=============  =====  ===============================  =================================  ========================
+L0 to L3       4      RM_IHPSG13_1P_512x64_c2_bm_bist  Linearity bins ``4k`` to ``4k+3``  Lane read or map write
+N0 to N3       4      RM_IHPSG13_1P_512x64_c2_bm_bist  Noise bins ``2k`` and ``2k+1``     Noise read or map write
+S0 to S3       4      RM_IHPSG13_2P_256x32_c2_bm_bist  S0 ``x``; S1 ``v`` (23:0) and      A read, B write
+                                                       ``lost`` (24); S2 and S3 the
+                                                       covariance
+Q0, Q1         2      RM_IHPSG13_2P_512x32_c2_bm_bist  Q0 ``z``; Q1 ``R``                 A write, B read
+=============  =====  ===============================  =================================  ========================
 
 State addresses are ``{parity, mover}``. The covariance word (S3 high, S2 low) holds ``P11`` in bits ``C-1:0``,
 ``P12`` in ``2C-1:C`` and ``P22`` in ``3C-1:2C``. Mover-state writes from the host go to the buffer that the next frame
