@@ -1,0 +1,116 @@
+// Measurement-queue macro (512x32, two-port) with its input and read-capture registers
+
+module tpe_sram_queue (
+  input  logic        clk,
+  // reset_n clears the macro enables synchronously and the capture flag asynchronously
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        reset_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
+  input  logic        read,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        write,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data
+);
+
+  logic        read_q;
+  logic        write_q;
+  logic [8:0]  read_address_q;
+  logic [8:0]  write_address_q;
+  logic [31:0] write_data_q;
+  logic        capture_q;
+  logic        capture_clk;
+  logic [31:0] macro_data;
+
+  // Macro inputs: no reset on these registers, and the enables clear synchronously to keep reset out of the
+  // macro's hold window.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_q  <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      read_q  <= read;
+      write_q <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_address_q <= read_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      write_address_q <= write_address;
+      write_data_q <= write_data;
+    end
+  end
+
+  // port A writes, port B reads
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write_q),
+    .A_WEN       (write_q),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address_q),
+    .A_DIN       (write_data_q),
+    .A_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .A_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (read_q),
+    .B_WEN       (1'b0),
+    .B_REN       (read_q),
+    .B_ADDR      (read_address_q),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (macro_data),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+  // read capture at the pins
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_q <= 1'b0;
+    end else begin
+      capture_q <= read_q;
+    end
+  end
+
+  tpe_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_q),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_data;
+  end
+
+  // the two ports have no conflict handling
+  no_read_write_collision: assert property (@(posedge clk) disable iff (!reset_n)
+    !(read_q && write_q && read_address_q == write_address_q));
+
+endmodule
