@@ -131,7 +131,8 @@ Index  Name                Bits          Meaning                                
                                          whole pitches (31:16, unsigned)
 =====  ==================  ============  ===============================================================  ===========
 
-Segments must be entered in rising order of first sensor and of track position. Sensor ``s`` belongs to the last
+A mover at or above ``mover_count`` is not tracked and its state is not advanced, so the host loads a mover's state
+again whenever it raises ``mover_count`` over it. Segments must be entered in rising order of first sensor and of track position. Sensor ``s`` belongs to the last
 segment in use whose first sensor is at most ``s`` (segment 0 if none), and lies at track position
 ``position + s - first`` pitches.
 

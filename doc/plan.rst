@@ -181,7 +181,10 @@ Emit       Read state and send the estimate; for a mover with no measurement thi
 At frame start the coast passes run first, one predict of every mover for each dropped strobe, then the predict pass.
 Each pass reads the state buffer of the current parity and writes the other one, and the parity flips at the end of
 each pass, so the previous frame's final state stays intact while the frame predicts from it. Updates and the frame's
-estimates then work in the new buffer.
+estimates then work in the new buffer. The predict sends ``excluded`` for a mover that is unloaded or lost after this
+predict, so a mover that turns lost takes no measurement in the same frame. Movers at or above ``mover_count`` are
+not predicted and keep their state in the buffer of their last write, so the host reloads a mover when it raises
+``mover_count`` over it.
 
 Priorities, highest first: coast and predict operations (a predict only while the router's window has room), non-final
 updates of closed movers, then finals and emits in mover order once the walk has ended. Non-final updates rotate
@@ -200,7 +203,8 @@ With ``q11``, ``q12``, ``q22`` and the ceilings converted to ``C`` bits:
 
 - ``x' = x + v`` (velocity sign-extended, modulo 2^32), ``v' = v``
 - ``P11' = clamp(P11 + 2 * P12 + P22 + q11, 0, p11_ceiling)``
-- ``P12' = clamp(P12 + P22 + q12, -p12_limit, p12_limit)``
+- ``P12' = clamp(P12 + P22 + q12, -L12, L12)`` with ``L12 = min(p12_limit, 2^(C-1) - 1)``, so the signed field
+  never wraps (the same bound applies in the update)
 - ``P22' = clamp(P22 + q22, 0, p22_ceiling)``
 - ``lost' = lost or P11' > valid_ceiling``
 
@@ -225,7 +229,7 @@ With measurement ``z`` and variance ``R``:
    ``K2 = clamp((P12n * r1) >> (C + 2), -2^(C+1), 2^(C+1) - 1)``.
 #. ``x' = x + ((K1 * y) >> C)`` (modulo 2^32), ``v' = clamp(v + ((K2 * y) >> C), -2^23, 2^23 - 1)``,
    ``P11' = clamp(P11 - ((K1 * P11) >> C), 0, p11_ceiling)``,
-   ``P12' = clamp(P12 - ((K1 * P12) >> C), -p12_limit, p12_limit)``,
+   ``P12' = clamp(P12 - ((K1 * P12) >> C), -L12, L12)``,
    ``P22' = clamp(P22 - ((K2 * P12) >> C), 0, p22_ceiling)``; ``lost`` is kept.
 
 The seed error is at most about 2^-(n+1) relative, and one Newton step squares it, so ``n = ceil(C/2)`` index bits
@@ -300,19 +304,20 @@ only once would make the unwrap pick the wrong pitch.
 Memories
 --------
 
-=============  =====  ===============================  =================================  ========================
-Macros         Count  Master                           Contents                           Ports
-=============  =====  ===============================  =================================  ========================
-L0 to L3       4      RM_IHPSG13_1P_512x64_c2_bm_bist  Linearity bins ``4k`` to ``4k+3``  Lane read or map write
-N0 to N3       4      RM_IHPSG13_1P_512x64_c2_bm_bist  Noise bins ``2k`` and ``2k+1``     Noise read or map write
-S0 to S3       4      RM_IHPSG13_2P_256x32_c2_bm_bist  S0 ``x``; S1 ``v`` (23:0) and      A read, B write
-                                                       ``lost`` (24); S2 and S3 the
-                                                       covariance
-Q0, Q1         2      RM_IHPSG13_2P_512x32_c2_bm_bist  Q0 ``z``; Q1 ``R``                 A write, B read
-=============  =====  ===============================  =================================  ========================
+=============  =====  ===============================  =================================================  ========================
+Macros         Count  Master                           Contents                                           Ports
+=============  =====  ===============================  =================================================  ========================
+L0 to L3       4      RM_IHPSG13_1P_512x64_c2_bm_bist  Linearity bins ``4k`` to ``4k+3``                  Lane read or map write
+N0 to N3       4      RM_IHPSG13_1P_512x64_c2_bm_bist  Noise bins ``2k`` and ``2k+1``                     Noise read or map write
+S0 to S3       4      RM_IHPSG13_2P_256x32_c2_bm_bist  S0 ``x``; S1 ``v`` (23:0); S2     A read, B write
+                                                       and S3 the covariance and
+                                                       ``lost``
+Q0, Q1         2      RM_IHPSG13_2P_512x32_c2_bm_bist  Q0 ``z``; Q1 ``R``                                 A write, B read
+=============  =====  ===============================  =================================================  ========================
 
 State addresses are ``{parity, mover}``. The covariance word (S3 high, S2 low) holds ``P11`` in bits ``C-1:0``,
-``P12`` in ``2C-1:C`` and ``P22`` in ``3C-1:2C``. Mover-state writes from the host go to the buffer that the next frame
+``P12`` in ``2C-1:C``, ``P22`` in ``3C-1:2C`` and the lost flag in bit 63, so the host's covariance beat, which
+clears the flag, and its position beat, which keeps it, each write whole words. Mover-state writes from the host go to the buffer that the next frame
 reads. The loaded flags (128 bits) are registers, because reset must clear them while the memories keep their
 contents.
 
