@@ -1,0 +1,26 @@
+// Two-stage reset synchronizer, bypassed in test mode
+
+module tpe_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset_n,
+  output logic release_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Both stages sample rst_n with no asynchronous clear, so assertion and release both land just after an edge
+  // and a macro input register never sees reset inside its hold window.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
+  end
+
+  assign reset_n = test_mode ? rst_n : stage2;
+
+  // One edge ahead of reset_n, for the stream input's ready register
+  assign release_n = test_mode ? rst_n : stage1;
+
+endmodule
