@@ -91,16 +91,27 @@ module tpe_kalman_lane #(
   // P12 is a C-bit signed field, so its clamp never exceeds 2^(C-1) - 1
   assign p12_max = p12_limit[19] ? {(C-1){1'b1}} : p12_limit[18 -: (C-1)];
 
-  // buffer parity
+  // Buffer parity. Updates, finals and emits work in the buffer that the frame's predicts write, which differs
+  // from parity_q until the predict pass ends, because the first movers close while later ones still predict.
   logic parity_q;
+  logic frame_parity_q;
+  logic read_parity;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       parity_q <= 1'b0;
-    end else if (issue_valid && issue_pass_last) begin
-      parity_q <= !parity_q;
+      frame_parity_q <= 1'b0;
+    end else if (issue_valid) begin
+      if (issue_pass_last) begin
+        parity_q <= !parity_q;
+      end
+      if (issue_route) begin
+        frame_parity_q <= !parity_q;
+      end
     end
   end
+
+  assign read_parity = issue_pass ? parity_q : frame_parity_q;
 
   // loaded flags
   logic [127:0] loaded_q;
@@ -130,7 +141,7 @@ module tpe_kalman_lane #(
   assign route[1] = issue_route;
   assign update[1] = issue_update;
   assign estimate[1] = issue_estimate;
-  assign write_parity[1] = parity_q ^ issue_pass;
+  assign write_parity[1] = read_parity ^ issue_pass;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -195,7 +206,7 @@ module tpe_kalman_lane #(
 
   // state read at issue
   assign state_read = issue_valid;
-  assign state_read_address = {parity_q, issue_mover};
+  assign state_read_address = {read_parity, issue_mover};
 
   // cycle 4: transport of the read data
   logic [31:0]        x4;
