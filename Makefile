@@ -1,0 +1,75 @@
+# Rubellite-TPE: synthesis, floorplan, placement and their checks. Tool commands are in tools/.
+
+SHELL   := /bin/bash
+TOP      = rubellite_tpe
+BUILD   ?= build/flow
+THREADS ?= 8
+MACROS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# RTL in the order that the design description lists it
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+include tools/tools.mk
+
+# The equivalence checker refuses paths through the build link
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
+
+.PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean
+
+all: place early check-floorplan eqcheck
+
+# A stage runs again only when the hash of its input files and settings differs from the one
+# it last finished with. Dates are not used, since the checkout is laid anew each session
+# while the build folder may survive. $(1) stage, $(2) input files, $(3) settings, $(4) command.
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@hash=$$( { sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum | cut -c1-64 ) && \
+	if [ "$$(cat $(BUILD)/$(1)/stamp 2>/dev/null)" = "$$hash" ]; then \
+	    echo "$(1): inputs unchanged since the last run"; \
+	else \
+	    rm -f $(BUILD)/$(1)/stamp && echo "$(1): running" && \
+	    ( $(4) ) && echo "$$hash" > $(BUILD)/$(1)/stamp && echo "$(1): done"; \
+	fi
+endef
+
+LAYOUT_SETTINGS = $(LAYOUT_VERSION) threads=$(THREADS)
+
+synth:
+	$(call stage,synth,$(RTL) tools/synth.tcl constraints/func.sdc,$(SYNTH_VERSION) threads=$(THREADS),\
+	    $(call run_synth,$(BUILD)/synth))
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth/$(TOP).v tools/floorplan.tcl flow/setup.tcl flow/floorplan.tcl \
+	    flow/scan.tcl flow/pdn.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
+	    $(call run_layout,floorplan,$(BUILD)/floorplan,FLOW_NETLIST=$(BUILD)/synth/$(TOP).v))
+
+place: floorplan
+	$(call stage,place,$(BUILD)/floorplan/floorplan.def tools/place.tcl flow/setup.tcl flow/scan.tcl \
+	    flow/place.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
+	    $(call run_layout,place,$(BUILD)/place,FLOW_DB=$(BUILD)/floorplan/floorplan.odb))
+
+# Global route of the placed design, to judge the floorplan by its congestion
+route-probe: place
+	$(call stage,route-probe,$(BUILD)/place/place.def tools/route-probe.tcl flow/setup.tcl flow/route_probe.tcl \
+	    constraints/func.sdc,$(LAYOUT_SETTINGS),\
+	    $(call run_layout,route-probe,$(BUILD)/route-probe,FLOW_DB=$(BUILD)/place/place.odb))
+
+# Constraints of both modes on the placed layout
+early: place
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/place.def
+
+check-floorplan: place
+	env CHECK_DEF=$(BUILD)/place/place.def CHECK_NETLIST=$(BUILD)/synth/$(TOP).v \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(BUILD)/place/check_floorplan.log; exit $$status
+
+eqcheck: place
+	$(call stage,equiv,$(BUILD)/place/$(TOP).v $(RTL) tools/eqcheck.yaml tools/equiv_netlist.tcl,\
+	    $(EQUIV_VERSION) $(SYNTH_VERSION) threads=$(THREADS),$(call run_equiv,$(EQUIV_DIR)))
+
+picture: place
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$(BUILD)/place/layout.png \
+	    PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)

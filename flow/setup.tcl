@@ -1,0 +1,50 @@
+# Libraries and corners for every stage
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set scan_equivalent {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# Views as sign-off reads them: the platform's where it has them, else the kit's
+proc macro_view {folder file} {
+    global platform sram
+    if {[file exists $platform/$folder/$file]} {
+        return $platform/$folder/$file
+    }
+    return $sram/$folder/$file
+}
+
+# Slow and fast corners, macros included
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters {
+    read_liberty -corner slow [macro_view lib ${master}_slow_1p08V_125C.lib]
+    read_liberty -corner fast [macro_view lib ${master}_fast_1p32V_m55C.lib]
+}
+
+# Design: the netlist at the first stage, the previous stage's database after that
+if {[info exists ::env(FLOW_DB)]} {
+    read_db $::env(FLOW_DB)
+} else {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach master $macro_masters {
+        read_lef [macro_view lef $master.lef]
+    }
+    read_verilog $::env(FLOW_NETLIST)
+    link_design rubellite_tpe
+}
+read_sdc $::env(FLOW_SDC)
+
+# Wire parasitics from the platform's correlation
+source $platform/setRC.tcl
+
+# Cells that layout must not pick: keepers, antenna diodes and fill, and the clock gates,
+# which only the RTL places
+set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
