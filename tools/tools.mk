@@ -28,7 +28,7 @@ run_equiv = rm -rf $(1)/in && mkdir -p $(1)/in && cp -r $(BUILD)/synth/stages $(
 	laypnr -threads $(THREADS) -log $(1)/netlist.log -exit tools/equiv_netlist.tcl > /dev/null 2>&1 && \
 	gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 && \
-	sed -e 's|@REF@|in/ref.v|; s|@NET@|in/netlist.v|; s|@TOP@|$(TOP)|; s|@STAGES@|in/stages|' \
+	sed -e 's|@REF@|in/ref.v|g; s|@NET@|in/netlist.v|; s|@TOP@|$(TOP)|g; s|@STAGES@|in/stages|' \
 	-e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|; s|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(1)/job.yaml && \
 	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 $(1)/eqcheck.log; exit $$status
 
