@@ -89,7 +89,10 @@ module tpe_kalman_lane #(
   assign lost_limit = valid_ceiling[19 -: C];
 
   // P12 is a C-bit signed field, so its clamp never exceeds 2^(C-1) - 1
+  logic signed [C-1:0] p12_floor;
+
   assign p12_max = p12_limit[19] ? {(C-1){1'b1}} : p12_limit[18 -: (C-1)];
+  assign p12_floor = -$signed({1'b0, p12_max});
 
   // Buffer parity. Updates, finals and emits work in the buffer that the frame's predicts write, which differs
   // from parity_q until the predict pass ends, because the first movers close while later ones still predict.
@@ -389,12 +392,12 @@ module tpe_kalman_lane #(
     p12n7 <= p12n6;
   end
 
-  // cycle 8: t = M r0 and h = 2^(C+3) - t
+  // cycle 8: t = M r0
   // Products keep only the bits that their shift and range leave, so the rest go unused.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [C+G:0]  product_t;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [C+2:0]  h8;
+  logic [C+2:0]  t_inverse8;
   logic [G-1:0]  r0_8;
   logic [C:0]    p11n8;
   logic signed [C+2:0] p12n8;
@@ -402,13 +405,14 @@ module tpe_kalman_lane #(
   assign product_t = m7 * r0_7;
 
   always_ff @(posedge stage_clk[8]) begin
-    h8 <= (C+3)'(0) - product_t[C+G:G-2];
+    t_inverse8 <= ~product_t[C+G:G-2];
     r0_8 <= r0_7;
     p11n8 <= p11n7;
     p12n8 <= p12n7;
   end
 
-  // cycle 9: r1 = r0 h, about 2^(C+2) / m and never above it
+  // cycle 9: r1 = r0 h with h = 2^(C+3) - t = ~t + 1, about 2^(C+2) / m and never above it
+  // We add r0 into the product instead of forming h, to keep the increment out of cycle 8.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [G+C+2:0]  product_r;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -416,7 +420,7 @@ module tpe_kalman_lane #(
   logic [C:0]      p11n9;
   logic signed [C+2:0] p12n9;
 
-  assign product_r = r0_8 * h8;
+  assign product_r = r0_8 * t_inverse8 + (G+C+3)'(r0_8);
 
   always_ff @(posedge stage_clk[9]) begin
     r1_9 <= product_r[G+C+1:G];
@@ -519,8 +523,8 @@ module tpe_kalman_lane #(
       p11_new = pre11[C-1:0];
     end
 
-    if (pre12 < -$signed({5'b00000, p12_max})) begin
-      p12_new = -$signed({1'b0, p12_max});
+    if (~pre12 >= $signed({5'b00000, p12_max})) begin
+      p12_new = p12_floor;
     end else if (pre12 > $signed({5'b00000, p12_max})) begin
       p12_new = $signed({1'b0, p12_max});
     end else begin
@@ -536,7 +540,9 @@ module tpe_kalman_lane #(
     end
   end
 
-  assign lost_new = carry_lost[12] || (pass[12] && p11_new > lost_limit);
+  // P11' > limit without waiting for the clamp, as clamp(a, 0, c) > limit exactly when a > limit and c > limit
+  assign lost_new = carry_lost[12] || (pass[12] && $signed(carry_p11[12]) > $signed({3'b000, lost_limit})
+                                       && p11_max > lost_limit);
 
   logic [31:0]   x_out;
   logic [23:0]   v_out;
