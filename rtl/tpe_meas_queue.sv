@@ -1,11 +1,15 @@
 // Measurement queue: four slots per mover at {mover, slot}, z in Q0 and R in Q1.
-// A count per mover picks the next slot and a fifth measurement is dropped and counted. Closes raise the closing
-// count, and the scheduler reads only slots of closed movers, so a slot is never read and written in one cycle.
+// A running count picks the next slot and a fifth measurement is dropped and counted. Closes raise the closing
+// count and record the closed mover's count, and the scheduler reads only slots of closed movers, so a slot is
+// never read and written in one cycle.
 module tpe_meas_queue #(
   parameter int COV_WIDTH = 18
 ) (
   input  logic                  clk,
+  // reset_n also disables the order assertion
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                  reset_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // frame control
   input  logic                  frame_start,
@@ -23,7 +27,7 @@ module tpe_meas_queue #(
   input  logic [1:0]            issue_slot,
   input  logic                  issue_update,
 
-  // counts
+  // counts; a mover's count is valid once it is closed
   output logic [7:0]            closing_count,
   output logic [127:0][2:0]     queue_counts,
   output logic [7:0]            drop_count,
@@ -39,15 +43,19 @@ module tpe_meas_queue #(
   output logic [8:0]            queue_read_address
 );
 
-  logic [2:0] count;
+  // Measurements arrive in mover order, each mover's before its close, so one running count serves the mover
+  // being filled. A close stores that count for the scheduler, which reads only the counts of closed movers.
+  logic [2:0] running_count;
+  logic [2:0] base;
   logic       full;
 
-  assign count = queue_counts[meas_mover];
-  assign full = count[2];
+  // a close in the same cycle ends the lower mover, so the measurement is the first of the next one
+  assign base = meas_close ? 3'd0 : running_count;
+  assign full = base[2];
 
   // write port
   assign queue_write = meas_valid && !full;
-  assign queue_write_address = {meas_mover, count[1:0]};
+  assign queue_write_address = {meas_mover, base[1:0]};
   assign queue_z_write_data = meas_z;
   assign queue_r_write_data = 32'(meas_r);
 
@@ -58,16 +66,18 @@ module tpe_meas_queue #(
   // counts
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      queue_counts <= '0;
+      running_count <= '0;
       closing_count <= '0;
       drop_count <= '0;
     end else if (frame_start) begin
-      queue_counts <= '0;
+      running_count <= '0;
       closing_count <= '0;
       drop_count <= '0;
     end else begin
-      if (queue_write) begin
-        queue_counts[meas_mover] <= count + 3'd1;
+      if (meas_valid) begin
+        running_count <= base + 3'(!full);
+      end else if (meas_close) begin
+        running_count <= '0;
       end
       if (meas_close) begin
         closing_count <= closing_count + 8'd1;
@@ -77,5 +87,14 @@ module tpe_meas_queue #(
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (meas_close) begin
+      queue_counts[closing_count[6:0]] <= running_count;
+    end
+  end
+
+  measurements_in_order: assert property (@(posedge clk) disable iff (!reset_n)
+    meas_valid |-> meas_mover == closing_count[6:0] + 7'(meas_close));
 
 endmodule

@@ -1,5 +1,6 @@
 // Stream output: a 14-entry estimate buffer behind the m_axis output register, 16 beats with the status beat.
-// The scheduler reserves an entry for each final or emit, so estimates never find the buffer full. Once every
+// The scheduler reserves an entry for each final or emit, so estimates never find the buffer full. Estimates come
+// in mover order, so the buffer leaves out the mover number and a count puts it back at the output. Once every
 // mover's estimate has entered, the status beat is built from frame control's fields, the queue's drop count and
 // the valid count, and takes the output register when the buffer has drained.
 module tpe_stream_out (
@@ -8,6 +9,7 @@ module tpe_stream_out (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        reset_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
 
   // register
   input  logic [7:0]  mover_count,
@@ -27,7 +29,10 @@ module tpe_stream_out (
 
   // estimates from the Kalman lane
   input  logic        estimate_valid,
+  // checked against the mover order only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [6:0]  estimate_mover,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] estimate_position,
   input  logic [23:0] estimate_velocity,
   input  logic        estimate_flag,
@@ -45,8 +50,8 @@ module tpe_stream_out (
 
   localparam int DEPTH = 14;
 
-  // buffer
-  logic [DEPTH-1:0][63:0] buffer;
+  // buffer of position, velocity and valid flag; one clock gate for each entry
+  logic [DEPTH-1:0][56:0] buffer;
   logic [3:0]             write_pointer;
   logic [3:0]             read_pointer;
   logic [3:0]             buffer_count;
@@ -56,19 +61,31 @@ module tpe_stream_out (
   logic        pop;
   logic        output_free;
   logic        load_status;
-  logic [63:0] estimate_beat;
+  logic [56:0] estimate_entry;
   logic [63:0] status_beat;
 
-  assign estimate_beat = {estimate_position, estimate_velocity, estimate_mover, estimate_flag};
+  assign estimate_entry = {estimate_position, estimate_velocity, estimate_flag};
   assign push = estimate_valid;
   assign buffer_empty = buffer_count == 4'd0;
   assign output_free = !m_axis_tvalid || m_axis_tready;
   assign pop = output_free && !buffer_empty;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[write_pointer] <= estimate_beat;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [56:0] entry_q;
+
+    tpe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == 4'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= estimate_entry;
     end
+
+    assign buffer[k] = entry_q;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -90,6 +107,7 @@ module tpe_stream_out (
   // frame counts and the status beat
   logic [7:0] estimate_count;
   logic [7:0] valid_count;
+  logic [6:0] output_mover;
   logic       status_done;
 
   assign status_beat = {valid_count, status_front[55:24], drop_count, status_front[15:0]};
@@ -100,14 +118,17 @@ module tpe_stream_out (
     if (!reset_n) begin
       estimate_count <= '0;
       valid_count <= '0;
+      output_mover <= '0;
       status_done <= 1'b1;
     end else if (frame_start) begin
       estimate_count <= '0;
       valid_count <= '0;
+      output_mover <= '0;
       status_done <= 1'b0;
     end else begin
       estimate_count <= estimate_count + 8'(push);
       valid_count <= valid_count + 8'(push && estimate_flag);
+      output_mover <= output_mover + 7'(pop);
       if (load_status) begin
         status_done <= 1'b1;
       end
@@ -134,7 +155,8 @@ module tpe_stream_out (
       status_q <= load_status;
       fault_flag_q <= frame_fault;
       if (pop) begin
-        {data_q, valid_flag_q} <= buffer[read_pointer];
+        {data_q[63:8], valid_flag_q} <= buffer[read_pointer];
+        data_q[7:1] <= output_mover;
       end else if (load_status) begin
         {data_q, valid_flag_q} <= status_beat;
       end
@@ -160,5 +182,8 @@ module tpe_stream_out (
   // the scheduler's credits keep the buffer from overflowing
   buffer_never_overflows: assert property (@(posedge clk) disable iff (!reset_n)
     !(push && !pop && buffer_count == 4'(DEPTH)));
+
+  estimates_in_order: assert property (@(posedge clk) disable iff (!reset_n)
+    push |-> estimate_mover == estimate_count[6:0]);
 
 endmodule
