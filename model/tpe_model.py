@@ -386,6 +386,7 @@ class Result:
     hazards: list
     frames: list
     end_cycle: int
+    accepted: list
 
 
 class TpeModel:
@@ -456,6 +457,7 @@ class TpeModel:
         self.ready = ready if ready is not None else ReadySchedule()
         free = Stamp(0)
         accepted = Stamp(0)
+        times = []
         for index, record in enumerate(records):
             self.record_index = index
             if record.kind == RESET:
@@ -464,15 +466,17 @@ class TpeModel:
                 cut = self.last_write is not None and self.last_write[0] == index - 1 and record.delay < 8
                 self.reset(low, release, cut)
                 free = release
+                times.append(None)
                 continue
             offer = latest(Stamp(record.not_before), free)
             accepted = self.head(record, offer)
             free = accepted.plus(1)
+            times.append(accepted.cycle)
         self.record_index = None
         self.advance(None)
         self.check_strobes()
         end = max([f.end.cycle for f in self.frames] + [free.cycle] + [s for s in self.strobe_log] + [0])
-        return Result(self.output, self.hazards, self.frames, end)
+        return Result(self.output, self.hazards, self.frames, end, times)
 
     def advance(self, limit, sample_waiting=False):
         """Carry out strobes, frame ends and timeouts up to the cycle limit (None: all of them)."""

@@ -1,0 +1,359 @@
+"""Checks of the reference model against the specification's formulas and frame sequence."""
+
+import filecmp
+import math
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import tpe_model as tm  # noqa: E402
+
+WIDTHS = range(16, 21)
+
+
+# arctangent lane
+
+@pytest.mark.parametrize("amplitude, bound", [(800, 10), (2000, 6), (5000, 2), (20000, 2), (32000, 2)])
+def test_cordic_phase_and_amplitude(amplitude, bound):
+    """Phase error in LSB of 2^-16 turn. Two guard bits leave small vectors with several LSB of truncation."""
+    worst = 0
+    for step in range(0, 4096):
+        angle = 2 * math.pi * (step + 0.37) / 4096
+        sine = round(amplitude * math.sin(angle))
+        cosine = round(amplitude * math.cos(angle))
+        phi, amp = tm.cordic(sine, cosine)
+        exact = (math.atan2(sine, cosine) / (2 * math.pi)) % 1.0 * 65536
+        worst = max(worst, abs((phi - exact + 32768) % 65536 - 32768))
+        assert abs(amp - 1.64676 * 4 / 16 * math.hypot(sine, cosine)) < 1.5
+    assert worst < bound, f"phase error {worst:.2f} LSB"
+
+
+def test_cordic_corners_stay_in_word():
+    for sine in (-32768, 32767, 0):
+        for cosine in (-32768, 32767, 0):
+            phi, amp = tm.cordic(sine, cosine)
+            assert 0 <= phi < 65536 and 0 <= amp < (1 << 15)
+
+
+def test_linearity_interpolation():
+    bins = [16 * i for i in range(16)]
+    bins[15] = -100
+    # halfway between bins 2 and 3 the correction is their mean
+    assert tm.correct_phase(2 * 4096 + 2048, bins) == 2 * 4096 + 2048 + 40
+    # bin 15 interpolates towards bin 0 and wraps the phase
+    phi = 15 * 4096 + 3072
+    assert tm.correct_phase(phi, bins) == (phi - 100 + ((0 + 100) * 3072 >> 12)) % 65536
+    assert tm.correct_phase(65535, [-10] * 16) == 65525
+    assert tm.correct_phase(5, [-10] * 16) == 65531
+
+
+def test_unwrap_picks_nearest_pitch():
+    x_pred = (7 << 16) | 0xF000
+    assert tm.unwrap(0x0100, x_pred) == (8 << 16) | 0x0100
+    assert tm.unwrap(0xE000, x_pred) == (7 << 16) | 0xE000
+    assert tm.unwrap(0x7000, 0x0000_8000 + 0x10) == 0x7000
+    assert tm.unwrap(0xFFFF, 0x10) == 0xFFFF_FFFF
+
+
+# noise unit
+
+def test_noise_variance():
+    bins = [(100 * (b + 1), 10 * b - 30) for b in range(8)]
+    # o = -1.25 pitch: u = 0.75 pitch, bin 1, g = half of the bin
+    o = -(5 << 14)
+    assert tm.noise_bin(o) == (1, 128)
+    assert tm.noise_variance(o, bins, 18) == (200 << 2) + ((-20 * 128) >> 6)
+    assert tm.noise_variance(o, bins, 16) == 200 + ((-20 * 128) >> 8)
+    assert tm.noise_variance(0, [(0, -5)] * 8, 20) == 1
+    assert tm.noise_variance(0, [(65535, 0)] * 8, 16) == 65535
+    assert tm.noise_variance(12800, [(65535, 100)] * 8, 16) == 65535
+    assert tm.noise_variance(12800, [(65000, 100)] * 8, 16) == 65000 + 39
+
+
+# Kalman lane
+
+@pytest.mark.parametrize("width", WIDTHS)
+def test_reciprocal_within_one_unit_for_every_s(width):
+    worst = 0
+    for s in range(1, 1 << (width + 1)):
+        shift, r1 = tm.reciprocal(s, width)
+        m = s << shift
+        assert 1 << width <= m < 1 << (width + 1)
+        worst = max(worst, abs(r1 * m - (1 << (2 * width + 2))))
+    # r1 is 2^(C+2) / m to within 2^(C+2) / m * 2^-C
+    assert worst < 1 << (width + 2), f"worst error {worst / (1 << (width + 2)):.3f} units"
+
+
+@pytest.mark.parametrize("width", WIDTHS)
+def test_gain_k1_error(width):
+    """K1 against 2^C P11 / S at the largest P11 that each S allows, where the error is largest.
+
+    The reciprocal error and the final shift together reach 1.55 LSB, so the bound checked is 2 LSB. At a
+    width of 20 every third S is taken."""
+    worst = 0.0
+    for s in range(1, 1 << (width + 1), 3 if width == 20 else 1):
+        high = min(s - 1, (1 << width) - 1)
+        low = max(0, s - ((1 << width) - 1))
+        for p11 in (high, (high + low) // 2, low) if s % 16 == 0 else (high,):
+            k1, _ = tm.gains(p11, 0, s - p11, width)
+            worst = max(worst, abs(k1 - (p11 << width) / s))
+    assert worst < 2, f"K1 error {worst:.3f} LSB"
+
+
+def test_gain_k2_sign_and_clamp():
+    k1, k2 = tm.gains(1000, -500, 1000, 18)
+    assert k1 == pytest.approx((1 << 17), abs=2)
+    assert k2 == pytest.approx(-(1 << 16), abs=2)
+    _, k2 = tm.gains(1, (1 << 17) - 1, 1, 18)
+    assert k2 == (1 << 19) - 1
+
+
+def limits(width=18, **values):
+    registers = dict(tm.REGISTER_RESET)
+    names = {"q11": tm.Q11, "q12": tm.Q12, "q22": tm.Q22, "p11_ceiling": tm.P11_CEILING,
+             "p22_ceiling": tm.P22_CEILING, "p12_limit": tm.P12_LIMIT, "valid_ceiling": tm.VALID_CEILING}
+    for name, value in values.items():
+        registers[names[name]] = value & tm.ALL_ONES
+    return tm.Limits.from_registers(registers, width)
+
+
+def test_limits_convert_host_units():
+    lim = limits(18, q11=7, q12=-8, q22=0xFFFFF)
+    assert (lim.q11, lim.q12, lim.q22) == (1, -2, (1 << 18) - 1)
+    assert lim.p12_bound == (1 << 17) - 1
+    assert limits(16, p12_limit=100).p12_bound == 6
+
+
+def test_predict_moves_and_saturates():
+    lim = limits(18, q11=400, q12=-40, q22=80, p11_ceiling=4000, p22_ceiling=2000, p12_limit=1200,
+                 valid_ceiling=3600)
+    assert (lim.q11, lim.q12, lim.q22, lim.p11_ceiling, lim.p22_ceiling, lim.p12_limit) == (100, -10, 20, 1000, 500, 300)
+    state = tm.MoverState(x=10, v=-20, lost=False, p11=200, p12=100, p22=180)
+    new = tm.predict(state, lim)
+    assert (new.x, new.v) == ((10 - 20) & tm.MASK32, -20)
+    assert (new.p11, new.p12, new.p22, new.lost) == (200 + 200 + 180 + 100, 100 + 180 - 10, 180 + 20, False)
+
+    # every ceiling reached, and P11 above the valid ceiling marks the mover lost
+    state = tm.MoverState(x=10, v=-20, lost=False, p11=900, p12=100, p22=480)
+    new = tm.predict(state, lim)
+    assert (new.p11, new.p12, new.p22, new.lost) == (1000, 300, 500, True)
+
+    # negative P12 clamps at minus the limit, and P11 at zero
+    state = tm.MoverState(x=0, v=0, lost=False, p11=800, p12=-300, p22=0)
+    assert (tm.predict(state, lim).p11, tm.predict(state, lim).p12) == (300, -300)
+    state = tm.MoverState(x=0, v=0, lost=False, p11=0, p12=-300, p22=0)
+    assert tm.predict(state, lim).p11 == 0
+
+
+def test_lost_flag_is_set_above_the_valid_ceiling_and_kept():
+    lim = limits(18, q11=4, q22=4, p11_ceiling=40000, valid_ceiling=2000)
+    state = tm.MoverState(x=0, v=0, lost=False, p11=490, p12=5, p22=0)
+    state = tm.predict(state, lim)
+    assert state.p11 == 501 and state.lost is True
+    state = tm.update(state, 0, 100, lim)
+    assert state.lost is True and state.p11 < 500
+    assert tm.predict(state, lim).lost is True
+
+
+def test_update_formulas_and_clamps():
+    lim = limits(18)
+    state = tm.MoverState(x=5 << 16, v=0, lost=False, p11=300, p12=200, p22=100)
+    z = (5 << 16) + 6554
+    new = tm.update(state, z, 300, lim)
+    k1, k2 = tm.gains(300, 200, 300, 18)
+    assert new.x == (5 << 16) + ((k1 * 6554) >> 18)
+    assert new.v == (k2 * 6554) >> 18
+    assert new.p11 == 300 - ((k1 * 300) >> 18)
+    assert new.p12 == 200 - ((k1 * 200) >> 18)
+    assert new.p22 == 100 - ((k2 * 200) >> 18)
+    # innovation beyond two pitches is clamped
+    far = tm.update(state, (9 << 16), 300, lim)
+    assert far.x == (5 << 16) + ((k1 * ((1 << 17) - 1)) >> 18)
+    # with P12 near its limit K2 * P12 exceeds P22, which is held at zero
+    state = tm.MoverState(x=0, v=0, lost=False, p11=1000, p12=900, p22=100)
+    assert tm.update(state, 0, 10, lim).p22 == 0
+    # velocity saturates
+    state = tm.MoverState(x=0, v=(1 << 23) - 10, lost=False, p11=1000, p12=1000, p22=5000)
+    assert tm.update(state, 1 << 16, 10, lim).v == (1 << 23) - 1
+
+
+# whole model: configuration and frame sequence
+
+def header(table, first, count):
+    return tm.config_record(tm.header_beat(table, first, count), header=True)
+
+
+def payload(*values):
+    return [tm.config_record(value) for value in values]
+
+
+def packet(beats, tlast=True, not_before=0):
+    return [tm.sample_record(0, tlast=tlast and j == beats - 1, not_before=not_before if j == 0 else 0)
+            for j in range(beats)]
+
+
+def statuses(result):
+    return [data for tlast, tuser, data in result.output if tuser & 2]
+
+
+def field(status, low, width):
+    return (status >> low) & ((1 << width) - 1)
+
+
+def run(records, strobes, ready=()):
+    result = tm.TpeModel(18).run(records, strobes, tm.ReadySchedule(ready))
+    assert result.hazards == []
+    return result
+
+
+CONFIG_ERRORS = {
+    "payload without a packet": (payload(5), 1),
+    "invalid table and its payload": ([header(6, 0, 2)] + payload(1, 2), 3),
+    "register index out of range": ([header(0, 10, 1)] + payload(1), 1),
+    "mover count above 128": ([header(0, 0, 1)] + payload(129), 1),
+    "sensor above 511": ([header(1, 511, 2)] + payload(*range(8)), 4),
+    "mover above 127": ([header(3, 127, 2)] + payload(*range(4)), 2),
+    "header while payload is expected": ([header(2, 0, 1)] + payload(1, 2) + [header(0, 9, 1)] + payload(0), 1),
+    "payload past the end of a packet": ([header(0, 1, 1)] + payload(1, 1), 1),
+    "mover count of 128 is fine": ([header(0, 0, 1)] + payload(128), 0),
+}
+
+
+@pytest.mark.parametrize("case", CONFIG_ERRORS)
+def test_configuration_errors_are_counted(case):
+    records, errors = CONFIG_ERRORS[case]
+    result = run(records + packet(4, not_before=1000), [900])
+    assert [field(s, 48, 8) for s in statuses(result)] == [errors]
+
+
+def test_register_write_during_a_walk_is_dropped_and_counted():
+    records = packet(10, not_before=1000)
+    records[5:5] = [header(0, 0, 1)] + payload(3) + [header(1, 0, 1)] + payload(1, 2, 3, 4)
+    records += packet(4, not_before=3000)
+    result = run(records, [900, 2900])
+    first, second = statuses(result)
+    assert field(first, 48, 8) == 0 and field(second, 48, 8) == 1
+    # the mover count stayed zero, so both frames carry the status beat alone
+    assert len(result.output) == 2
+
+
+def test_register_write_after_the_walk_waits_for_the_frame():
+    records = [header(0, 0, 1)] + payload(2) + packet(10, not_before=1000) + [header(0, 0, 1)] + payload(3)
+    records += packet(4, not_before=3000)
+    result = run(records, [900, 2900])
+    movers = [field(data, 1, 7) for tlast, tuser, data in result.output if not tuser & 2]
+    assert movers == [0, 1, 0, 1, 2]
+    write = 2 + 10 + 1
+    assert result.accepted[write - 1] < result.frames[0].walk_end.cycle
+    assert result.accepted[write] > result.frames[0].end.cycle
+
+
+def test_reset_clears_loaded_flags_but_not_the_state():
+    start = 700 << 16
+    load = [header(0, 0, 1)] + payload(1) + [header(3, 0, 1)] + payload(*tm.state_beats(start, 99, 64, 0, 16))
+    late = tm.config_record(tm.header_beat(0, 9, 1), header=True, not_before=1600)
+    records = load + packet(4, not_before=1000) + [late] + payload(0) + [tm.reset_record(20, 6), header(0, 0, 1)]
+    records += payload(1) + packet(4, not_before=2000)
+    result = run(records, [900, 1900])
+    beats = [data for tlast, tuser, data in result.output]
+    assert beats[0] == tm.estimate_beat(0, start + 99, 99, True)
+    assert beats[2] == tm.estimate_beat(0, 0, 0, False)
+    assert field(beats[3], 0, 8) == 0
+
+
+def test_payload_after_reset_is_dropped_until_a_header():
+    records = [header(0, 0, 3)] + payload(2, 1) + [tm.reset_record(2, 6)] + payload(4, 5)
+    records += [header(0, 0, 1)] + payload(1) + packet(4, not_before=1000)
+    result = run(records, [900])
+    status = statuses(result)[0]
+    assert field(status, 48, 8) == 2 and field(status, 0, 8) == 0
+    assert len(result.output) == 2
+
+
+def test_short_long_and_outside_beats():
+    records = packet(100, not_before=1000) + packet(258, not_before=2400) + packet(8, not_before=4000)
+    records += packet(4, not_before=5000)
+    result = run(records, [900, 2300, 4900])
+    short, long_, last = statuses(result)
+    assert field(short, 36, 4) == 0b0001
+    assert field(long_, 36, 4) == 0b0010
+    # two beats of the long frame's rest and the eight beats without a strobe
+    assert field(last, 40, 8) == 10
+    assert [field(s, 0, 8) for s in statuses(result)] == [0, 1, 2]
+
+
+def test_missing_packet_and_cut_packet_end_by_timeout():
+    records = packet(50, tlast=False, not_before=3000) + packet(4, not_before=5000)
+    result = run(records, [1000, 2900, 4900])
+    empty, cut, last = statuses(result)
+    assert field(empty, 36, 4) == 0b0101
+    assert field(cut, 36, 4) == 0b0101
+    assert field(last, 36, 4) == 0b0001
+
+
+def test_dropped_strobes_become_coast_passes_and_overrun():
+    # one mover far beyond the sensors at 1000/65536 pitch per frame
+    start = 600 << 16
+    records = [header(0, 0, 1)] + payload(1) + [header(3, 0, 1)] + payload(*tm.state_beats(start, 1000, 64, 0, 16))
+    records += packet(4, not_before=1000) + packet(4, not_before=3000) + packet(4, not_before=6000)
+    ready = [(1010, 0), (3500, 1)]
+    strobes = [900, 904, 908, 2000, 2004, 5900]
+    result = run(records, strobes, ready)
+    first, second, third = statuses(result)
+    assert field(first, 32, 4) == 0 and field(first, 39, 1) == 0
+    assert field(second, 32, 4) == 2 and field(second, 39, 1) == 1
+    assert field(third, 32, 4) == 1 and field(third, 39, 1) == 0
+    positions = [(data >> 32) - start for tlast, tuser, data in result.output if not tuser & 2]
+    assert positions == [1000, 4000, 6000]
+
+
+def test_dropped_strobe_count_saturates_at_fifteen():
+    strobes = [900] + [904 + 4 * i for i in range(20)] + [2000]
+    records = packet(4, not_before=1100) + packet(4, not_before=2300)
+    result = run(records, strobes)
+    assert [field(s, 32, 4) for s in statuses(result)] == [0, 15]
+
+
+def test_unloaded_mover_reads_zero_and_invalid():
+    start = 700 << 16
+    records = [header(0, 0, 1)] + payload(2) + [header(3, 1, 1)] + payload(*tm.state_beats(start, 99, 64, 0, 16))
+    records += packet(4, not_before=1000)
+    result = run(records, [900])
+    beats = [data for tlast, tuser, data in result.output]
+    assert beats[0] == tm.estimate_beat(0, 0, 0, False)
+    assert beats[1] == tm.estimate_beat(1, start + 99, 99, True)
+    assert field(beats[2], 56, 8) == 1
+
+
+def test_fault_on_the_last_beat_flags_every_beat():
+    records = [header(0, 0, 1)] + payload(3) + packet(256, not_before=1000)
+    records[-1] = tm.sample_record(0, faults=2, tlast=True)
+    result = run(records, [900])
+    assert [tuser & 1 for tlast, tuser, data in result.output] == [1, 1, 1, 1]
+    assert field(statuses(result)[0], 8, 8) == 1
+
+
+def test_close_events_are_reported_as_hazards():
+    model = tm.TpeModel(18)
+    result = model.run(packet(4, not_before=1000), [995])
+    assert result.hazards
+
+
+# case files
+
+CASES = ROOT / "tests" / "cases"
+
+
+def test_case_files_match_their_generator(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(tmp_path)], check=True,
+                   capture_output=True)
+    names = sorted(path.name for path in tmp_path.iterdir())
+    assert names == sorted(path.name for path in CASES.iterdir() if path.is_dir())
+    for name in names:
+        for file in ("beats.hex", "strobes.hex", "ready.hex", "expect.hex", "meta.hex"):
+            assert filecmp.cmp(tmp_path / name / file, CASES / name / file, shallow=False), f"{name}/{file}"
