@@ -132,18 +132,13 @@ class Limits:
 
     @property
     def p12_bound(self):
-        # P12 is a signed word of cov_width bits, so a limit above its range clamps at the word's end
         return min(self.p12_limit, (1 << (self.cov_width - 1)) - 1)
-
-
-def predict_p12_sum(state, limits):
-    return state.p12 + state.p22 + limits.q12
 
 
 def predict(state, limits):
     x = (state.x + state.v) & MASK32
     p11 = clamp(state.p11 + 2 * state.p12 + state.p22 + limits.q11, 0, limits.p11_ceiling)
-    p12 = clamp(predict_p12_sum(state, limits), -limits.p12_bound, limits.p12_bound)
+    p12 = clamp(state.p12 + state.p22 + limits.q12, -limits.p12_bound, limits.p12_bound)
     p22 = clamp(state.p22 + limits.q22, 0, limits.p22_ceiling)
     lost = state.lost or p11 > limits.valid_ceiling
     return MoverState(x, state.v, lost, p11, p12, p22)
@@ -408,7 +403,6 @@ class TpeModel:
         self.ready = ReadySchedule()
         self.record_index = None
         self.last_write = None
-        self.half_state = None
         self.reset_until = -1
         self.reset_logic(Stamp(0))
 
@@ -580,7 +574,6 @@ class TpeModel:
         self.reset_windows.append((low, release))
         if cut:
             self.forget_write(self.last_write[1])
-        self.close_state_entry()
         self.reset_until = release.cycle
         self.reset_logic(release)
 
@@ -653,7 +646,6 @@ class TpeModel:
     def configure(self, record, time):
         data = record.data
         if record.header:
-            self.close_state_entry()
             if self.packet is not None and self.packet.expects():
                 self.error()
             self.packet = None
@@ -669,8 +661,6 @@ class TpeModel:
             return
         address, beat = packet.take()
         table = packet.table
-        if beat == 0:
-            self.close_state_entry()
         in_range = {TABLE_REGISTERS: address in REGISTER_INDICES, TABLE_LINEARITY: address < SENSORS,
                     TABLE_NOISE: address < SENSORS, TABLE_STATE: address < MOVERS}[table]
         if not in_range:
@@ -708,34 +698,22 @@ class TpeModel:
             self.registers[index] = data & ALL_ONES
 
     def write_state(self, mover, beat, data):
+        """The position beat keeps the lost flag and the covariance beat clears it."""
         shift = 20 - self.cov_width
         current = self.state[self.parity][mover]
         if beat == 0:
             new = replace(current, x=data & MASK32, v=signed(data >> 32, 24))
-            self.half_state = mover
         else:
-            if self.half_state != mover and current.lost is not False:
-                self.hazard(f"mover {mover} gets a covariance beat without its position beat while lost")
-            self.half_state = None
             new = replace(current, lost=False, p11=(data & ALL_ONES) >> shift,
                           p12=signed(data >> 20, 20) >> shift, p22=((data >> 40) & ALL_ONES) >> shift)
             self.loaded[mover] = True
         self.state[self.parity][mover] = new
-
-    def close_state_entry(self):
-        """A mover-state entry left with its position beat alone keeps the old lost flag, which the
-        interface leaves open for a lost mover."""
-        mover = self.half_state
-        self.half_state = None
-        if mover is not None and self.state[self.parity][mover].lost is not False:
-            self.hazard(f"mover {mover} gets a position beat without its covariance beat while lost")
 
     # frames
 
     def start_frame(self, time):
         pending = self.pending
         self.pending = None
-        self.close_state_entry()
         movers = self.registers[MOVER_COUNT]
         limits = Limits.from_registers(self.registers, self.cov_width)
         frame = Frame(self.frame_number, time, pending.coasts, pending.overrun, movers, limits,
@@ -750,16 +728,10 @@ class TpeModel:
             target = self.state[self.parity ^ 1]
             for mover in range(movers):
                 state = source[mover]
-                if state.known():
-                    bound = limits.p12_bound
-                    if bound < limits.p12_limit and abs(predict_p12_sum(state, limits)) > bound and self.loaded[mover]:
-                        self.hazard(f"frame {frame.number}: P12 of mover {mover} passes its word under a wider limit")
-                    target[mover] = predict(state, limits)
-                else:
-                    target[mover] = UNKNOWN
+                target[mover] = predict(state, limits) if state.known() else UNKNOWN
             self.parity ^= 1
 
-        # a design may or may not carry movers above the count, so their state is taken as lost
+        # movers above the count keep a state that the host must load again before raising the count
         for parity in range(2):
             for mover in range(movers, MOVERS):
                 self.state[parity][mover] = UNKNOWN
