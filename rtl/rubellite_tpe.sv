@@ -561,6 +561,7 @@ module rubellite_tpe #(
   tpe_stream_out u_stream_out (
     .clk               (clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .mover_count       (mover_count),
     .frame_start       (frame_start),
     .walk_done         (walk_done),

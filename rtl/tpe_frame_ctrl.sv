@@ -283,10 +283,10 @@ module tpe_frame_ctrl (
   assign status_front = {8'd0, errors_q, outside_q, overrun_q, timeout_q, long_q, short_q, coasts_q,
                          weak_count_q, 8'd0, fault_count_q, number_q};
 
-  drained_only_after_walk: assert property (@(posedge clk) disable iff (!reset_n)
+  drained_only_after_walk: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     frame_drained |-> active_q && walk_done_q);
 
-  walk_end_only_when_pending: assert property (@(posedge clk) disable iff (!reset_n)
+  walk_end_only_when_pending: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     lane_walk_end |-> active_q && state_q != WALK && !end_pending_q);
 
 endmodule

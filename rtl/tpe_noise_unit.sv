@@ -146,6 +146,6 @@ module tpe_noise_unit #(
     end
   end
 
-  lane_in_step: assert property (@(posedge clk) disable iff (!reset_n) lane_measure |-> valid11_q);
+  lane_in_step: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lane_measure |-> valid11_q);
 
 endmodule

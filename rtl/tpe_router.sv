@@ -230,10 +230,10 @@ module tpe_router (
   assign slot_prediction  = use_next ? window_position_q[1] : window_position_q[0];
   assign slot_offset      = {(use_next ? pitch1[1:0] : pitch0[1:0]) + 2'd2, slot_prediction[15:7]};
 
-  window_never_overflows: assert property (@(posedge clk) disable iff (!reset_n)
+  window_never_overflows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     pred_valid |-> (window_count_q < 4'(WINDOW)) || window_pop);
 
-  window_empty_at_start: assert property (@(posedge clk) disable iff (!reset_n)
+  window_empty_at_start: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     frame_start |-> !pred_valid && !(main_valid_q && main_q.kind != KIND_WRITE));
 
 endmodule

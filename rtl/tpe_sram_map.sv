@@ -89,6 +89,6 @@ module tpe_sram_map (
     read_data <= macro_data;
   end
 
-  one_request_at_a_time: assert property (@(posedge clk) disable iff (!reset_n) !(read && write));
+  one_request_at_a_time: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read && write));
 
 endmodule

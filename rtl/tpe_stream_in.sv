@@ -144,9 +144,9 @@ module tpe_stream_in (
     end
   end
 
-  one_item_a_cycle: assert property (@(posedge clk) disable iff (!reset_n)
+  one_item_a_cycle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $onehot0({walk_item, map_item, end_item}));
 
-  pop_needs_head: assert property (@(posedge clk) disable iff (!reset_n) pop |-> valid0_q);
+  pop_needs_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> valid0_q);
 
 endmodule
