@@ -94,7 +94,7 @@ module tpe_meas_queue #(
     end
   end
 
-  measurements_in_order: assert property (@(posedge clk) disable iff (!reset_n)
+  measurements_in_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     meas_valid |-> meas_mover == closing_count[6:0] + 7'(meas_close));
 
 endmodule

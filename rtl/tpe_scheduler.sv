@@ -279,7 +279,7 @@ module tpe_scheduler (
   // a mover is issued again no sooner than 14 cycles after its last issue
   /* verilator lint_off TICKCOUNT */
   for (genvar k = 1; k < LOOP; k++) begin : g_interlock
-    loop_interlock: assert property (@(posedge clk) disable iff (!reset_n)
+    loop_interlock: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       issue_valid |-> !($past(issue_valid, k) && $past(issue_mover, k) == issue_mover));
   end
   /* verilator lint_on TICKCOUNT */

@@ -110,7 +110,7 @@ module tpe_sram_state (
   end
 
   // the two ports have no conflict handling
-  no_read_write_collision: assert property (@(posedge clk) disable iff (!reset_n)
+  no_read_write_collision: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(read_q && write_q && read_address_q == write_address_q));
 
 endmodule

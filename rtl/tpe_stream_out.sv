@@ -180,10 +180,10 @@ module tpe_stream_out (
   end
 
   // the scheduler's credits keep the buffer from overflowing
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (!reset_n)
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(push && !pop && buffer_count == 4'(DEPTH)));
 
-  estimates_in_order: assert property (@(posedge clk) disable iff (!reset_n)
+  estimates_in_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     push |-> estimate_mover == estimate_count[6:0]);
 
 endmodule
