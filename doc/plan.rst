@@ -233,7 +233,8 @@ With measurement ``z`` and variance ``R``:
    ``P22' = clamp(P22 - ((K2 * P12) >> C), 0, p22_ceiling)``; ``lost`` is kept.
 
 The seed error is at most about 2^-(n+1) relative, and one Newton step squares it, so ``n = ceil(C/2)`` index bits
-reach ``C`` bits of gain. The model checks this bound over every ``S``.
+reach ``C`` bits of gain. Over every ``S`` at every width the model finds ``r1`` within one unit of 2^-C relative, and
+``K1`` within 1.55 units of ``2^C * P11 / S`` (the truncations of the gain multiply add to the reciprocal's error).
 
 Estimate
 ^^^^^^^^
@@ -354,8 +355,12 @@ Sizing parameter
 ----------------
 
 ``COV_WIDTH`` sets the covariance, gain and variance width, from 16 to 20. It moves the cell count most, through the
-nine multipliers of the Kalman lane, and leaves throughput unchanged. It is set to the value whose trial synthesis comes
-nearest 33,000 cells (see Trial synthesis).
+nine multipliers of the Kalman lane, and leaves throughput unchanged. Trial synthesis of the whole RTL gave 41,576
+cells at 16 and 47,885 at 20, about 1,600 cells a step, so ``COV_WIDTH`` is 16, the width nearest the planned 33,000.
+The design is still about a quarter above that estimate, mostly in the arctangent lane, the macros' input and capture
+registers and the scheduler, router and queue; the run record on the trial synthesis has the counts by unit. Nothing
+is padded or cut to meet the estimate. At 16 bits the covariance unit is 2^-20 pitch squared, so a measurement
+variance of (0.005 pitch)^2 is about 26 units.
 
 Unit boundaries
 ---------------

@@ -691,7 +691,7 @@ def generate(name, run, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parents[1] / "tests" / "cases")
-    parser.add_argument("--cov-width", type=int, default=18)
+    parser.add_argument("--cov-width", type=int, default=16)
     parser.add_argument("--only", nargs="*", default=None)
     args = parser.parse_args()
 

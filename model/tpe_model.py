@@ -385,7 +385,7 @@ class Result:
 
 
 class TpeModel:
-    def __init__(self, cov_width=18, timing=Timing()):
+    def __init__(self, cov_width=16, timing=Timing()):
         if not 16 <= cov_width <= 20:
             raise ValueError("COV_WIDTH is 16 to 20")
         self.cov_width = cov_width

@@ -1,7 +1,7 @@
 // Rubellite-TPE top: Kalman track position estimator
 
 module rubellite_tpe #(
-  parameter int COV_WIDTH = 18
+  parameter int COV_WIDTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

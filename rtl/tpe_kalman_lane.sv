@@ -5,7 +5,7 @@
 // share the update's registers and clamps. The lane also owns the buffer parity, the loaded flags and the
 // host's mover-state writes.
 module tpe_kalman_lane #(
-  parameter int COV_WIDTH = 18
+  parameter int COV_WIDTH = 16
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -366,31 +366,35 @@ module tpe_kalman_lane #(
   end
 
   // cycle 7: seed of 1/m from the N bits below the leading one
-  function automatic logic [G-1:0] seed(input int index);
+  // The seed lies between 2^(G-1) and 2^G, so the table and its registers leave out the top bit.
+  function automatic logic [G-2:0] seed(input int index);
     longint numerator;
     longint quotient;
     numerator = longint'(1) << (G + N + 2);
     quotient = numerator / ((longint'(1) << (N + 1)) + 2 * longint'(index) + 1);
-    return G'((quotient + 1) >> 1);
+    return (G-1)'((quotient + 1) >> 1);
   endfunction
 
-  logic [G-1:0] seed_table [2**N];
+  logic [G-2:0] seed_table [2**N];
 
   for (genvar k = 0; k < 2**N; k++) begin : g_seed
     assign seed_table[k] = seed(k);
   end
 
   logic [C:0]           m7;
+  logic [G-2:0]         seed7;
   logic [G-1:0]         r0_7;
   logic [C:0]           p11n7;
   logic signed [C+2:0]  p12n7;
 
   always_ff @(posedge stage_clk[7]) begin
     m7 <= m6;
-    r0_7 <= seed_table[m6[C-1 -: N]];
+    seed7 <= seed_table[m6[C-1 -: N]];
     p11n7 <= p11n6;
     p12n7 <= p12n6;
   end
+
+  assign r0_7 = {1'b1, seed7};
 
   // cycle 8: t = M r0
   // Products keep only the bits that their shift and range leave, so the rest go unused.
@@ -398,6 +402,7 @@ module tpe_kalman_lane #(
   logic [C+G:0]  product_t;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [C+2:0]  t_inverse8;
+  logic [G-2:0]  seed8;
   logic [G-1:0]  r0_8;
   logic [C:0]    p11n8;
   logic signed [C+2:0] p12n8;
@@ -406,7 +411,7 @@ module tpe_kalman_lane #(
 
   always_ff @(posedge stage_clk[8]) begin
     t_inverse8 <= ~product_t[C+G:G-2];
-    r0_8 <= r0_7;
+    seed8 <= seed7;
     p11n8 <= p11n7;
     p12n8 <= p12n7;
   end
@@ -420,6 +425,7 @@ module tpe_kalman_lane #(
   logic [C:0]      p11n9;
   logic signed [C+2:0] p12n9;
 
+  assign r0_8 = {1'b1, seed8};
   assign product_r = r0_8 * t_inverse8 + (G+C+3)'(r0_8);
 
   always_ff @(posedge stage_clk[9]) begin

@@ -3,7 +3,7 @@
 // count and record the closed mover's count, and the scheduler reads only slots of closed movers, so a slot is
 // never read and written in one cycle.
 module tpe_meas_queue #(
-  parameter int COV_WIDTH = 18
+  parameter int COV_WIDTH = 16
 ) (
   input  logic                  clk,
   // reset_n also disables the order assertion

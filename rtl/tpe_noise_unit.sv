@@ -4,7 +4,7 @@
 // measurement leaves together with the lane's unwrapped position and close flag.
 
 module tpe_noise_unit #(
-  parameter int COV_WIDTH = 18
+  parameter int COV_WIDTH = 16
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
