@@ -18,7 +18,13 @@ module tpe_reset_sync (
     stage2 <= stage1;
   end
 
-  assign reset_n = test_mode ? rst_n : stage2;
+  // A mux cell rather than gates, so the asynchronous clears never see a glitch from the select
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (reset_n)
+  );
 
   // One edge ahead of reset_n, for the stream input's ready register
   assign release_n = test_mode ? rst_n : stage1;
