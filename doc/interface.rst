@@ -232,8 +232,9 @@ logic behind it is in reset. A beat that moved before that edge is lost with the
 
 Reset returns every register to its reset value: no frame is in progress, no strobe is pending, no packet is open,
 the mover count is zero and every mover is unloaded, so no estimate leaves until the host loads the movers and the
-count again. The linearity, noise and state memories keep their contents. ``s_axis_tready`` rises in the first cycle
-after reset ends, and a beat offered then is accepted.
+count again. The linearity, noise and state memories keep their contents. Every register, ``s_axis_tready``'s
+included, is cleared by the synchronized reset, so ``s_axis_tready`` rises at the first edge at which the logic is out
+of reset (the third edge after ``rst_n`` rises), and a beat offered from then on is accepted at the next edge.
 
 In scan mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts directly, so the tester controls
 reset.

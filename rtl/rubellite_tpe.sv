@@ -37,14 +37,12 @@ module rubellite_tpe #(
 
   // Reset
   logic reset_n;
-  logic release_n;
 
   tpe_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .reset_n   (reset_n),
-    .release_n (release_n)
+    .reset_n   (reset_n)
   );
 
   // Stream input, frame control, configuration
@@ -105,7 +103,6 @@ module rubellite_tpe #(
   tpe_stream_in u_stream_in (
     .clk              (clk),
     .reset_n          (reset_n),
-    .release_n        (release_n),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tvalid    (s_axis_tvalid),

@@ -4,8 +4,7 @@ module tpe_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset_n,
-  output logic release_n
+  output logic reset_n
 );
 
   logic stage1;
@@ -25,8 +24,5 @@ module tpe_reset_sync (
     .S  (test_mode),
     .X  (reset_n)
   );
-
-  // One edge ahead of reset_n, for the stream input's ready register
-  assign release_n = test_mode ? rst_n : stage1;
 
 endmodule

@@ -5,7 +5,6 @@
 module tpe_stream_in (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        release_n,
 
   // sample and configuration stream
   input  logic [63:0] s_axis_tdata,
@@ -96,10 +95,13 @@ module tpe_stream_in (
     end
   end
 
-  // The ready register has no asynchronous clear: it follows the reset synchronizer's first stage, so it falls at
-  // the edge where reset takes effect and is already high in the first cycle after reset ends.
-  always_ff @(posedge clk) begin
-    ready_q <= release_n && !valid1_next;
+  // Ready register
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !valid1_next;
+    end
   end
 
   assign s_axis_tready = ready_q;
