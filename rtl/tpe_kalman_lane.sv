@@ -130,11 +130,11 @@ module tpe_kalman_lane #(
   // operation pipeline, index = cycle of the loop
   logic [13:1]       valid;
   logic [13:1][6:0]  mover;
-  logic [13:1]       pass;
+  logic [12:1]       pass;
   logic [13:1]       route;
-  logic [13:1]       update;
+  logic [12:1]       update;
   logic [13:1]       estimate;
-  logic [13:1]       write_parity;
+  logic [12:1]       write_parity;
   logic [13:6]       loaded;
   logic [12:1]       stage_clk;
 
@@ -156,11 +156,8 @@ module tpe_kalman_lane #(
 
   for (genvar k = 1; k <= 12; k++) begin : g_stage
     logic [6:0] mover_q;
-    logic       pass_q;
     logic       route_q;
-    logic       update_q;
     logic       estimate_q;
-    logic       write_parity_q;
 
     tpe_clock_gate u_gate (
       .clk       (clk),
@@ -171,19 +168,30 @@ module tpe_kalman_lane #(
 
     always_ff @(posedge stage_clk[k]) begin
       mover_q <= mover[k];
-      pass_q <= pass[k];
       route_q <= route[k];
-      update_q <= update[k];
       estimate_q <= estimate[k];
-      write_parity_q <= write_parity[k];
     end
 
     assign mover[k+1] = mover_q;
-    assign pass[k+1] = pass_q;
     assign route[k+1] = route_q;
-    assign update[k+1] = update_q;
     assign estimate[k+1] = estimate_q;
-    assign write_parity[k+1] = write_parity_q;
+
+    // the write control ends at the cycle-12 registers
+    if (k < 12) begin : g_write_control
+      logic pass_q;
+      logic update_q;
+      logic write_parity_q;
+
+      always_ff @(posedge stage_clk[k]) begin
+        pass_q <= pass[k];
+        update_q <= update[k];
+        write_parity_q <= write_parity[k];
+      end
+
+      assign pass[k+1] = pass_q;
+      assign update[k+1] = update_q;
+      assign write_parity[k+1] = write_parity_q;
+    end
 
     // loaded flag joins in cycle 5
     if (k == 5) begin : g_loaded_first
@@ -355,12 +363,13 @@ module tpe_kalman_lane #(
     end
   end
 
-  logic [C:0]           m6;
+  // M keeps its leading one implicit, as S is at least 1 in an update
+  logic [C-1:0]         m6;
   logic [C:0]           p11n6;
   logic signed [C+2:0]  p12n6;
 
   always_ff @(posedge stage_clk[6]) begin
-    m6 <= s5 << shift;
+    m6 <= C'(s5 << shift);
     p11n6 <= {1'b0, p11_6} << shift;
     p12n6 <= p12_normal;
   end
@@ -381,7 +390,7 @@ module tpe_kalman_lane #(
     assign seed_table[k] = seed(k);
   end
 
-  logic [C:0]           m7;
+  logic [C-1:0]         m7;
   logic [G-2:0]         seed7;
   logic [G-1:0]         r0_7;
   logic [C:0]           p11n7;
@@ -407,7 +416,7 @@ module tpe_kalman_lane #(
   logic [C:0]    p11n8;
   logic signed [C+2:0] p12n8;
 
-  assign product_t = m7 * r0_7;
+  assign product_t = {1'b1, m7} * r0_7;
 
   always_ff @(posedge stage_clk[8]) begin
     t_inverse8 <= ~product_t[C+G:G-2];
@@ -550,50 +559,68 @@ module tpe_kalman_lane #(
   assign lost_new = carry_lost[12] || (pass[12] && $signed(carry_p11[12]) > $signed({3'b000, lost_limit})
                                        && p11_max > lost_limit);
 
+  // The cycle-12 registers also take the host's state writes, so the write port comes straight from registers
+  // and cycle 13 is left to the transport.
   logic [31:0]   x_out;
   logic [23:0]   v_out;
   logic [C-1:0]  p11_out;
   logic [C-1:0]  p12_out;
   logic [C-1:0]  p22_out;
   logic          lost_out;
+  logic [7:0]    write_address_q;
+  logic [3:0]    write_q;
+  logic          write_clk;
 
-  always_ff @(posedge stage_clk[12]) begin
-    x_out <= x_new;
-    v_out <= v_new;
-    p11_out <= p11_new;
-    p12_out <= p12_new;
-    p22_out <= p22_new;
-    lost_out <= lost_new;
-  end
+  tpe_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (valid[12] || cfg_state_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
 
-  // cycle 13: write-back, or the host's state write while no frame is in progress
-  logic        lane_write;
-  logic [63:0] cov_write;
-  logic [63:0] cov_host;
-
-  assign lane_write = valid[13] && (pass[13] || update[13]);
-  assign cov_write = 64'({lost_out, {(63-3*C){1'b0}}, p22_out, p12_out, p11_out});
-
-  // a host covariance beat clears the lost flag
-  assign cov_host = 64'({cfg_state_data[59 -: C], cfg_state_data[39 -: C], cfg_state_data[19 -: C]});
-
-  always_comb begin
-    if (lane_write) begin
-      state_write = 4'b1111;
-      state_write_address = {write_parity[13], mover[13]};
-      state_write_data[0] = x_out;
-      state_write_data[1] = {8'd0, v_out};
-      state_write_data[2] = cov_write[31:0];
-      state_write_data[3] = cov_write[63:32];
+  always_ff @(posedge write_clk) begin
+    if (valid[12]) begin
+      x_out <= x_new;
+      v_out <= v_new;
+      p11_out <= p11_new;
+      p12_out <= p12_new;
+      p22_out <= p22_new;
+      lost_out <= lost_new;
+      write_address_q <= {write_parity[12], mover[12]};
     end else begin
-      state_write = cfg_state_valid ? (cfg_state_beat ? 4'b1100 : 4'b0011) : 4'b0000;
-      state_write_address = {parity_q, cfg_state_mover};
-      state_write_data[0] = cfg_state_data[31:0];
-      state_write_data[1] = {8'd0, cfg_state_data[55:32]};
-      state_write_data[2] = cov_host[31:0];
-      state_write_data[3] = cov_host[63:32];
+      x_out <= cfg_state_data[31:0];
+      v_out <= cfg_state_data[55:32];
+      p11_out <= cfg_state_data[19 -: C];
+      p12_out <= cfg_state_data[39 -: C];
+      p22_out <= cfg_state_data[59 -: C];
+      lost_out <= 1'b0;
+      write_address_q <= {parity_q, cfg_state_mover};
     end
   end
+
+  // a host beat writes S0 and S1 (position and velocity) or S2 and S3 (covariance, clearing the lost flag)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_q <= '0;
+    end else if (valid[12]) begin
+      write_q <= {4{pass[12] || update[12]}};
+    end else if (cfg_state_valid) begin
+      write_q <= cfg_state_beat ? 4'b1100 : 4'b0011;
+    end else begin
+      write_q <= '0;
+    end
+  end
+
+  // cycle 13: write-back
+  logic [63:0] cov_write;
+
+  assign cov_write = 64'({lost_out, {(63-3*C){1'b0}}, p22_out, p12_out, p11_out});
+  assign state_write = write_q;
+  assign state_write_address = write_address_q;
+  assign state_write_data[0] = x_out;
+  assign state_write_data[1] = {8'd0, v_out};
+  assign state_write_data[2] = cov_write[31:0];
+  assign state_write_data[3] = cov_write[63:32];
 
   // router window and output buffer; a mover never loaded shows zero
   assign pred_valid = valid[13] && route[13];
