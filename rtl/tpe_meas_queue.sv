@@ -70,7 +70,6 @@ module tpe_meas_queue #(
       closing_count <= '0;
       drop_count <= '0;
     end else if (frame_start) begin
-      running_count <= '0;
       closing_count <= '0;
       drop_count <= '0;
     end else begin

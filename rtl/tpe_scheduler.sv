@@ -93,22 +93,20 @@ module tpe_scheduler (
   logic [ENTRIES-1:0][1:0]  entry_slot;
   logic [ENTRIES-1:0][1:0]  entry_last;
   logic [ENTRIES-1:0][3:0]  entry_timer;
-  logic [3:0]               rotation_pointer;
 
   logic [ENTRIES-1:0] entry_ready;
-  logic [ENTRIES-1:0] entry_ahead;
   logic               final_in_rotation;
 
   always_comb begin
     final_in_rotation = 1'b0;
     for (int j = 0; j < ENTRIES; j++) begin
       entry_ready[j] = entry_valid[j] && entry_timer[j] == 4'd0;
-      entry_ahead[j] = entry_ready[j] && 4'(j) >= rotation_pointer;
       final_in_rotation = final_in_rotation || (entry_valid[j] && entry_mover[j] == final_mover[6:0]);
     end
   end
 
-  // round robin from the pointer, wrapping to the lowest ready entry
+  // The lowest ready entry goes next. An entry that issued waits out the loop, so the others take their turns
+  // and the entries rotate without a pointer.
   logic [3:0] rotation_pick;
   logic [3:0] free_pick;
   logic       entry_free;
@@ -117,11 +115,6 @@ module tpe_scheduler (
     rotation_pick = '0;
     for (int j = ENTRIES - 1; j >= 0; j--) begin
       if (entry_ready[j]) begin
-        rotation_pick = 4'(j);
-      end
-    end
-    for (int j = ENTRIES - 1; j >= 0; j--) begin
-      if (entry_ahead[j]) begin
         rotation_pick = 4'(j);
       end
     end
@@ -189,7 +182,7 @@ module tpe_scheduler (
     end
   end
 
-  // passes and window credit
+  // passes and window credit; a frame ends with pass_mover at 0 and every window entry popped
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pass_active <= 1'b0;
@@ -199,8 +192,6 @@ module tpe_scheduler (
     end else if (frame_start) begin
       pass_active <= mover_count != 8'd0;
       pass_left <= {1'b0, frame_coasts} + 5'd1;
-      pass_mover <= '0;
-      window_credit <= 4'd8;
     end else begin
       if (pass_go) begin
         pass_mover <= pass_last ? 7'd0 : pass_mover + 7'd1;
@@ -236,20 +227,13 @@ module tpe_scheduler (
     end
   end
 
-  // rotation
+  // rotation; every entry has retired by the end of a frame, ahead of its last final
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       entry_valid <= '0;
-      rotation_pointer <= '0;
-    end else if (frame_start) begin
-      entry_valid <= '0;
-      rotation_pointer <= '0;
     end else begin
-      if (rotation_go) begin
-        rotation_pointer <= rotation_pick + 4'd1;
-        if (entry_slot[rotation_pick] == entry_last[rotation_pick]) begin
-          entry_valid[rotation_pick] <= 1'b0;
-        end
+      if (rotation_go && entry_slot[rotation_pick] == entry_last[rotation_pick]) begin
+        entry_valid[rotation_pick] <= 1'b0;
       end
       if (admit_go && admit_entry) begin
         entry_valid[free_pick] <= 1'b1;
