@@ -71,18 +71,16 @@ module tpe_scheduler (
   assign admit_count = queue_counts[admit_mover[6:0]];
   assign final_count = queue_counts[final_mover[6:0]];
 
-  // loop interlock for the three pointers
+  // Loop interlock for the pass and final pointers. An admitted mover needs none, because its predict left the
+  // lane, reached the router and came back as a close, which takes longer than the loop.
   logic pass_busy;
-  logic admit_busy;
   logic final_busy;
 
   always_comb begin
     pass_busy = issue_valid && issue_mover == pass_mover;
-    admit_busy = issue_valid && issue_mover == admit_mover[6:0];
     final_busy = issue_valid && issue_mover == final_mover[6:0];
     for (int k = 1; k <= LOOP - 2; k++) begin
       pass_busy = pass_busy || (history_valid[k] && history_mover[k] == pass_mover);
-      admit_busy = admit_busy || (history_valid[k] && history_mover[k] == admit_mover[6:0]);
       final_busy = final_busy || (history_valid[k] && history_mover[k] == final_mover[6:0]);
     end
   end
@@ -95,13 +93,10 @@ module tpe_scheduler (
   logic [ENTRIES-1:0][3:0]  entry_timer;
 
   logic [ENTRIES-1:0] entry_ready;
-  logic               final_in_rotation;
 
   always_comb begin
-    final_in_rotation = 1'b0;
     for (int j = 0; j < ENTRIES; j++) begin
       entry_ready[j] = entry_valid[j] && entry_timer[j] == 4'd0;
-      final_in_rotation = final_in_rotation || (entry_valid[j] && entry_mover[j] == final_mover[6:0]);
     end
   end
 
@@ -144,12 +139,15 @@ module tpe_scheduler (
   assign pass_last = {1'b0, pass_mover} == mover_count - 8'd1;
   assign pass_go = pass_active && !pass_busy && (!pass_predict || window_credit != 4'd0);
   assign rotation_go = !pass_go && entry_ready != '0;
+
+  // A final never overtakes its mover's updates: a ready entry goes first, and an entry that waits was issued
+  // within the loop, which final_busy sees.
   assign final_go = !pass_go && !rotation_go && walk_done && final_mover < mover_count
-                    && final_mover < admit_mover && !final_in_rotation && !final_busy && output_credit != 4'd0;
+                    && final_mover < admit_mover && !final_busy && output_credit != 4'd0;
 
   // admission runs beside the issue; a mover with two or more measurements takes an entry
   assign admit_entry = admit_count >= 3'd2;
-  assign admit_go = admit_mover < closing_count && (!admit_entry || (entry_free && !admit_busy));
+  assign admit_go = admit_mover < closing_count && (!admit_entry || entry_free);
 
   // issue register
   always_ff @(posedge clk or negedge reset_n) begin
