@@ -622,11 +622,12 @@ module tpe_kalman_lane #(
   assign state_write_data[2] = cov_write[31:0];
   assign state_write_data[3] = cov_write[63:32];
 
-  // router window and output buffer; a mover never loaded shows zero
+  // router window; the router passes over the position of an excluded mover
   assign pred_valid = valid[13] && route[13];
-  assign pred_position = loaded[13] ? x_out : 32'd0;
+  assign pred_position = x_out;
   assign pred_excluded = !loaded[13] || lost_out;
 
+  // output buffer; a mover never loaded shows zero
   assign estimate_valid = valid[13] && estimate[13];
   assign estimate_mover = mover[13];
   assign estimate_position = loaded[13] ? x_out : 32'd0;
