@@ -36,17 +36,11 @@ module tpe_sram_state (
     end
   end
 
+  // address and data load every cycle, as the macro ignores them while its enables are low
   always_ff @(posedge clk) begin
-    if (read) begin
-      read_address_q <= read_address;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write) begin
-      write_address_q <= write_address;
-      write_data_q <= write_data;
-    end
+    read_address_q <= read_address;
+    write_address_q <= write_address;
+    write_data_q <= write_data;
   end
 
   // port A reads, port B writes
