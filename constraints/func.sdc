@@ -46,15 +46,17 @@ set_output_delay {*}$outside -min 0.0 $estimate_outputs
 set_input_delay {*}$outside -max 4.2 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 
-# Reset, test and scan ports
-set other_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+# Test and scan ports
+set other_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 2.0 $other_inputs
 set_input_delay {*}$outside -min 0.0 $other_inputs
 set_output_delay {*}$outside -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# rst_n is asynchronous to core_clk and enters through the two-stage reset synchronizer, so we
-# bound its wire delay instead of timing it to the clock.
+# Reset
+# rst_n is asynchronous to core_clk and enters through the two-stage reset synchronizer. Its paths
+# start at the pin (input delay 0) and are bounded instead of timed to the clock.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
-# Hold on the asynchronous reset input has no meaning, since the synchronizer absorbs any arrival time.
+# The synchronizer absorbs any arrival time of rst_n, so a hold check from it has no meaning.
 set_false_path -hold -from [get_ports rst_n]

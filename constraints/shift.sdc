@@ -29,15 +29,18 @@ set outside [at_mean_arrival scan_clk]
 
 # Every port against the tester clock
 set tester_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast frame_strobe
-    m_axis_tready rst_n scan_en test_mode scan_in[*]}]
+    m_axis_tready scan_en test_mode scan_in[*]}]
 set tester_outputs [all_outputs]
 set_input_delay {*}$outside -max 8.0 $tester_inputs
 set_input_delay {*}$outside -min 0.0 $tester_inputs
 set_output_delay {*}$outside -max 8.0 $tester_outputs
 set_output_delay {*}$outside -min 0.0 $tester_outputs
 
-# In test mode rst_n drives the register resets directly from the tester, asynchronously to the
-# shift clock, so we bound its wire delay instead of timing it to the clock.
+# Reset
+# In test mode rst_n drives the register clears directly. The tester changes it only while the shift
+# clock is stopped, so its paths start at the pin (input delay 0) and are bounded instead of timed
+# to scan_clk.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
-# The tester holds reset steady around shift edges, so there is no hold relation to check.
+# With the clock stopped around a reset change there is no hold relation to check.
 set_false_path -hold -from [get_ports rst_n]
