@@ -79,20 +79,123 @@ proc find_macro {wrapper} {
     return [lindex $found 0]
 }
 
-# The back-to-back gap between L1 and L2 (N1 and N2) is widened into an opening that
-# carries the sample stream in on the west and the estimates out on the east.
+# Cells that belong in a macro's channel: its input and capture registers, the clock gates and
+# tie cells of these, and the tie cells on the macro's own inputs
+proc channel_cells {wrapper} {
+    set cells {}
+    foreach iterm [[find_macro $wrapper] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            set pin [[$other getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal] && $pin eq "D"} {
+                lappend cells $inst
+            } elseif {[$iterm isInputSignal] && ([string match sg13g2_tie* $master] || $pin in {Q Q_N})} {
+                lappend cells $inst
+            }
+        }
+    }
+
+    # Logic that feeds only these registers comes along too, such as the hold multiplexers of
+    # registers with an enable, so that a shared bus enters the channel once.
+    set cells [lsort -unique $cells]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set inside [dict create]
+        foreach inst $cells {
+            dict set inside $inst 1
+        }
+        foreach inst $cells {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set driver ""
+                set local 1
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    } elseif {![dict exists $inside [$other getInst]]} {
+                        set local 0
+                    }
+                }
+                if {$driver eq "" || !$local || [llength [$net getBTerms]] > 0} continue
+                set master [$driver getMaster]
+                if {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && ![dict exists $inside $driver]} {
+                    lappend cells $driver
+                    dict set inside $driver 1
+                }
+            }
+        }
+    }
+
+    # The registers' own tie cells and clock gates come along.
+    foreach flop [lsort -unique $cells] {
+        foreach iterm [$flop getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            foreach other [$net getITerms] {
+                set master [[[$other getInst] getMaster] getName]
+                if {[$other isOutputSignal] && ([string match sg13g2_tie* $master] || [string match sg13g2_slgcp* $master])} {
+                    lappend cells [$other getInst]
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+proc scan_area {cells} {
+    global scan_equivalent
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[dict exists $scan_equivalent [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_equivalent [$master getName]]]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Heights between the macros. The back-to-back gap between L1 and L2 (N1 and N2) is widened into
+# an opening that carries the sample stream in on the west and the estimates out on the east.
+# Each of the four channels gets 30 um, and they share the rest of the height in proportion to
+# the cells that they hold, so that the map channels get the most.
 set back_gap 4.0
-set opening 30.0
-set opening_after 1
+set opening 26.0
 set wall_height 0.0
 foreach wrapper $west_wall {
     set wall_height [expr {$wall_height + [microns [[[find_macro $wrapper] getMaster] getHeight]]}]
 }
-set channel [expr {($core_height - $wall_height - $opening - 2 * $back_gap) / 4}]
-puts [format "floorplan: macro wall %.2f um high, four channels of %.2f um, opening %.2f um" \
-    $wall_height $channel $opening]
-if {$channel < 30.0} {
-    error "floorplan: channels of [format %.1f $channel] um are too narrow for the capture registers"
+set free_height [expr {$core_height - $wall_height - $opening - 2 * $back_gap}]
+set needs {}
+foreach pair {0 2 4 6} {
+    set need 0.0
+    foreach wall [list $west_wall $east_wall] {
+        set cells {}
+        foreach wrapper [lrange $wall $pair [expr {$pair + 1}]] {
+            lappend cells {*}[channel_cells $wrapper]
+        }
+        set width [microns [[[find_macro [lindex $wall $pair]] getMaster] getWidth]]
+        set need [expr {max($need, [scan_area $cells] / $width)}]
+    }
+    lappend needs $need
+}
+set least_channel 30.0
+set spare_height [expr {$free_height - 4 * $least_channel}]
+set total_need [tcl::mathop::+ {*}$needs]
+set gaps {}
+foreach need $needs {
+    lappend gaps [expr {$least_channel + $spare_height * $need / $total_need}] $back_gap
+}
+lset gaps 1 $opening
+puts [format "floorplan: macro wall %.2f um high; channels of %.1f, %.1f, %.1f and %.1f um; opening %.1f um" \
+    $wall_height [lindex $gaps 0] [lindex $gaps 2] [lindex $gaps 4] [lindex $gaps 6] $opening]
+foreach {channel back} $gaps {
+    if {$channel < 30.0} {
+        error "floorplan: a channel of [format %.1f $channel] um is too narrow for its registers"
+    }
 }
 
 foreach wall [list $west_wall $east_wall] side {west east} {
@@ -113,21 +216,17 @@ foreach wall [list $west_wall $east_wall] side {west east} {
         }
         set orientation [expr {$index % 2 == 0 ? "R0" : "MX"}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-        if {$index % 2 == 0} {
-            set top [expr {$bottom - $channel}]
-        } elseif {$index == $opening_after} {
-            set top [expr {$bottom - $opening}]
+        set top [expr {$bottom - [lindex $gaps $index]}]
+        if {$index == 1} {
             set ${side}_opening [list [expr {$y - $opening}] $y]
-        } else {
-            set top [expr {$bottom - $back_gap}]
         }
     }
 }
 
-# Keep-outs: rows stop 6 um short of a macro's north and south edges, which leaves room for
+# Keep-outs: rows stop 4 um short of a macro's north and south edges, which leaves room for
 # pin access, and 2 um short of its east and west edges. The narrow back-to-back gaps keep no rows.
 set halo_x 2.0
-set halo_y 6.0
+set halo_y 4.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
@@ -135,6 +234,20 @@ foreach inst [$block getInsts] {
     }
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The openings carry only the two streams' wires, about 70 nets each, so no cell is placed there.
+foreach side {west east} {
+    lassign [set ${side}_opening] low high
+    if {$side eq "west"} {
+        set left $core_left
+        set right [microns [[[find_macro [lindex $west_wall 1]] getBBox] xMax]]
+    } else {
+        set left [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]]
+        set right $core_right
+    }
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+}
 
 # Pins: samples through the west opening, estimates through the east one, frame strobe,
 # clock and reset on the north edge over the spine, scan ports on the south edge
@@ -151,9 +264,9 @@ set estimate_pins [list m_axis_tdata* m_axis_tuser* m_axis_tvalid m_axis_tlast m
 set north_pins [list frame_strobe clk rst_n]
 set south_pins [list scan_en test_mode scan_in* scan_out*]
 set_io_pin_constraint -pin_names [get_ports $stream_pins] \
-    -region left:[expr {[lindex $west_opening 0] + 2}]-[expr {[lindex $west_opening 1] - 2}]
+    -region left:[expr {[lindex $west_opening 0] + 1}]-[expr {[lindex $west_opening 1] - 1}]
 set_io_pin_constraint -pin_names [get_ports $estimate_pins] \
-    -region right:[expr {[lindex $east_opening 0] + 2}]-[expr {[lindex $east_opening 1] - 2}]
+    -region right:[expr {[lindex $east_opening 0] + 1}]-[expr {[lindex $east_opening 1] - 1}]
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$spine_left-$spine_right
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$spine_left-$spine_right
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
@@ -164,3 +277,139 @@ remove_buffers
 # One tie cell for each tied pin, next to it, as a shared tie net would span the block
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+# A macro's tied pins share tie cells, eight neighbouring pins to a cell (the library's fanout
+# limit), which keeps some 400 cells out of each channel.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        foreach other [$net getITerms] {
+            set tie [$other getInst]
+            set master [[$tie getMaster] getName]
+            if {[string match sg13g2_tie* $master] && [llength [$net getITerms]] == 2} {
+                lassign [$iterm getAvgXY] found x y
+                dict lappend tied $master [list $x $iterm $tie]
+            }
+        }
+    }
+    dict for {master pins} $tied {
+        set pins [lsort -integer -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set group [lrange $pins $first [expr {$first + 7}]]
+            set kept [lindex $group 0 2]
+            set shared [[lindex $group 0 1] getNet]
+            foreach entry [lrange $group 1 end] {
+                lassign $entry x iterm tie
+                set net [$iterm getNet]
+                $iterm disconnect
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                $iterm connect $shared
+            }
+        }
+    }
+}
+
+# Logic that reads a channel's capture registers and nothing of another channel's: the per-channel
+# bin selection of the map reads, which the RTL writes so that only the chosen bins leave the
+# channel. The search stops at registers, macros and a depth of eight cells.
+proc read_cone {registers} {
+    set cone {}
+    set front $registers
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
+                foreach reader [$net getITerms] {
+                    set cell [$reader getInst]
+                    set master [$cell getMaster]
+                    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [dict exists $cone $cell]} continue
+                    dict set cone $cell 1
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $cone]
+}
+
+# Channel regions: each macro's input and capture registers, their clock gates and tie cells,
+# and the bin selection after them stay in the channel that the macro's pins face. The capture
+# registers have to, since 6.4 to 6.6 ns of clock-to-output leave no time for a wire to the spine.
+# With the input registers and the selection there too, the two macros of a pair share one
+# address and data bus through the channel's mouth and send out only the selected bins. The
+# placer keeps all other cells out of the channels.
+set channels {}
+foreach wall [list $west_wall $east_wall] {
+    foreach {upper lower} [concat $wall edge] {
+        set cells [channel_cells $upper]
+        if {$lower ne "edge"} {
+            lappend cells {*}[channel_cells $lower]
+        }
+        set captures {}
+        foreach inst $cells {
+            foreach wrapper [list $upper $lower] {
+                if {$wrapper eq "edge"} continue
+                foreach iterm [[find_macro $wrapper] getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                    foreach reader [[$iterm getNet] getITerms] {
+                        if {[$reader getInst] eq $inst} {
+                            lappend captures $inst
+                        }
+                    }
+                }
+            }
+        }
+        dict set channels $upper [list $lower [lsort -unique $cells] [read_cone [lsort -unique $captures]]]
+    }
+}
+foreach {upper entry} $channels {
+    lassign $entry lower cells cone
+    set others {}
+    foreach {other other_entry} $channels {
+        if {$other ne $upper} {
+            foreach cell [lindex $other_entry 2] {
+                dict set others $cell 1
+            }
+        }
+    }
+    set selection [lmap cell $cone {expr {[dict exists $others $cell] ? [continue] : $cell}}]
+    dict set channels $upper [list $lower [concat $cells $selection] [llength $selection]]
+}
+
+foreach {upper entry} $channels {
+    lassign $entry lower members selected
+    set upper_box [[find_macro $upper] getBBox]
+    set high [expr {[microns [$upper_box yMin]] - $halo_y}]
+    set left [microns [$upper_box xMin]]
+    set right [microns [$upper_box xMax]]
+    if {$lower eq "edge"} {
+        set low $core_bottom
+    } else {
+        set lower_box [[find_macro $lower] getBBox]
+        set low [expr {[microns [$lower_box yMax]] + $halo_y}]
+        set left [expr {min($left, [microns [$lower_box xMin]])}]
+        set right [expr {max($right, [microns [$lower_box xMax]])}]
+    }
+    set area [scan_area $members]
+    set region [odb::dbRegion_create $block "channel_$upper"]
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+    set group [odb::dbGroup_create $region "channel_$upper"]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: channel below %s holds %d cells (%d of bin selection), %.0f um2 with scan, %.0f%% of its area" \
+        $upper [llength $members] $selected $area [expr {100.0 * $area / (($right - $left) * ($high - $low))}]]
+}

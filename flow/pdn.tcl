@@ -19,7 +19,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid. VDD! (periphery) and VDDARRAY! (array) are separate Metal4 pins along the
 # macro, both on VDD; a 15 um pitch puts at least two VDD straps over the periphery pins.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo {2.0 6.0} -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo {2.0 4.0} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0 -spacing 5.5
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -5,18 +5,70 @@ set out $::env(FLOW_OUT)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # First pass, for the scan order only
-global_placement -density 0.70
+global_placement -density 0.75
 scan_stitch
 
-# Timing-driven placement with the chains in place
-global_placement -skip_initial_place -timing_driven -routability_driven -density 0.70
+# Timing-driven placement with the chains in place. The placer sizes and buffers nothing here,
+# because cells that it adds join no channel region and would land outside the channels.
+global_placement -skip_initial_place -timing_driven -routability_driven -density 0.75 \
+    -keep_resize_below_overflow 0
+
+# A net whose loads lie in several channels gets one buffer at each channel's mouth, so that every
+# channel is fed from the spine. Otherwise the shortest tree runs north-south behind the macros,
+# where only the die's margin has vertical tracks.
+set dbu [$block getDbUnitsPerMicron]
+set mouths {}
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set west [expr {[$box xMin] < ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set x [expr {$west ? [$box xMax] + 5 * $dbu : [$box xMin] - 5 * $dbu}]
+    dict set mouths $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set feeds 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 3} continue
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        dict for {region mouth} $mouths {
+            lassign $mouth x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                dict lappend groups $region $iterm
+            }
+        }
+    }
+    if {[dict size $groups] < 2} continue
+    dict for {region loads} $groups {
+        lassign [dict get $mouths $region] x1 y1 x2 y2 x y
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "channel_feed_$feeds"]
+        set branch [odb::dbNet_create $block "channel_feed_net_$feeds"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$feed findITerm A] connect $net
+        [$feed findITerm X] connect $branch
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+        incr feeds
+    }
+}
+puts "place: $feeds buffers feed channels from their mouths"
+
+# The channel regions have done their work; repair buffers and legalization may use any row.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 detailed_placement
 
 # Legality, constraints and supplies
+global_connect
 check_placement -verbose
 check_setup -verbose
 check_power_grid -net VDD

@@ -17,8 +17,8 @@ proc scan_port_net {name} {
     return $net
 }
 
-# Each flip-flop is rebuilt as its scan flop under the same name and on the same nets, with
-# SCE on scan_en. SCD stays open until the chains are stitched.
+# Each flip-flop is rebuilt as its scan flop under the same name, on the same nets and in the
+# same placement group, with SCE on scan_en. SCD stays open until the chains are stitched.
 proc scan_swap {} {
     global scan_equivalent
     set block [ord::get_db_block]
@@ -35,9 +35,13 @@ proc scan_swap {} {
                 lappend connections [[$iterm getMTerm] getName] $net
             }
         }
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan_master [[ord::get_db] findMaster [dict get $scan_equivalent $master_name]]
         set inst [odb::dbInst_create $block $scan_master $name]
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
         foreach {pin net} $connections {
             [$inst findITerm $pin] connect $net
         }
@@ -47,13 +51,16 @@ proc scan_swap {} {
     puts "scan: $swapped flip-flops replaced by scan flops"
 }
 
-# The chains take equal shares of the flops, in vertical strips from west to east. Within a strip
-# the order snakes through bands from south to north. The first stage of the reset synchronizer
-# is always followed by its second stage, so that no chain ends on it.
+# The chains take equal shares of one path through all flops that never crosses a macro, since no
+# signal layer runs north-south over them: down the west wall channel by channel, each one out to
+# the west edge along its upper half and back along its lower half, up the spine in bands, and down
+# the east wall. The first stage of the reset synchronizer is always followed by its second stage,
+# so that no chain ends on it.
 proc scan_stitch {} {
     global scan_chains
     set block [ord::get_db_block]
     set enable [scan_port_net scan_en]
+    set dbu [$block getDbUnitsPerMicron]
 
     set flops {}
     foreach inst [$block getInsts] {
@@ -83,60 +90,81 @@ proc scan_stitch {} {
         error "scan: the reset synchronizer's two stages were not found"
     }
 
-    # Units to order: single flops, and the synchronizer pair as one
+    # Walls: the gaps between the macros of each side, from north to south
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set spine_left [$die xMin]
+    set spine_right [$die xMax]
+    set edges {west {} east {}}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $middle} {
+            set spine_left [expr {max($spine_left, [$box xMax])}]
+            dict lappend edges west [$box yMin] [$box yMax]
+        } else {
+            set spine_right [expr {min($spine_right, [$box xMin])}]
+            dict lappend edges east [$box yMin] [$box yMax]
+        }
+    }
+
+    # Order keys: zone, then position along the path within the zone
+    set band [expr {int(20.0 * $dbu)}]
     set units {}
     foreach inst $flops {
         if {$inst eq $second_stage} continue
         lassign [$inst getLocation] x y
-        if {$inst eq $first_stage} {
-            lappend units [list $x $y [list $first_stage $second_stage]]
-        } else {
-            lappend units [list $x $y [list $inst]]
-        }
-    }
-    set units [lsort -integer -index 0 $units]
-    set total [llength $flops]
-
-    # Scan ports from west to east along the south edge
-    set inputs {}
-    set outputs {}
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        lappend inputs [list [lindex [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] 1] $chain]
-    }
-    set port_order [lmap entry [lsort -integer -index 0 $inputs] {lindex $entry 1}]
-
-    set band [expr {int(20.0 * [$block getDbUnitsPerMicron])}]
-    set taken 0
-    set position 0
-    foreach chain $port_order {
-        set share [expr {($total * ($position + 1)) / $scan_chains - ($total * $position) / $scan_chains}]
-        set strip {}
-        set count 0
-        while {$count < $share && $taken < [llength $units]} {
-            set unit [lindex $units $taken]
-            lappend strip $unit
-            incr count [llength [lindex $unit 2]]
-            incr taken
-        }
-        set ordered {}
-        foreach unit $strip {
-            lassign $unit x y members
+        if {$x >= $spine_left && $x < $spine_right} {
             set row [expr {$y / $band}]
-            set key [expr {$row % 2 == 0 ? $x : -$x}]
-            lappend ordered [list $row $key $members]
+            set key [list 1 $row [expr {$row % 2 == 0 ? $x : -$x}]]
+        } else {
+            set side [expr {$x < $middle ? "west" : "east"}]
+            set outward [expr {$side eq "west" ? -$x : $x}]
+            set above [lsort -integer -decreasing [dict get $edges $side]]
+            set zone 0
+            set top [$die yMax]
+            set bottom [$die yMin]
+            foreach edge $above {
+                if {$edge <= $y} {
+                    set bottom $edge
+                    break
+                }
+                set top $edge
+                incr zone
+            }
+            set upper [expr {$y >= ($top + $bottom) / 2}]
+            set along [expr {$upper ? $outward : 1000000000 - $outward}]
+            set key [list [expr {$side eq "west" ? 0 : 2}] [expr {$side eq "west" ? $zone : $zone}] $along]
         }
-        set ordered [lsort -integer -index 1 $ordered]
-        set ordered [lsort -integer -index 0 $ordered]
-        set chain_flops {}
-        foreach entry $ordered {
-            lappend chain_flops {*}[lindex $entry 2]
+        set members [expr {$inst eq $first_stage ? [list $first_stage $second_stage] : [list $inst]}]
+        lappend units [list $key $members]
+    }
+    set units [lsort -command scan_compare $units]
+    set order {}
+    foreach unit $units {
+        lappend order {*}[lindex $unit 1]
+    }
+
+    # Equal shares; a cut never falls between the two synchronizer stages
+    set total [llength $order]
+    set start 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set end [expr {($total * ($chain + 1)) / $scan_chains}]
+        if {$end < $total && [lindex $order $end] eq $second_stage} {
+            incr end
         }
-        scan_connect $chain $chain_flops
-        incr position
+        scan_connect $chain [lrange $order $start [expr {$end - 1}]]
+        set start $end
     }
-    if {$taken != [llength $units]} {
-        error "scan: [expr {[llength $units] - $taken}] flops left out of the chains"
+}
+
+proc scan_compare {a b} {
+    foreach left [lindex $a 0] right [lindex $b 0] {
+        if {$left != $right} {
+            return [expr {$left < $right ? -1 : 1}]
+        }
     }
+    return 0
 }
 
 proc scan_connect {chain flops} {
