@@ -71,8 +71,11 @@ detailed_placement
 global_connect
 check_placement -verbose
 check_setup -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        check_power_grid -net [$net getName]
+    }
+}
 
 proc microns {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -201,8 +204,12 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 # Timing at the slow corner, and hold at the fast one
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew capacitance fanout} -digits 3 > $out/setup_paths.txt
-report_checks -path_delay max -corner slow -through [get_pins -hierarchical *u_state_*u_macro/*DIN*] -group_path_count 5 -digits 3 > $out/loop_paths.txt
-report_checks -path_delay max -corner slow -from [get_pins -hierarchical *u_state_*u_macro/*CLK] -group_path_count 5 -digits 3 >> $out/loop_paths.txt
+# The update loop: state read into the Kalman lane, through the lane, and back to the state macros
+set state [get_cells u_state_*]
+set lane [get_cells u_kalman_lane.*]
+report_checks -path_delay max -corner slow -from $state -to $lane -group_path_count 3 -digits 3 > $out/loop_paths.txt
+report_checks -path_delay max -corner slow -from $lane -to $lane -group_path_count 3 -digits 3 >> $out/loop_paths.txt
+report_checks -path_delay max -corner slow -from $lane -to $state -group_path_count 3 -digits 3 >> $out/loop_paths.txt
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $out/hold_paths.txt
 set wns [worst_slack -max -corner slow]
 set tns [total_negative_slack -max -corner slow]
