@@ -341,6 +341,14 @@ def fault_last(run):
             run.ready_low(t + frame_span(256, 128) - 70, 16)
         t = next_strobe(t, 256, 128)
 
+    # counts past saturation: 300 faulty sensors, then every sample weak beside 80 faulty sensors
+    run.strobe(t, 4)
+    run.packet(4, t + 300, faults=set(run.rng.sample(range(tm.SENSORS), 300)))
+    t = next_strobe(t, 256, 128)
+    run.registers({tm.AMP_THRESHOLD: 0xFFFF}, not_before=t - 200)
+    run.strobe(t, 5)
+    run.packet(5, t + 300, faults=set(run.rng.sample(range(tm.SENSORS), 80)))
+
 
 def bursts(run, frames, t, beats, delay=100):
     """Frames at the physical indices given, each followed by the given number of dropped strobes."""
@@ -525,10 +533,16 @@ def reset(run):
         run.beat(tm.config_record(data))
     run.config(tm.TABLE_LINEARITY, 20, payload)
     run.setup_registers(16)
+
+    # Mover 5's position beat comes inside the walk and is dropped, its covariance beat after the walk. The mover
+    # then starts from the position that the state memory kept through reset, in the buffer of parity 0.
+    position, covariance = run.state_payload(5, 1)
+    inside = [tm.config_record(tm.header_beat(tm.TABLE_STATE, 5, 1), header=True), tm.config_record(position)]
     run.strobe(t, 1)
-    run.packet(1, t + 300)
+    run.packet(1, t + 300, interleave={100: inside, tm.WALK_BEATS: [tm.config_record(covariance)]})
     t = next_strobe(t, 256, 16)
-    run.load_movers(range(16), 1, not_before=t - 200)
+    run.load_movers(range(5), 1, not_before=t - 200)
+    run.load_movers(range(6, 16), 1)
     run.strobe(t, 2)
     run.packet(2, t + 300)
     t = next_strobe(t, 256, 16)
@@ -556,9 +570,10 @@ def reset(run):
 
 
 def gap(run):
+    # in frames 15 to 20 movers 0 and 1 are both in the gap, so the first sensor after it closes both for mover 2
     segments = [(0, 0), (32, 38)]
-    run.platoon(6.0, 27.13, 0.41)
-    run.bring_up(2, -1, segments)
+    run.platoon(4.0, 22.6, 0.45)
+    run.bring_up(3, -1, segments)
     bursts(run, [(k, 0) for k in range(34)], 5000, 48)
 
 

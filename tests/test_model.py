@@ -338,6 +338,48 @@ def test_fault_on_the_last_beat_flags_every_beat():
     assert field(statuses(result)[0], 8, 8) == 1
 
 
+def test_fault_and_weak_counts_saturate():
+    movers = [header(0, 0, 1)] + payload(128) + [header(3, 0, 128)]
+    for mover in range(128):
+        movers += payload(*tm.state_beats((4 * mover + 1) << 16, 0, 64, 0, 16))
+    faulty = [tm.sample_record(0, faults=3, not_before=1000 if j == 0 else 0) for j in range(256)]
+    records = movers + faulty + [header(0, tm.AMP_THRESHOLD, 1)] + payload(0xFFFF) + packet(256, not_before=3600)
+    result = run(records, [900, 3500])
+    faults, weak = statuses(result)
+    assert (field(faults, 8, 8), field(faults, 24, 8)) == (255, 0)
+    assert (field(weak, 8, 8), field(weak, 24, 8)) == (0, 255)
+
+
+def test_sensor_after_a_gap_closes_two_movers_for_the_third():
+    # sensors 0 to 3 at positions 0 to 3, sensors from 4 on at 20 and up
+    registers = [header(0, 0, 2)] + payload(3, 2) + [header(0, tm.SEGMENT_BASE + 1, 1)] + payload(4 | 20 << 16)
+    maps = []
+    for sensor in (4, 5):
+        maps += [header(1, sensor, 1)] + payload(0, 0, 0, 0) + [header(2, sensor, 1)] + payload(*[40] * 4)
+    movers = [header(3, 0, 3)]
+    for position in (10, 14, 20):
+        movers += payload(*tm.state_beats(position << 16, 0, 64, 0, 16))
+    result = run(registers + maps + movers + packet(4, not_before=1000), [900])
+    assert [len(queue) for queue in result.frames[0].queues] == [0, 0, 2]
+
+
+def test_covariance_beat_alone_takes_the_position_kept_through_reset():
+    start = 700 << 16
+    load = [header(0, 0, 1)] + payload(1) + [header(3, 0, 1)] + payload(*tm.state_beats(start, 99, 64, 0, 16))
+    records = load + packet(4, not_before=1000) + [tm.reset_record(1500, 6), header(0, 0, 1)] + payload(1)
+    walk = packet(4, not_before=3000)
+    position, covariance = tm.state_beats(start + 5000, 7, 64, 0, 16)
+    records += walk[:2] + [header(3, 0, 1)] + payload(position) + walk[2:] + payload(covariance)
+    records += packet(4, not_before=5000)
+    result = run(records, [900, 2900, 4900])
+    beats = [data for tlast, tuser, data in result.output]
+    # After reset the parity is 0 again, so frame 1 predicts from the first load into buffer 1, where the
+    # covariance beat finds the mover's position; the dropped position beat counts as an error.
+    assert beats[2] == tm.estimate_beat(0, 0, 0, False)
+    assert beats[4] == tm.estimate_beat(0, start + 2 * 99, 99, True)
+    assert field(beats[5], 48, 8) == 1
+
+
 def test_close_events_are_reported_as_hazards():
     model = tm.TpeModel(18)
     result = model.run(packet(4, not_before=1000), [995])
