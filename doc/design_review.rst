@@ -12,22 +12,22 @@ Plan review
 ===  ===============================================================  ========  =====================================================  ====================================
 #    Failing case                                                     Severity  Fix                                                    Test or run
 ===  ===============================================================  ========  =====================================================  ====================================
-1    Estimates leave before the frame's fault flag is complete: a     high      Finals and emits wait for the end of the walk; the     Bench ``fault_last`` (planned)
+1    Estimates leave before the frame's fault flag is complete: a     high      Finals and emits wait for the end of the walk; the     Bench ``fault_last``
      fault on sensor 510 arrives near cycle 510, after about 80 of              flag is on every beat of the frame.
      128 estimates have left.
 2    A coasting mover's covariance wraps: with ``q22`` of one LSB     high      ``P11`` and ``P22`` saturate at ceilings, ``P12`` is   Bench ``coast``; model tests of the
-     ``P11`` passes 2^18 after 93 frames, and a wrapped ``K2`` is               clamped, ``S`` has a guard bit, ``P22`` is held at     predict clamps (planned)
+     ``P11`` passes 2^18 after 93 frames, and a wrapped ``K2`` is               clamped, ``S`` has a guard bit, ``P22`` is held at     predict clamps
      12.7 times too large.                                                      zero or above, and valid clears above a ceiling.
-3    Frames overlap when the estimate stream stalls across a strobe,  high      A strobe before the previous frame ends waits          Bench ``overrun`` (planned)
+3    Frames overlap when the estimate stream stalls across a strobe,  high      A strobe before the previous frame ends waits          Bench ``overrun``
      so a queue address is read and written in one cycle.                       (overrun); a further one is dropped and counted.
-4    A walk never ends or slips: a mover parked past sensor 511,      high      The walk ends at beat 256 or TLAST and closes every    Bench ``walk_end`` (planned)
+4    A walk never ends or slips: a mover parked past sensor 511,      high      The walk ends at beat 256 or TLAST and closes every    Bench ``walk_end``
      TLAST on beat 199, a missing strobe.                                       mover; short, long and outside beats are counted.
-5    Back-pressure has no path to the scheduler, so a 16-cycle        medium    Output credits: finals and emits need a reserved       Bench ``backpressure`` (planned);
+5    Back-pressure has no path to the scheduler, so a 16-cycle        medium    Output credits: finals and emits need a reserved       Bench ``backpressure``;
      ``tready`` drop overflows a small output FIFO.                             entry; the buffer holds 16 beats.                      RTL assertion on the buffer
-6    A mover-state packet right after the last sample is dropped      medium    Such a write waits until the frame ends; only a        Bench ``state_load`` (planned)
+6    A mover-state packet right after the last sample is dropped      medium    Such a write waits until the frame ends; only a        Bench ``state_load``
      because the frame is still running.                                        write during the walk is dropped and counted.
 7    Asynchronous reset moves SRAM inputs inside their 0.85 to        medium    Macro input registers have no reset and their enables  Netlist structure check (planned);
-     1.03 ns hold window.                                                       clear synchronously.                                   bench ``reset`` (planned)
+     1.03 ns hold window.                                                       clear synchronously.                                   bench ``reset``
 8    Nearly all logic lands in the spine, at 68 to 75% against a      medium    Densities derived in the plan; bin selection moves     First placement run records region
      56% start.                                                                 into the channels.                                     densities and overflow (planned)
 9    The loop undercounts the reciprocal and the 1.1 mm to the        medium    Table seed and one Newton step, 14-cycle loop, one     Placed slow-corner timing of the loop
@@ -36,7 +36,7 @@ Plan review
      peak.                                                                                                                             ``workload`` run's FIGUREs (planned)
 11   The L2/L3 channel would carry about 277 nets in 208 tracks.      medium    Bins selected in the channel; the sample stream gets   Global-route congestion map of the
                                                                                 its own opening in the west wall.                      first placement run (planned)
-12   Sensor index as position cannot represent a gap, so the router   medium    A segment table of up to eight segments.               Bench ``gap`` (planned)
+12   Sensor index as position cannot represent a gap, so the router   medium    A segment table of up to eight segments.               Bench ``gap``
      matches the wrong mover after one.
 13   A noise word cannot hold two bins of ``COV_WIDTH``-bit           low       Map fields are a fixed 16 bits, widened in the noise   Synthesis at ``COV_WIDTH`` 16 and 20
      variance and slope.                                                        unit.                                                  (planned)
@@ -50,20 +50,20 @@ Second review
 ===  ==============================================================  ========  =====================================================  ====================================
 #    Failing case                                                    Severity  Fix                                                    Test or run
 ===  ==============================================================  ========  =====================================================  ====================================
-R1   A missing or cut sample packet keeps the walk open, so the      high      A 512-cycle timeout without a sample beat ends the     Bench ``walk_end`` (planned)
+R1   A missing or cut sample packet keeps the walk open, so the      high      A 512-cycle timeout without a sample beat ends the     Bench ``walk_end``
      stream hangs or every later frame is one frame late.                      walk, ends a long frame's dropping, and starts a
                                                                                pending frame with an empty walk.
-R2   A mover lost while coasting takes its neighbour's sensors and   high      A lost flag, set when ``P11`` passes the validity      Bench ``coast`` (planned)
+R2   A mover lost while coasting takes its neighbour's sensors and   high      A lost flag, set when ``P11`` passes the validity      Bench ``coast``
      turns valid at the wrong pitch.                                           ceiling, keeps the mover invalid and out of the
                                                                                router until the host reloads it.
-R3   Dropped strobes take time out of the prediction, so a fast      high      Dropped strobes are counted and the next frame runs    Bench ``overrun`` (planned)
+R3   Dropped strobes take time out of the prediction, so a fast      high      Dropped strobes are counted and the next frame runs    Bench ``overrun``
      mover slips by a pitch while marked valid.                                one coast pass for each before its predict.
 R4   Reset asserted just before an edge lets a macro input register  medium    Reset is asserted synchronously too, through the same  Reset synchronizer structure and
      capture a mixed address with its enable still set.                        two stages, so macro inputs change only after an edge  recovery timing (planned)
                                                                                and a write under way keeps its address.
-R5   After a reset inside a configuration packet, payload is         medium    ``s_axis_tuser[1]`` marks headers; after reset,        Bench ``reset`` (planned)
+R5   After a reset inside a configuration packet, payload is         medium    ``s_axis_tuser[1]`` marks headers; after reset,        Bench ``reset``
      decoded as a header and overwrites another entry.                         payload is dropped until a header arrives.
-R6   Mover-state writes between a strobe and the frame's first       medium    The frame starts at the first sample beat after the    Bench ``state_load`` (planned)
+R6   Mover-state writes between a strobe and the frame's first       medium    The frame starts at the first sample beat after the    Bench ``state_load``
      sample are dropped, and two sections of the plan disagree on              strobe; earlier writes complete. One rule for writes
      writes after the walk.                                                    after the walk: they wait.
 ===  ==============================================================  ========  =====================================================  ====================================
@@ -75,10 +75,10 @@ Found while writing the specification
 #    Failing case                                                    Severity  Fix                                                    Test or run
 ===  ==============================================================  ========  =====================================================  ====================================
 S1   After power-up a mover that was never loaded holds a random     high      Loaded flags in registers, cleared by reset; an        Bench ``reset`` and ``mixed``
-     state, so it would enter the router's order at a random                   unloaded mover is excluded, and its estimate reads     (planned)
+     state, so it would enter the router's order at a random                   unloaded mover is excluded, and its estimate reads
      position and take other movers' sensors.                                  zero and invalid.
 S2   With ``P12`` clamped, ``K2 * P12`` can exceed ``P22``, so       medium    The update clamps ``P22`` at zero.                     Model tests of the update clamps
-     ``P22`` goes negative.                                                                                                           (planned)
+     ``P22`` goes negative.
 S3   Deciding ``s_axis_tready`` from the offered beat's TUSER would  medium    A two-beat skid buffer; ``s_axis_tready`` comes from   Port budget timing in the early
      leave 1.7 ns between two port budgets.                                    a register.                                            sign-off run (planned)
 S4   The bench cannot see the queue, so it cannot time the start of  low       The lane's latency to the queue is bounded at 32       ``workload`` FIGUREs (planned)
