@@ -235,7 +235,11 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# The openings carry only the two streams' wires, about 70 nets each, so no cell is placed there.
+# The openings carry only the two streams' wires, about 70 nets each, so no cell is placed there,
+# except at the east opening's outer end: there the estimate-valid and frame-fault output
+# registers sit next to their pins, with room for the spare cells of the metal-only ECO that will
+# gate one with the other.
+set eco_width 40.0
 foreach side {west east} {
     lassign [set ${side}_opening] low high
     if {$side eq "west"} {
@@ -243,10 +247,30 @@ foreach side {west east} {
         set right [microns [[[find_macro [lindex $west_wall 1]] getBBox] xMax]]
     } else {
         set left [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]]
-        set right $core_right
+        set right [expr {$core_right - $eco_width}]
     }
     odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
         [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+}
+
+# The two registers are the ones that drive estimate bit 0 (valid) and TUSER bit 0 (fault).
+lassign $east_opening low high
+set region [odb::dbRegion_create $block eco_outputs]
+odb::dbBox_create $region [expr {round(($core_right - $eco_width) * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round($high * $dbu)}]
+set group [odb::dbGroup_create $region eco_outputs]
+foreach port {m_axis_tdata[0] m_axis_tuser[0]} {
+    set register ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+            set register [$iterm getInst]
+        }
+    }
+    if {$register eq ""} {
+        error "floorplan: no register drives $port"
+    }
+    $group addInst $register
+    puts "floorplan: [$register getName] drives $port next to its pin"
 }
 
 # Pins: samples through the west opening, estimates through the east one, frame strobe,
