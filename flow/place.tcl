@@ -15,7 +15,7 @@ global_placement -skip_initial_place -timing_driven -routability_driven -density
 
 # A net whose loads lie in several channels gets one buffer at each channel's mouth, so that every
 # channel is fed from the spine. Otherwise the shortest tree runs north-south behind the macros,
-# where only the die's margin has vertical tracks.
+# where only the die's margin has vertical tracks. Clock nets are left to the clock tree.
 set dbu [$block getDbUnitsPerMicron]
 set mouths {}
 foreach region [$block getRegions] {
@@ -30,6 +30,10 @@ foreach net [$block getNets] {
     set groups {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+            set groups {}
+            break
+        }
         lassign [[$iterm getInst] getLocation] x y
         dict for {region mouth} $mouths {
             lassign $mouth x1 y1 x2 y2
