@@ -80,7 +80,11 @@ channel, since no signal layer runs north-south over a macro.
 Changes
 -------
 
-Each change was judged by a new placement and global route.
+Each change was judged by a new placement and global route. In ``runs.csv``, WNS and TNS are
+setup at the slow corner after placement, hold is the fast corner's before any hold repair,
+overflow is the route probe's total, and area is the placed standard-cell area. The runs marked
+``work tree`` ran on uncommitted flow scripts, which landed with ``fp6`` in ``6511e8f``, while the
+RTL was still changing underneath, so their cell areas differ a little.
 
 ============================  ========  ========  ==========================================================
 Run                           Overflow  WNS (ns)  Change
@@ -93,6 +97,7 @@ fp4-bin-selection             5,992     -0.845    bin selection and hold multipl
 fp5-openings-repair           3,843     0.651     openings kept free of cells, setup repair after placement
 fp6-channel-feeds             2,602     0.646     one buffer per channel on nets that reach several channels
 place-52f5528                 2,127     0.711     the same flow on the RTL of that commit
+place-e22237e                 2,841     0.533     ECO output registers at the east pins, clock nets without feeds
 ============================  ========  ========  ==========================================================
 
 ``fp2`` failed badly: buffers that the placer added while it sized and buffered joined no region,
@@ -110,7 +115,8 @@ was too narrow for its stream, so ``fp5`` widened it to 26 um and blocked it for
 The remaining overflow sat along the die's west and east edges. The bin selection signals reach
 both map channels of a wall, and their shortest trees ran north-south behind the macros, in the
 4.8 um margin between die and core. ``fp6`` splits such nets at placement with one buffer at each
-channel's mouth, 481 buffers in all. Global route then reads::
+channel's mouth, 481 buffers in all. (Nine of them went onto clock nets, which the clock tree
+should distribute; from ``e22237e`` on, clock nets are left out.) Global route then reads::
 
     Metal2          109496         49100           44.84%             0 /  7 / 433
     Metal3          220297        105692           47.98%             7 /  0 / 1144
