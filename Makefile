@@ -18,13 +18,14 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 all: place early check-floorplan eqcheck
 
-# A stage runs again only when the hash of its input files and settings differs from the one
-# it last finished with. Dates are not used, since the checkout is laid anew each session
-# while the build folder may survive. $(1) stage, $(2) input files, $(3) settings, $(4) command.
+# A stage runs again only when the hash of its input files and settings differs from the one it
+# last finished with, or an output is missing. Dates are not used, since the checkout is laid anew
+# each session while the build folder may survive. $(1) stage, $(2) input files, $(3) settings,
+# $(4) command, $(5) outputs.
 define stage
 	@mkdir -p $(BUILD)/$(1)
 	@hash=$$( { sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum | cut -c1-64 ) && \
-	if [ "$$(cat $(BUILD)/$(1)/stamp 2>/dev/null)" = "$$hash" ]; then \
+	if [ "$$(cat $(BUILD)/$(1)/stamp 2>/dev/null)" = "$$hash" ] && ls $(5) > /dev/null 2>&1; then \
 	    echo "$(1): inputs unchanged since the last run"; \
 	else \
 	    rm -f $(BUILD)/$(1)/stamp && echo "$(1): running" && \
@@ -36,23 +37,26 @@ LAYOUT_SETTINGS = $(LAYOUT_VERSION) threads=$(THREADS)
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl constraints/func.sdc,$(SYNTH_VERSION) threads=$(THREADS),\
-	    $(call run_synth,$(BUILD)/synth))
+	    $(call run_synth,$(BUILD)/synth),$(BUILD)/synth/$(TOP).v)
 
 floorplan: synth
 	$(call stage,floorplan,$(BUILD)/synth/$(TOP).v tools/floorplan.tcl flow/setup.tcl flow/floorplan.tcl \
 	    flow/scan.tcl flow/pdn.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
-	    $(call run_layout,floorplan,$(BUILD)/floorplan,FLOW_NETLIST=$(BUILD)/synth/$(TOP).v))
+	    $(call run_layout,floorplan,$(BUILD)/floorplan,FLOW_NETLIST=$(BUILD)/synth/$(TOP).v),\
+	    $(BUILD)/floorplan/floorplan.odb $(BUILD)/floorplan/floorplan.def)
 
 place: floorplan
 	$(call stage,place,$(BUILD)/floorplan/floorplan.def tools/place.tcl flow/setup.tcl flow/scan.tcl \
 	    flow/place.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
-	    $(call run_layout,place,$(BUILD)/place,FLOW_DB=$(BUILD)/floorplan/floorplan.odb))
+	    $(call run_layout,place,$(BUILD)/place,FLOW_DB=$(BUILD)/floorplan/floorplan.odb),\
+	    $(BUILD)/place/place.odb $(BUILD)/place/place.def $(BUILD)/place/$(TOP).v)
 
 # Global route of the placed design, to judge the floorplan by its congestion
 route-probe: place
 	$(call stage,route-probe,$(BUILD)/place/place.def tools/route-probe.tcl flow/setup.tcl flow/route_probe.tcl \
 	    constraints/func.sdc,$(LAYOUT_SETTINGS),\
-	    $(call run_layout,route-probe,$(BUILD)/route-probe,FLOW_DB=$(BUILD)/place/place.odb))
+	    $(call run_layout,route-probe,$(BUILD)/route-probe,FLOW_DB=$(BUILD)/place/place.odb),\
+	    $(BUILD)/route-probe/congestion.rpt)
 
 # Constraints of both modes on the placed layout
 early: place
@@ -65,7 +69,7 @@ check-floorplan: place
 
 eqcheck: place
 	$(call stage,equiv,$(BUILD)/place/$(TOP).v $(RTL) tools/eqcheck.yaml tools/equiv_netlist.tcl,\
-	    $(EQUIV_VERSION) $(SYNTH_VERSION) threads=$(THREADS),$(call run_equiv,$(EQUIV_DIR)))
+	    $(EQUIV_VERSION) $(SYNTH_VERSION) threads=$(THREADS),$(call run_equiv,$(EQUIV_DIR)),$(EQUIV_DIR)/report.json)
 
 picture: place
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$(BUILD)/place/layout.png \
