@@ -60,9 +60,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Macro walls, listed from north to south, on the horizontal track grid. Each macro has its pins on its bottom edge in R0, so
-# R0 faces the pins south and MX faces them north. Pairs face each other across a channel, and
-# back-to-back macros are separated only by a keep-out.
+# Macro walls, listed from north to south and placed on the horizontal track grid. Each macro has
+# its pins on its bottom edge, so R0 faces them south and MX north. Pairs face each other across a
+# channel, and back-to-back macros are separated only by a keep-out.
 set west_wall {u_lin_0 u_lin_1 u_lin_2 u_lin_3 u_state_0 u_state_1 u_queue_0}
 set east_wall {u_noise_0 u_noise_1 u_noise_2 u_noise_3 u_state_2 u_state_3 u_queue_1}
 
