@@ -14,7 +14,8 @@ include tools/tools.mk
 # The equivalence checker refuses paths through the build link
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
-.PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean
+.PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean \
+	ci model-tests bench check-macro-inputs reset-check scan-shift
 
 all: place early check-floorplan eqcheck
 
@@ -74,6 +75,28 @@ eqcheck: place
 picture: place
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$(BUILD)/place/layout.png \
 	    PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# Model tests, and the bench with coverage and mutants under the sign-off command
+model-tests:
+	python3 -m pytest -q tests/test_model.py
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
+
+# Project checks that the sign-off command does not make
+check-macro-inputs: place
+	python3 scripts/check_macro_inputs.py $(BUILD)/place/$(TOP).v
+
+reset-check: place
+	tools/reset_check.sh build/checks/reset_rtl
+	tools/reset_check.sh build/checks/reset_placed $(BUILD)/place/$(TOP).v
+
+scan-shift: place
+	tools/scan_shift.sh build/checks/scan_shift $(BUILD)/place/$(TOP).v
+
+# Everything that continuous integration runs, with a count of passed and failed steps
+ci:
+	scripts/ci.sh model-tests bench all check-macro-inputs reset-check scan-shift
 
 clean:
 	rm -rf $(BUILD)

@@ -9,7 +9,7 @@ Usage: check_macro_inputs.py NETLIST.v
 import re
 import sys
 
-PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|dlyb|inv|clkbuf)_")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf_|dlygate|dlyb|inv_|clkbuf_)")
 REGISTER = re.compile(r"^sg13g2_s?df")
 TIE_HIGH = re.compile(r"^sg13g2_tiehi$")
 TIE_LOW = re.compile(r"^sg13g2_tielo$")
