@@ -26,20 +26,23 @@ Plan review
      ``tready`` drop overflows a small output FIFO.                             entry; the buffer holds 16 beats.                      RTL assertion on the buffer
 6    A mover-state packet right after the last sample is dropped      medium    Such a write waits until the frame ends; only a        Bench ``state_load``
      because the frame is still running.                                        write during the walk is dropped and counted.
-7    Asynchronous reset moves SRAM inputs inside their 0.85 to        medium    Macro input registers have no reset and their enables  Netlist structure check (planned);
-     1.03 ns hold window.                                                       clear synchronously.                                   bench ``reset``
-8    Nearly all logic lands in the spine, at 68 to 75% against a      medium    Densities derived in the plan; bin selection moves     First placement run records region
-     56% start.                                                                 into the channels.                                     densities and overflow (planned)
-9    The loop undercounts the reciprocal and the 1.1 mm to the        medium    Table seed and one Newton step, 14-cycle loop, one     Placed slow-corner timing of the loop
-     state macros.                                                              multiply a cycle, transport stages.                    (planned); RTL loop assertion
+7    Asynchronous reset moves SRAM inputs inside their 0.85 to        medium    Macro input registers have no reset and their enables  ``scripts/check_macro_inputs.py`` on the
+     1.03 ns hold window.                                                       clear synchronously.                                   placed netlist; bench ``reset``
+8    Nearly all logic lands in the spine, at 68 to 75% against a      medium    Densities derived in the plan; bin selection moves     Region densities and overflow in
+     56% start.                                                                 into the channels.                                     ``runs/floorplan.rst``: spine 65%, map
+                                                                                                                                       channels 76 to 80%
+9    The loop undercounts the reciprocal and the 1.1 mm to the        medium    Table seed and one Newton step, 14-cycle loop, one     Placed loop timing in
+     state macros.                                                              multiply a cycle, transport stages.                    ``runs/place_timing.rst`` (+0.75 ns in
+                                                                                                                                       the lane); RTL loop assertion
 10   Averaging power over the whole frame hides a sixth of the        medium    Peak power over the interval in which both lanes run.  Power run window from the
      peak.                                                                                                                             ``workload`` run's FIGUREs (planned)
-11   The L2/L3 channel would carry about 277 nets in 208 tracks.      medium    Bins selected in the channel; the sample stream gets   Global-route congestion map of the
-                                                                                its own opening in the west wall.                      first placement run (planned)
+11   The L2/L3 channel would carry about 277 nets in 208 tracks.      medium    Bins selected in the channel; the sample stream gets   Route probes in ``runs/floorplan.rst``:
+                                                                                its own opening in the west wall.                      mouths from 413 to 160 nets; overflow
+                                                                                                                                       2,841 still open
 12   Sensor index as position cannot represent a gap, so the router   medium    A segment table of up to eight segments.               Bench ``gap``
      matches the wrong mover after one.
-13   A noise word cannot hold two bins of ``COV_WIDTH``-bit           low       Map fields are a fixed 16 bits, widened in the noise   Synthesis at ``COV_WIDTH`` 16 and 20
-     variance and slope.                                                        unit.                                                  (planned)
+13   A noise word cannot hold two bins of ``COV_WIDTH``-bit           low       Map fields are a fixed 16 bits, widened in the noise   Trial synthesis at ``COV_WIDTH`` 16 to 20
+     variance and slope.                                                        unit.                                                  in ``runs/cov_width.rst``
 14   Position, velocity, mover and valid took 72 bits of a 64-bit     low       32 + 24 + 7 + 1 bits.                                  Interface document's beat table;
      beat.                                                                                                                             bench field checks
 ===  ===============================================================  ========  =====================================================  ====================================
@@ -58,9 +61,9 @@ R2   A mover lost while coasting takes its neighbour's sensors and   high      A
                                                                                router until the host reloads it.
 R3   Dropped strobes take time out of the prediction, so a fast      high      Dropped strobes are counted and the next frame runs    Bench ``overrun``
      mover slips by a pitch while marked valid.                                one coast pass for each before its predict.
-R4   Reset asserted just before an edge lets a macro input register  medium    Reset is asserted synchronously too, through the same  Reset synchronizer structure and
-     capture a mixed address with its enable still set.                        two stages, so macro inputs change only after an edge  recovery timing (planned)
-                                                                               and a write under way keeps its address.
+R4   Reset asserted just before an edge lets a macro input register  medium    Reset is asserted synchronously too, through the same  Crossing check passes with the
+     capture a mixed address with its enable still set.                        two stages, so macro inputs change only after an edge  synchronizer's structure (placed
+                                                                               and a write under way keeps its address.               netlist); recovery +2.9 ns placed
 R5   After a reset inside a configuration packet, payload is         medium    ``s_axis_tuser[1]`` marks headers; after reset,        Bench ``reset``
      decoded as a header and overwrites another entry.                         payload is dropped until a header arrives.
 R6   Mover-state writes between a strobe and the frame's first       medium    The frame starts at the first sample beat after the    Bench ``state_load``
@@ -79,9 +82,10 @@ S1   After power-up a mover that was never loaded holds a random     high      L
      position and take other movers' sensors.                                  zero and invalid.
 S2   With ``P12`` clamped, ``K2 * P12`` can exceed ``P22``, so       medium    The update clamps ``P22`` at zero.                     Model tests of the update clamps
      ``P22`` goes negative.
-S3   Deciding ``s_axis_tready`` from the offered beat's TUSER would  medium    A two-beat skid buffer; ``s_axis_tready`` comes from   Port budget timing in the early
-     leave 1.7 ns between two port budgets.                                    a register.                                            sign-off run (planned)
-S4   The bench cannot see the queue, so it cannot time the start of  low       The lane's latency to the queue is bounded at 32       ``workload`` FIGUREs (planned)
+S3   Deciding ``s_axis_tready`` from the offered beat's TUSER would  medium    A two-beat skid buffer; ``s_axis_tready`` comes from   Early sign-off run passes port budgets
+     leave 1.7 ns between two port budgets.                                    a register.                                            in both modes
+S4   The bench cannot see the queue, so it cannot time the start of  low       The lane's latency to the queue is bounded at 32       ``workload`` FIGUREs; lane latency 15
+                                                                               cycles
      the peak-power window itself.                                             cycles, and the window starts that long after the
                                                                                first sample beat.
 ===  ==============================================================  ========  =====================================================  ====================================

@@ -417,7 +417,41 @@ west wall, the noise maps, the covariance state and Q1 in the east wall, and the
 Macros face each other in pairs across 44 um channels; the state and queue macros sit flush with the die edge, so the
 spine widens where the Kalman lane sits. The sample stream enters through its own opening in the west wall, the
 estimates leave on the east edge, the strobe, clock and reset come from the north, and scan from the south.
-The sizes and densities are derived in the flow's floorplan record once the first synthesis has given the cell area.
+Sizes
+^^^^^
+
+Utilization is the standard-cell area, counted with scan flops, over the core area outside the macros. The first
+synthesis at ``COV_WIDTH`` 16 gave 39,939 cells, 7,776 of them registers, and 795,823 um2 once every register is a
+scan flop. The 14 macros take 1,887,186 um2. At 56% the core outside the macros is 795,823 / 0.56 = 1,421,113 um2,
+so the core is 3,308,299 um2, which at 3:2 is 2228.6 x 1485.5 um, and the die with its 4.8 um margin is
+2238.2 x 1493.1 um. The plan's first estimate (2150 x 1434 um for 0.67 mm2 of cells) grew by 4% on each side,
+because the RTL came out larger than the planned 33,000 cells.
+
+Each wall stacks 1,259.1 um of macros in the 1,485.5 um core, which leaves 226.5 um for its gaps. The stream opening
+takes 26 um (its 70 pins at one track pitch, and as many tracks again for their wires), the two back-to-back joints
+4 um each, and each of the four channels gets 30 um plus a share of the rest in proportion to its cells:
+
+===================  ========  ======================================================  =========
+Gap                  Height    Holds                                                   Density
+===================  ========  ======================================================  =========
+L0/L1, N0/N1         55.6 um   Input and capture registers of two maps, bin selection  76 to 80%
+L2/L3, N2/N3         55.6 um   The same                                                76 to 80%
+S0/S1, S2/S3         43.6 um   Input and capture registers of two state macros         65 to 67%
+Q0, Q1 to the edge   37.4 um   Input and capture registers of a queue macro            31 to 37%
+Openings             26 um     Sample stream (west), estimates (east), no cells        0%
+Spine                          Lanes, router, queue, scheduler, control                65%
+===================  ========  ======================================================  =========
+
+The densities are those of the first placements (the floorplan run record). The spine runs at 65%, below the 68 to
+75% that the review feared, because the channels hold their bin selection, about 0.16 mm2 of cells. A map channel of
+55.6 um has about 260 horizontal tracks on Metal3 and Metal5, and after bin selection only 160 nets leave it.
+
+Budgets
+^^^^^^^
+
+The update loop is 14 cycles against the servo's 16, which leaves two cycles should the transport to the state
+macros need another stage. At placement the read transport has 6.5 ns of slack, the lane's multiply stages 0.75 ns
+and the write-back transport 4.2 ns. The IR limit at peak power is 2% / 1.25 = 1.6% of 1.2 V, 19 mV.
 
 Power
 -----
