@@ -51,7 +51,7 @@ module tpe_stream_out (
   localparam int DEPTH = 14;
 
   // buffer of position, velocity and valid flag; one clock gate for each entry
-  logic [DEPTH-1:0][56:0] buffer;
+  logic [15:0][56:0]      buffer;
   logic [3:0]             write_pointer;
   logic [3:0]             read_pointer;
   logic [3:0]             buffer_count;
@@ -86,6 +86,12 @@ module tpe_stream_out (
     end
 
     assign buffer[k] = entry_q;
+  end
+
+  // The pointers wrap at DEPTH, so the last slots of the 4-bit read index are never selected. They read zero
+  // rather than an unknown, so that the read multiplexer has a defined value for every index.
+  for (genvar k = DEPTH; k < 16; k++) begin : g_unused
+    assign buffer[k] = '0;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
