@@ -1,0 +1,63 @@
+Rubellite-TPE integration notes
+===============================
+
+Rubellite-TPE is delivered as a hard block: a filled GDS with its abstract (LEF), timing models (Liberty) for the slow,
+typical and fast corners, the final netlist, extracted parasitics (SPEF) and the constraints by mode (SDC). This page
+gives what the chip needs to place, feed, clock and test it. Port behaviour is in the Rubellite-TPE interface document,
+and the block's own design in the Rubellite-TPE plan.
+
+Placement and pins
+------------------
+
+The block is a 3:2 rectangle, long side east-west. Its pins sit on the edges that face their partners:
+
+=====  ==========================================================================
+Edge   Pins
+=====  ==========================================================================
+West   ``s_axis_*`` (sample stream from the converter front end), in an opening between the second and third linearity map
+North  ``clk``, ``rst_n``, ``frame_strobe``
+East   ``m_axis_*`` (estimate stream to the servo block), in an opening between the second and third noise map
+South  ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  ==========================================================================
+
+Signals use Metal1 to Metal5 inside the block. The block's grid uses Metal5 and TopMetal1, and TopMetal2 is left to
+the chip.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, both on TopMetal1 straps that run north to south across the
+block. The chip feeds each rail through five taps on the north edge and five on the south edge, evenly spaced, from
+TopMetal2. The block's static drop is budgeted at 1.6% of the supply at the block's peak power (2% at 1.25 times peak).
+The chip's own drop down to the taps comes on top of this and must be budgeted at the chip level.
+
+Clocks and modes
+----------------
+
+=======  ==========  ============  =================================================================
+Mode     Clock       Period        Setting of the test ports
+=======  ==========  ============  =================================================================
+func     core_clk    8.333 ns      ``test_mode`` and ``scan_en`` low
+shift    scan_clk    40 ns         ``test_mode`` and ``scan_en`` high; the tester's clock on ``clk``
+=======  ==========  ============  =================================================================
+
+Both clocks enter on ``clk``; the chip's clock selection chooses between them. Port delays are stated against the
+mean clock arrival at the block's registers, so the block's own clock insertion delay is part of the abstract's
+timing arcs. Setup uncertainty is 250 ps and hold uncertainty 50 ps.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin. The block samples it with a two-stage synchronizer on ``clk`` for both
+assertion and release, so ``clk`` must run while reset is asserted, and reset takes effect two edges after
+``rst_n`` changes. ``rst_n`` is bounded by a 5 ns maximum delay from the pin to the synchronizer. In scan mode the
+synchronizer is bypassed.
+
+After reset the block needs its registers, mover count and mover states loaded again before it sends estimates. The
+maps survive reset.
+
+Scan
+----
+
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location, with every flip-flop of the block
+on a chain. In shift mode the clock gates are held open by ``scan_en``.
