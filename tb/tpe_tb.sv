@@ -361,8 +361,9 @@ module tpe_tb;
       record_index++;
     end
 
-    // output beat moves
-    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    // output beat moves. The initial reset takes effect at the second edge with rst_n low, so the outputs are
+    // judged from the edge after it: before then the registers hold their random power-up values.
+    if (m_axis_tvalid === 1'b1 && m_axis_tready && cycle >= -6) begin
       if (expect_index >= expect_count)
         report(cycle, $sformatf("extra beat %0d: %h (%s)", expect_index, beat, describe(beat)));
       else begin
