@@ -11,6 +11,38 @@ proc is_tie {master} {
     expr {[$master getName] in {sg13g2_tiehi sg13g2_tielo}}
 }
 
+# A spare flop may take its clock from the tree, so that a metal-only change can use it: the net
+# must lead back to the clk port through buffers, inverters and clock gates alone.
+proc on_clock_tree {net} {
+    for {set hop 0} {$hop < 64} {incr hop} {
+        foreach port [$net getBTerms] {
+            return [expr {[$port getName] eq "clk"}]
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {[llength $drivers] != 1} {
+            return 0
+        }
+        set driver [lindex $drivers 0]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_(buf|clkbuf|inv|clkinv)_} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return 0
+        }
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -59,6 +91,9 @@ foreach inst $spares {
                 continue
             }
             if {[$net getSigType] in {POWER GROUND}} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+                if {[on_clock_tree $net]} continue
+            }
             set ties 0
             set others {}
             foreach driver [$net getITerms] {

@@ -65,9 +65,10 @@ proc physical_only {master} {
     return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}}]
 }
 
-# Spare cells and the tie cells of their groups are named spare_g<group>_...
+# Spare cells and the tie cells of their groups are named spare_<group>_<cell>, the group being
+# a number or a word without underscores (spare_12_nand2, spare_g12_nand2_0, spare_eco_and2)
 proc spare_group {inst} {
-    if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} {
+    if {[regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> group]} {
         return $group
     }
     return ""

@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
     dict set squares $key [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
 }
 
-# One tie cell, a nand2 and a flop a group, every input on the tie cell
+# One tie cell, a nand2 and a flop a group, the flop clocked from clk and every other input on the
+# tie cell
+set clock [[$block findBTerm clk] getNet]
 set group 0
 set kept 0
 foreach key [lsort -dictionary [dict keys $squares]] {
@@ -44,7 +46,9 @@ foreach key [lsort -dictionary [dict keys $squares]] {
     foreach {kind master} {nand2 sg13g2_nand2_1 dfrbp sg13g2_dfrbp_1} {
         set inst [odb::dbInst_create $block [$db findMaster $master] "spare_g${group}_${kind}_0"]
         foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                $iterm connect $clock
+            } elseif {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
                 $iterm connect $low
             }
         }
@@ -67,6 +71,11 @@ switch $case {
     logic_input {
         [$victim findITerm B] disconnect
         [$victim findITerm B] connect [[$block findBTerm frame_strobe] getNet]
+    }
+    clock_from_logic {
+        set flop [$block findInst spare_g1_dfrbp_0]
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect [[$block findBTerm frame_strobe] getNet]
     }
     output_on_logic {
         set net [odb::dbNet_create $block spare_g1_out]
