@@ -15,7 +15,8 @@ include tools/tools.mk
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean \
-	ci model-tests bench check-macro-inputs reset-check scan-shift
+	ci model-tests bench check-macro-inputs reset-check scan-shift \
+	check-utilization check-clock-skew check-decap check-spares check-xor project-checks
 
 all: place early check-floorplan eqcheck
 
@@ -93,6 +94,39 @@ reset-check: place
 
 scan-shift: place
 	tools/scan_shift.sh build/checks/scan_shift $(BUILD)/place/$(TOP).v
+
+# Layout targets that the sign-off command does not measure, on the final layout by default.
+# Each check prints its figure and fails when an input is missing.
+CHECKS        ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_NETLIST ?= $(BUILD)/synth/$(TOP).v
+FINAL_DEF     ?= $(BUILD)/final/$(TOP).def
+CLOCK_DEF     ?= $(FINAL_DEF)
+CLOCK_SPEF    ?= $(wildcard $(BUILD)/final/$(TOP).spef)
+PRE_ECO_GDS   ?= $(BUILD)/final/$(TOP).gds
+ECO_GDS       ?= $(BUILD)/eco/$(TOP).gds
+
+# $(1) script, $(2) log name, $(3) environment
+run_check = mkdir -p $(CHECKS) && env $(3) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/$(1) \
+	> $(CHECKS)/$(2).log 2>&1; status=$$?; grep -v '^\[INFO' $(CHECKS)/$(2).log; exit $$status
+
+check-utilization:
+	$(call run_check,check_utilization.tcl,utilization,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DEF=$(FINAL_DEF))
+
+check-clock-skew:
+	$(call run_check,check_clock_skew.tcl,clock_skew,CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF))
+
+check-decap:
+	$(call run_check,check_decap.tcl,decap,CHECK_DEF=$(FINAL_DEF))
+
+check-spares:
+	$(call run_check,check_spares.tcl,spares,CHECK_DEF=$(FINAL_DEF))
+
+check-xor:
+	python3 scripts/xor_base_layers.py --threads $(CHECK_THREADS) $(PRE_ECO_GDS) $(ECO_GDS)
+
+project-checks:
+	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares check-xor
 
 # Everything that continuous integration runs, with a count of passed and failed steps
 ci:
