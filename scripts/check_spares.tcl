@@ -154,7 +154,11 @@ foreach entry $centres {
 set worst 0.0
 set worst_cell ""
 set far 0
-foreach inst [$block getInsts] {
+if {[llength $centres] == 0} {
+    lappend failures "no spare group: no instance named spare_<group>_<cell>"
+    set worst Inf
+}
+foreach inst [expr {[llength $centres] ? [$block getInsts] : {}}] {
     set master [$inst getMaster]
     if {[$master isBlock] || [physical_only $master] || [spare_group $inst] ne ""} continue
     lassign [centre $inst] x y
@@ -196,7 +200,9 @@ foreach line $failures {
 dict for {kind count} $kinds {
     puts [format "%-20s %5d" $kind $count]
 }
-puts [format "worst distance %.1f um at %s" $worst $worst_cell]
+if {$worst_cell ne ""} {
+    puts [format "worst distance %.1f um at %s" $worst $worst_cell]
+}
 set ok [expr {[llength $failures] == 0}]
 puts [format "check_spares: %s, %d spares in %d groups, %.2f%% of %d instances (%s to %s%%), %d inputs not tied, %d outputs on logic, worst distance %s um (%.0f), %d cells out of reach" \
     [expr {$ok ? "pass" : "FAIL"}] [llength $spares] [dict size $groups] $share $design {*}$share_range \
