@@ -99,7 +99,8 @@ GDS pair, a Metal2 wire and a Via1 added    xor pass, 0 of 5 base layers differ 
 GatPoly of a cell moved by 10 nm            ``fail GatPoly.drawing 5/0: 200 polygons,    1
                                             2.200 um2``
 An Activ fill shape removed                 ``fail Activ.filler 1/22: 1 polygons``       1
-A TopMetal1 strap widened                   ``fail TopMetal1.drawing 126/0: 1 polygons`` 1
+A TopMetal1 strap widened                   ``fail TopMetal1.drawing 126/0``, one        1
+                                            polygon of 16 um2
 Default paths, before the final layout      each check: ``... is missing or empty``;     1
 exists (``make project-checks``)            ``ci: 0 passed, 5 failed``
 ==========================================  ===========================================  ======
