@@ -2,6 +2,7 @@
 
 import filecmp
 import math
+import random
 import subprocess
 import sys
 from pathlib import Path
@@ -75,6 +76,17 @@ def test_noise_variance():
     assert tm.noise_variance(12800, [(65000, 100)] * 8, 16) == 65000 + 39
 
 
+@pytest.mark.parametrize("width", WIDTHS)
+def test_noise_variance_clamps_at_every_width(width):
+    """The maps of sensors 139 and 141 in the clamps run. At a bin's lower edge (g = 0) the sum is the variance
+    alone, which reaches 2^C - 1 only at a width of 16, and is zero for the low map."""
+    for o in (1 << 7, 12800, -(3 << 15) + 5000):
+        assert tm.noise_variance(o, [(0xFFFF, 2000)] * 8, width) == (1 << width) - 1
+        assert tm.noise_variance(o, [(0, -2000)] * 8, width) == 1
+    assert tm.noise_variance(0, [(0xFFFF, 2000)] * 8, width) == 0xFFFF << (width - 16)
+    assert tm.noise_variance(0, [(0, -2000)] * 8, width) == 1
+
+
 # Kalman lane
 
 @pytest.mark.parametrize("width", WIDTHS)
@@ -129,6 +141,15 @@ def test_limits_convert_host_units():
     assert limits(16, p12_limit=100).p12_bound == 6
 
 
+@pytest.mark.parametrize("width", WIDTHS)
+def test_p12_limit_with_bit_19_set(width):
+    """Any limit with bit 19 set is at least 2^(C-1) after conversion, so the signed field's bound decides."""
+    for value in (0x80000, 0x8ABCD, 0xFFFFE):
+        assert limits(width, p12_limit=value).p12_bound == (1 << (width - 1)) - 1
+    assert limits(width, p12_limit=0x7FFFF).p12_bound == (1 << (width - 1)) - 1
+    assert limits(width, p12_limit=0x40000).p12_bound == 1 << (width - 2)
+
+
 def test_predict_moves_and_saturates():
     lim = limits(18, q11=400, q12=-40, q22=80, p11_ceiling=4000, p22_ceiling=2000, p12_limit=1200,
                  valid_ceiling=3600)
@@ -160,6 +181,18 @@ def test_lost_flag_is_set_above_the_valid_ceiling_and_kept():
     assert tm.predict(state, lim).lost is True
 
 
+@pytest.mark.parametrize("margin, lost", [(0, False), (-1, False), (1, True)])
+def test_p11_ceiling_at_or_below_the_valid_ceiling_never_marks_lost(margin, lost):
+    """A mover that coasts for many frames saturates P11 at its ceiling, which is lost only above the valid
+    ceiling."""
+    lim = limits(16, q11=16, q22=64, p11_ceiling=(4096 + margin) << 4, valid_ceiling=4096 << 4)
+    state = tm.MoverState(x=0, v=6554, lost=False, p11=4000, p12=500, p22=200)
+    for _ in range(50):
+        state = tm.predict(state, lim)
+    assert state.p11 == 4096 + margin
+    assert state.lost is lost
+
+
 def test_update_formulas_and_clamps():
     lim = limits(18)
     state = tm.MoverState(x=5 << 16, v=0, lost=False, p11=300, p12=200, p22=100)
@@ -177,9 +210,57 @@ def test_update_formulas_and_clamps():
     # with P12 near its limit K2 * P12 exceeds P22, which is held at zero
     state = tm.MoverState(x=0, v=0, lost=False, p11=1000, p12=900, p22=100)
     assert tm.update(state, 0, 10, lim).p22 == 0
-    # velocity saturates
+    # velocity saturates at both ends
     state = tm.MoverState(x=0, v=(1 << 23) - 10, lost=False, p11=1000, p12=1000, p22=5000)
     assert tm.update(state, 1 << 16, 10, lim).v == (1 << 23) - 1
+    state = tm.MoverState(x=0, v=10 - (1 << 23), lost=False, p11=1000, p12=1000, p22=5000)
+    assert tm.update(state, -(1 << 16) & tm.MASK32, 10, lim).v == -(1 << 23)
+
+
+@pytest.mark.parametrize("width", WIDTHS)
+def test_racing_mover_with_indefinite_covariance(width):
+    """Mover 1 of the clamps run: P12 loaded at its most negative value with P11 and P22 near zero."""
+    lim = limits(width, q11=16, q12=-32, q22=64, p11_ceiling=1 << 16, valid_ceiling=1 << 16, p12_limit=0x8ABCD)
+    shift = 20 - width
+    bound = (1 << (width - 1)) - 1
+    state = tm.MoverState(x=0, v=2000 - (1 << 23), lost=False, p11=16 >> shift, p12=-(1 << 19) >> shift, p22=0)
+    state = tm.predict(state, lim)
+    assert (state.p11, state.p12, state.lost) == (0, -bound, False)
+
+    # S = R, so P12 << shift and K2 both clamp, and K2 * P12 is far above P22
+    k1, k2 = tm.gains(state.p11, state.p12, 3, width)
+    assert (k1, k2) == (0, -(1 << (width + 1)))
+    new = tm.update(state, (state.x + 19660) & tm.MASK32, 3, lim)
+    assert (new.x, new.v, new.p11, new.p12, new.p22) == (state.x, -(1 << 23), 0, -bound, 0)
+
+    # mover 0: P12 at the positive bound, P11 held at its ceiling, which equals the valid ceiling
+    state = tm.MoverState(x=0, v=(1 << 23) - 2000, lost=False, p11=1024 >> shift, p12=0x7FFF0 >> shift,
+                          p22=256 >> shift)
+    state = tm.predict(state, lim)
+    assert (state.p11, state.p12, state.lost) == (lim.p11_ceiling, bound, False)
+    new = tm.update(state, (state.x + 19660) & tm.MASK32, 3, lim)
+    assert (new.v, new.p22) == ((1 << 23) - 1, 0)
+
+
+@pytest.mark.parametrize("width", WIDTHS)
+def test_update_reaches_no_clamp_of_the_covariance(width):
+    """K1 lies between 0 and 1 - 2^-C and K2 has the sign of P12, so an update moves P11 and P12 toward zero
+    without crossing it and never raises P22. Every clamp of the covariance in an update therefore comes from
+    the predict before it, and the lower clamps of P11 and P12 in an update cannot be reached."""
+    rng = random.Random(width)
+    bound = (1 << (width - 1)) - 1
+    full = (1 << width) - 1
+    corners = [(p11, p12, p22, r) for p11 in (0, 1, full) for p12 in (-bound, -1, 0, 1, bound)
+               for p22 in (0, full) for r in (1, full)]
+    randoms = [(rng.randrange(1 << width), rng.randint(-bound, bound), rng.randrange(1 << width),
+                rng.randrange(1, 1 << width)) for _ in range(20000)]
+    for p11, p12, p22, r in corners + randoms:
+        k1, k2 = tm.gains(p11, p12, r, width)
+        assert 0 <= k1 < 1 << width
+        assert k2 * p12 >= 0
+        assert 0 <= p11 - ((k1 * p11) >> width) <= p11
+        assert min(p12, 0) <= p12 - ((k1 * p12) >> width) <= max(p12, 0)
+        assert p22 - ((k2 * p12) >> width) <= p22
 
 
 # whole model: configuration and frame sequence
@@ -348,6 +429,31 @@ def test_fault_and_weak_counts_saturate():
     faults, weak = statuses(result)
     assert (field(faults, 8, 8), field(faults, 24, 8)) == (255, 0)
     assert (field(weak, 8, 8), field(weak, 24, 8)) == (0, 255)
+
+
+def test_position_beat_alone_leaves_a_mover_unloaded():
+    start = 700 << 16
+    position, covariance = tm.state_beats(start, 99, 64, 0, 16)
+    records = [header(0, 0, 1)] + payload(2) + [header(3, 0, 1)] + payload(position)
+    records += [header(3, 1, 1)] + payload(position, covariance) + packet(4, not_before=1000)
+    records += [header(3, 0, 1)] + payload(position, covariance) + packet(4, not_before=3000)
+    result = run(records, [900, 2900])
+    beats = [data for tlast, tuser, data in result.output]
+    assert beats[0] == tm.estimate_beat(0, 0, 0, False)
+    assert beats[1] == tm.estimate_beat(1, start + 99, 99, True)
+    # the header that cut mover 0's packet is the frame's one configuration error
+    assert (field(beats[2], 48, 8), field(beats[2], 56, 8)) == (1, 1)
+    assert beats[3] == tm.estimate_beat(0, start + 99, 99, True)
+    assert field(beats[5], 56, 8) == 2
+
+
+def test_error_and_dropped_beat_counts_saturate():
+    records = [header(0, 0, 1)] + payload(1) + payload(*range(300)) + packet(300)
+    records += packet(4, not_before=2000) + payload(7) + packet(4, not_before=4000)
+    result = run(records, [1900, 3900])
+    first, second = statuses(result)
+    assert (field(first, 48, 8), field(first, 40, 8)) == (255, 255)
+    assert (field(second, 48, 8), field(second, 40, 8)) == (1, 0)
 
 
 def test_sensor_after_a_gap_closes_two_movers_for_the_third():
