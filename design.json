@@ -37,7 +37,8 @@
       "+test=state_load",
       "+test=reset",
       "+test=gap",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=clamps"
     ],
     "timescale": "1ns/1ps"
   },

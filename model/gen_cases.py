@@ -349,6 +349,15 @@ def fault_last(run):
     run.strobe(t, 5)
     run.packet(5, t + 300, faults=set(run.rng.sample(range(tm.SENSORS), 80)))
 
+    # 300 configuration errors and 300 sample beats dropped outside a walk, both reported as 255
+    t = next_strobe(t, 256, 128) + 800
+    for index in range(300):
+        run.beat(tm.config_record(index, not_before=t - 1000 if index == 0 else 0))
+    run.registers({tm.AMP_THRESHOLD: 0})
+    run.packet(6, 0, beats=300)
+    run.strobe(t, 6)
+    run.packet(6, t + 300)
+
 
 def bursts(run, frames, t, beats, delay=100):
     """Frames at the physical indices given, each followed by the given number of dropped strobes."""
@@ -637,6 +646,50 @@ def mixed(run):
         t = next_strobe(t, 256, 32)
 
 
+def clamps(run):
+    # movers 0 and 1 race at the velocity limit, 2 has only its position beat, 3 tracks, 4 coasts past sensor 511
+    start = (20.0, 60.0, 100.2, 140.1, 600.0)
+    run.truth = lambda mover, k: (start[mover] + 0.3 * (mover < 2) + 0.1 * k, 0.1)
+    run.untracked = lambda mover, k: mover < 2
+    run.physical = 5
+    run.setup_registers(5, extra={tm.Q12: -32 & tm.ALL_ONES, tm.P11_CEILING: 1 << 16, tm.VALID_CEILING: 1 << 16,
+                                  tm.P12_LIMIT: 0x8ABCD})
+    run.maps()
+
+    # variances that clamp at 2^C - 1 under sensor 139 and at 1 under sensor 141
+    run.config(tm.TABLE_NOISE, 139, run.noise_payload(139, [(0xFFFF, 2000)] * 8))
+    run.config(tm.TABLE_NOISE, 141, run.noise_payload(141, [(0, -2000)] * 8))
+
+    run.config(tm.TABLE_STATE, 2, [run.state_payload(2, -1)[0]], entries=1)
+
+    # Mover 3 starts with P12 squared far above P11 P22, so its first update takes K2 P12 past P22, which is
+    # held at zero. It is then tracked through the run, where a wrapped P22 would show in its velocity.
+    payload = list(tm.state_beats(fixed(start[3] - 0.1) & tm.MASK32, fixed(0.1), 16000, 14400, 1600))
+    payload += tm.state_beats(fixed(start[4] - 0.1) & tm.MASK32, fixed(0.1), 64000, 8000, 3200)
+    run.config(tm.TABLE_STATE, 3, payload)
+
+    # Movers 0 and 1 are loaded again before every frame, so that they predict to 0.3 pitch short of their
+    # magnets with a velocity 2,000 LSB inside its limit. Mover 0's P12 sits at the limit and mover 1's below
+    # it, with P11 and P22 far too small for either.
+    def race(k, not_before):
+        payload = []
+        for mover, velocity, covariance in ((0, (1 << 23) - 2000, (1024, 0x7FFF0, 256)),
+                                            (1, 2000 - (1 << 23), (16, -(1 << 19), 0))):
+            x = (fixed(start[mover] + 0.1 * k) - velocity) & tm.MASK32
+            payload += tm.state_beats(x, velocity, *covariance)
+        run.config(tm.TABLE_STATE, 0, payload, not_before=not_before)
+
+    t = 6000
+    for k in range(6):
+        race(k, t - 200)
+        if k == 3:
+            run.registers({tm.P11_CEILING: 3 << 14})
+            run.load_movers([2], k - 1)
+        run.strobe(t, k)
+        run.packet(k, t + 300)
+        t = next_strobe(t, 256, 5)
+
+
 RUNS = {
     "workload": workload,
     "fault_last": fault_last,
@@ -648,6 +701,7 @@ RUNS = {
     "reset": reset,
     "gap": gap,
     "mixed": mixed,
+    "clamps": clamps,
 }
 
 
