@@ -101,6 +101,10 @@ GatPoly of a cell moved by 10 nm            ``fail GatPoly.drawing 5/0: 200 poly
 An Activ fill shape removed                 ``fail Activ.filler 1/22: 1 polygons``       1
 A TopMetal1 strap widened                   ``fail TopMetal1.drawing 126/0``, one        1
                                             polygon of 16 um2
+Full-size GDS of the filled case (placed,   xor pass, 0 of 13 base layers differ, in     0
+no wires) against itself                    54 s
+The same with one nand2 moved by 0.48 um    ``fail Activ.drawing 1/0: 4 polygons``,      1
+                                            GatPoly, Cont and pSD alike, in 67 s
 Default paths, before the final layout      each check: ``... is missing or empty``;     1
 exists (``make project-checks``)            ``ci: 0 passed, 5 failed``
 ==========================================  ===========================================  ======
@@ -115,6 +119,11 @@ The cases were built with::
 
 and each check was run with its make target and the path variables (``FINAL_DEF``,
 ``CHECK_NETLIST``, ``CLOCK_DEF``, ``CLOCK_SPEF``, ``PRE_ECO_GDS``, ``ECO_GDS``) pointed at them.
+
+The full-size GDS was written by KLayout's DEF reader from the decap-filled case with the kit's
+cell and SRAM layouts, so it has every cell of the block but no wires. A first version of the XOR
+worked flat in 250 um tiles and took 3 min 15 s on it with three threads; the hierarchical
+booleans now in the script give the same differences in about a minute.
 
 The plain tree is the clock tree builder's default with sink clustering, no macro balancing and
 no repair after it. It puts the ``u_queue_0`` write registers 609 ps early against the queue

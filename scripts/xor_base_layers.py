@@ -12,7 +12,6 @@ import klayout.db as kdb
 
 # Metal1 to Metal5 and Via1 to Via4, in every datatype (drawing, pin, fill), are the ECO's to change
 EDITABLE = [8, 19, 10, 29, 30, 49, 50, 66, 67]
-TILE_UM = 250.0
 
 
 def layer_names():
@@ -48,18 +47,10 @@ def read(path):
     return layout
 
 
-def difference(before, before_top, after, after_top, info, threads):
-    processor = kdb.TilingProcessor()
-    processor.input("a", before_top.begin_shapes_rec(before.layer(info)))
-    processor.input("b", after_top.begin_shapes_rec(after.layer(info)))
-    result = kdb.Region()
-    processor.output("o", result)
-    processor.dbu = before.dbu
-    processor.tile_size(TILE_UM, TILE_UM)
-    processor.threads = threads
-    processor.queue("_output(o, a ^ b, true)")
-    processor.execute(f"XOR {info}")
-    return result.merged()
+def difference(store, before_top, before_layer, after_top, after_layer):
+    before_region = kdb.Region(before_top.begin_shapes_rec(before_layer), store)
+    after_region = kdb.Region(after_top.begin_shapes_rec(after_layer), store)
+    return before_region ^ after_region
 
 
 def main():
@@ -93,11 +84,16 @@ def main():
     def label(pair):
         return f"{names.get(pair, '')} {pair[0]}/{pair[1]}".strip()
 
+    # Hierarchical booleans: cells that both files place alike cancel without being flattened
+    store = kdb.DeepShapeStore()
+    store.threads = options.threads
     failed = []
     for layer, datatype in base:
         info = kdb.LayerInfo(layer, datatype)
-        result = difference(before, before_top, after, after_top, info, options.threads)
+        result = difference(store, before_top, before.layer(info), after_top, after.layer(info))
         if not result.is_empty():
+            result.flatten()
+            result.merge()
             area = result.area() * before.dbu ** 2
             box = result.bbox().to_dtype(before.dbu)
             failed.append(label((layer, datatype)))
