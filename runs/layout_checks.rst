@@ -138,10 +138,44 @@ At the fast corner the related skew found by the traversal (488 ps, ``issue_move
 ``report_clock_skew -hold`` gives, less its uncertainty. The timer's report also counts clock
 gates as capturing sinks, which is why the check walks the cones itself.
 
+First figures on the flow's clock tree
+--------------------------------------
+
+The flow's first clock tree database (``build/flow/cts/cts.def``) came from layout scripts still
+in progress after commit ``08176d7``, on a die widened to 2295.8 x 1530.9 um. It holds the spare
+groups but no decap or fill yet.
+
+=====================  =====================================================================
+Check                  Figures
+=====================  =====================================================================
+check-utilization      FAIL: synthesized 49.97% (797,251 um2 over 1,595,535 um2), layout
+                       56.91% (51,026 cells, 975 spare or physical cells left out)
+check-clock-skew       FAIL: slow insertion 1.96 to 2.47 ns (mean 2.10), skew 512 ps, related
+                       457 ps, macro +399 ps; fast insertion 0.97 to 1.31 ns (mean 1.09), skew
+                       340 ps, related 283 ps, macro +193 ps (placement estimate)
+check-decap            FAIL: 0.0% (no decap yet), free row space 500,205 um2
+check-spares           pass: 731 spares in 122 groups, 1.43% of 51,040 instances, worst
+                       distance 89.9 um (``clkbuf_leaf_3__00986_``)
+=====================  =====================================================================
+
+The utilization miss is the floorplan's, not the check's: the core outside the macros grew from
+1,423,548 um2 to 1,595,535 um2 with the wider die, so the synthesized logic now fills 50% of it
+where the outline was sized for 56%.
+
+The tree puts the ``u_lin_2`` macro's ``A_CLK`` 399 ps after its input data registers at the
+slow corner::
+
+    slow macros against their registers: worst +0.399 ns (0.150), u_lin_2.u_macro/A_CLK
+        against u_lin_2.data_q[55]$_DFFE_PP_
+
+A late macro clock eats into the inputs' hold time, which the hold repair then pays for with
+delay cells. The flow's own skew report shows 1.20 ns of setup skew, but its worst pair ends on a
+clock gate (``u_kalman_lane.g_stage[4].u_gate.u_cell/CLK``), which this check does not count as a
+sink.
+
 What is open
 ------------
 
-No layout with a clock tree, decap or spares from the flow existed, so none of the checks has yet
-passed on the block's own tree, fill or groups, and the XOR has only met GDS files made for it.
-The skew figures above rest on the placement estimate. The first run on the routed DEF and its
-SPEF will replace them.
+Decap, fill, the routed DEF with its SPEF and the GDS did not exist yet, so the decap check has
+not passed on the block's own rows, the skew figures rest on the placement estimate, and the XOR
+has only met GDS files made for it.
