@@ -19,19 +19,58 @@ foreach inst [$block getInsts] {
         lappend covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+
+# Covers may overlap each other, so each row counts the union of what lies on it
+proc union_area {pieces} {
+    set xs {}
+    foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        lappend xs $x1 $x2
+    }
+    set xs [lsort -integer -unique $xs]
+    set area 0.0
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set spans {}
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            if {$x1 <= $left && $x2 >= $right} {
+                lappend spans [list $y1 $y2]
+            }
+        }
+        set height 0
+        set top ""
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y1 y2
+            if {$top eq "" || $y1 > $top} {
+                incr height [expr {$y2 - $y1}]
+                set top $y2
+            } elseif {$y2 > $top} {
+                incr height [expr {$y2 - $top}]
+                set top $y2
+            }
+        }
+        set area [expr {$area + [microns [expr {$right - $left}]] * [microns $height]}]
+    }
+    return $area
+}
+
 set row_area 0.0
 set covered 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+    set pieces {}
     foreach cover $covers {
         lassign $cover x1 y1 x2 y2
-        set dx [expr {min([$box xMax], $x2) - max([$box xMin], $x1)}]
-        set dy [expr {min([$box yMax], $y2) - max([$box yMin], $y1)}]
-        if {$dx > 0 && $dy > 0} {
-            set covered [expr {$covered + [microns $dx] * [microns $dy]}]
+        set left [expr {max([$box xMin], $x1)}]
+        set right [expr {min([$box xMax], $x2)}]
+        set bottom [expr {max([$box yMin], $y1)}]
+        set top [expr {min([$box yMax], $y2)}]
+        if {$right > $left && $top > $bottom} {
+            lappend pieces [list $left $bottom $right $top]
         }
     }
+    set covered [expr {$covered + [union_area $pieces]}]
 }
 if {$row_area <= 0} {
     error "[input_file CHECK_DEF]: no rows"
