@@ -173,9 +173,33 @@ delay cells. The flow's own skew report shows 1.20 ns of setup skew, but its wor
 clock gate (``u_kalman_lane.g_stage[4].u_gate.u_cell/CLK``), which this check does not count as a
 sink.
 
+Routed layout
+-------------
+
+The flow's first routed and filled DEF (``build/flow/final/rubellite_tpe.def``, the defaults of
+the make targets) gave:
+
+=====================  =====================================================================
+Check                  Figures
+=====================  =====================================================================
+check-utilization      FAIL: synthesized 49.97%, layout 57.52% (51,700 cells; 56,390 fill,
+                       decap, diode or spare cells left out)
+check-clock-skew       FAIL: slow related 455 ps, macro +399 ps; fast related 283 ps, macro
+                       +193 ps; insertion and skew as on the tree database (placement
+                       estimate, since no SPEF was written)
+check-decap            pass: decap 90.4% of 490,521 um2 of free row space (37,888 decap and
+                       17,447 fill cells, 466 um2 left empty)
+check-spares           pass: 731 spares in 122 groups, 1.41% of 51,714 instances, worst
+                       distance 89.9 um
+=====================  =====================================================================
+
+On this layout the decap check first read an empty row space of -101 um2, because it summed the
+blockages and macros that cover the rows, and the routed layout has blockages that overlap. It
+now takes their union on each row, which moved the free row space from 489,954 to 490,521 um2.
+
 What is open
 ------------
 
-Decap, fill, the routed DEF with its SPEF and the GDS did not exist yet, so the decap check has
-not passed on the block's own rows, the skew figures rest on the placement estimate, and the XOR
-has only met GDS files made for it.
+The skew figures rest on the placement estimate until the flow writes a SPEF
+(``CLOCK_SPEF``). The XOR has only met GDS files made for it, since no ECO exists yet, and
+``make check-xor`` fails on the missing ECO GDS until then.
