@@ -1,4 +1,4 @@
-# Rubellite-TPE: synthesis, floorplan, placement and their checks. Tool commands are in tools/.
+# Rubellite-TPE: synthesis to the filled GDS, its checks and sign-off. Tool commands are in tools/.
 
 SHELL   := /bin/bash
 TOP      = rubellite_tpe
@@ -15,7 +15,7 @@ include tools/tools.mk
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean \
-	ci model-tests bench check-macro-inputs reset-check scan-shift \
+	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
 	check-utilization check-clock-skew check-decap check-spares check-xor project-checks
 
 all: place early check-floorplan eqcheck
@@ -59,6 +59,35 @@ route-probe: place
 	    constraints/func.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route-probe,$(BUILD)/route-probe,FLOW_DB=$(BUILD)/place/place.odb),\
 	    $(BUILD)/route-probe/congestion.rpt)
+
+# Spare cells, clock tree and repair in both modes
+cts: place
+	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/spares.tcl flow/cts.tcl \
+	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
+	    $(call run_layout,cts,$(BUILD)/cts,FLOW_DB=$(BUILD)/place/place.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
+	    $(BUILD)/cts/cts.odb $(BUILD)/cts/cts.def)
+
+# Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells
+route: cts
+	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/route_timing.tcl \
+	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
+	    $(call run_layout,route,$(BUILD)/route,FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
+	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v)
+
+# Final layout: the routed DEF, and its GDS with the cells' layouts and density fill (KLayout)
+GDS_VERSION := $(shell klayout -v 2>/dev/null)
+final: route
+	$(call stage,final,$(BUILD)/route/route.def flow/gds.py,$(GDS_VERSION),\
+	    cp $(BUILD)/route/route.def $(BUILD)/final/$(TOP).def && \
+	    env GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$(BUILD)/final/$(TOP).gds \
+	    klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; false; },\
+	    $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds)
+
+# Everything from a clean checkout to the filled GDS, then the whole sign-off run and the
+# project's own checks
+signoff: final
+	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS); status=$$?; \
+	    $(MAKE) --no-print-directory project-checks || status=1; exit $$status
 
 # Constraints of both modes on the placed layout
 early: place

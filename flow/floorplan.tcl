@@ -31,8 +31,10 @@ foreach inst [$block getInsts] {
 }
 
 # Core from the utilization target, outline 3:2 with the long side east-west. The margin
-# between die and core leaves room for the pins' vias.
-set utilization 0.56
+# between die and core leaves room for the pins' vias. At the first sizing's 56% the channel
+# mouths overflowed at global route once the edge alleys had taken their share, so the core is
+# sized for 50%.
+set utilization 0.50
 set aspect 1.5
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
@@ -160,36 +162,20 @@ proc scan_area {cells} {
 
 # Heights between the macros. The back-to-back gap between L1 and L2 (N1 and N2) is widened into
 # an opening that carries the sample stream in on the west and the estimates out on the east.
-# Each of the four channels gets 30 um, and they share the rest of the height in proportion to
-# the cells that they hold, so that the map channels get the most.
+# The map channels are sized by the wires through their mouths rather than by their cells: every
+# map bus and read bit passes there, and at 55.6 um they overflowed at global route. The state
+# and queue channels get what keeps their cells at about 55% and 40% after placement, and the two
+# map channels share the rest.
 set back_gap 4.0
 set opening 26.0
+set state_channel 48.0
+set queue_channel 30.0
 set wall_height 0.0
 foreach wrapper $west_wall {
     set wall_height [expr {$wall_height + [microns [[[find_macro $wrapper] getMaster] getHeight]]}]
 }
-set free_height [expr {$core_height - $wall_height - $opening - 2 * $back_gap}]
-set needs {}
-foreach pair {0 2 4 6} {
-    set need 0.0
-    foreach wall [list $west_wall $east_wall] {
-        set cells {}
-        foreach wrapper [lrange $wall $pair [expr {$pair + 1}]] {
-            lappend cells {*}[channel_cells $wrapper]
-        }
-        set width [microns [[[find_macro [lindex $wall $pair]] getMaster] getWidth]]
-        set need [expr {max($need, [scan_area $cells] / $width)}]
-    }
-    lappend needs $need
-}
-set least_channel 30.0
-set spare_height [expr {$free_height - 4 * $least_channel}]
-set total_need [tcl::mathop::+ {*}$needs]
-set gaps {}
-foreach need $needs {
-    lappend gaps [expr {$least_channel + $spare_height * $need / $total_need}] $back_gap
-}
-lset gaps 1 $opening
+set map_channel [expr {($core_height - $wall_height - $opening - 2 * $back_gap - $state_channel - $queue_channel) / 2}]
+set gaps [list $map_channel $opening $map_channel $back_gap $state_channel $back_gap $queue_channel]
 puts [format "floorplan: macro wall %.2f um high; channels of %.1f, %.1f, %.1f and %.1f um; opening %.1f um" \
     $wall_height [lindex $gaps 0] [lindex $gaps 2] [lindex $gaps 4] [lindex $gaps 6] $opening]
 foreach {channel back} $gaps {
@@ -198,6 +184,10 @@ foreach {channel back} $gaps {
     }
 }
 
+# Each wall stands 20 um in from the core's edge. The alley carries the nets that join the two
+# map channels of a wall (the noise bins of N0/N1 meet those of N2/N3), which otherwise crowd
+# into the 4.8 um margin behind the macros or the channel mouths.
+set edge_alley 20.0
 foreach wall [list $west_wall $east_wall] side {west east} {
     set top $core_top
     foreach wrapper $wall index {0 1 2 3 4 5 6} {
@@ -210,9 +200,9 @@ foreach wall [list $west_wall $east_wall] side {west east} {
             set y [expr {$y - 0.42}]
         }
         if {$side eq "west"} {
-            set x $core_left
+            set x [expr {$core_left + $edge_alley}]
         } else {
-            set x [expr {floor(($core_right - $width) / $site_width) * $site_width}]
+            set x [expr {floor(($core_right - $edge_alley - $width) / $site_width) * $site_width}]
         }
         set orientation [expr {$index % 2 == 0 ? "R0" : "MX"}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -234,21 +224,33 @@ foreach inst [$block getInsts] {
     }
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] < $core_left + $edge_alley + 1.0} {
+        set left [expr {round($core_left * $dbu)}]
+        set right [$box xMin]
+    } else {
+        set left [$box xMax]
+        set right [expr {round($core_right * $dbu)}]
+    }
+    odb::dbBlockage_create $block $left [expr {[$box yMin] - round($halo_y * $dbu)}] $right [expr {[$box yMax] + round($halo_y * $dbu)}]
+}
 
 # The openings carry only the two streams' wires, about 70 nets each, so no cell is placed there,
 # except at the east opening's outer end: there the estimate-valid and frame-fault output
 # registers sit next to their pins, with room for the spare cells of the metal-only ECO that will
-# gate one with the other.
+# gate one with the other. They stand west of the edge alley, whose vertical tracks stay free.
 set eco_width 40.0
-foreach side {west east} {
-    lassign [set ${side}_opening] low high
-    if {$side eq "west"} {
-        set left $core_left
-        set right [microns [[[find_macro [lindex $west_wall 1]] getBBox] xMax]]
-    } else {
-        set left [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]]
-        set right [expr {$core_right - $eco_width}]
-    }
+set eco_right [expr {$core_right - $edge_alley}]
+set eco_left [expr {$eco_right - $eco_width}]
+lassign $west_opening low high
+set openings [list [list $core_left $low [microns [[[find_macro [lindex $west_wall 1]] getBBox] xMax]] $high]]
+lassign $east_opening low high
+lappend openings [list [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]] $low $eco_left $high] \
+    [list $eco_right $low $core_right $high]
+foreach box $openings {
+    lassign $box left low right high
     odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
         [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
 }
@@ -256,8 +258,8 @@ foreach side {west east} {
 # The two registers are the ones that drive estimate bit 0 (valid) and TUSER bit 0 (fault).
 lassign $east_opening low high
 set region [odb::dbRegion_create $block eco_outputs]
-odb::dbBox_create $region [expr {round(($core_right - $eco_width) * $dbu)}] [expr {round($low * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round($high * $dbu)}]
+odb::dbBox_create $region [expr {round($eco_left * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round($eco_right * $dbu)}] [expr {round($high * $dbu)}]
 set group [odb::dbGroup_create $region eco_outputs]
 foreach port {m_axis_tdata[0] m_axis_tuser[0]} {
     set register ""
@@ -411,6 +413,45 @@ foreach {upper entry} $channels {
     set selection [lmap cell $cone {expr {[dict exists $others $cell] ? [continue] : $cell}}]
     dict set channels $upper [list $lower [concat $cells $selection] [llength $selection]]
 }
+
+# A selection cell that also reads a cell of another channel joins the two channels' data, so it
+# stays in the spine. Held in a channel, its input would cross from one channel to the other
+# behind the macros, where only the edge margin has vertical tracks.
+set home {}
+foreach {upper entry} $channels {
+    foreach cell [lindex $entry 1] {
+        dict set home $cell $upper
+    }
+}
+set joining 0
+foreach {upper entry} $channels {
+    lassign $entry lower members selected
+    set held [lrange $members 0 end-$selected]
+    set selection {}
+    foreach cell [lrange $members end-[expr {$selected - 1}] end] {
+        set foreign 0
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            foreach other [$net getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && [dict exists $home $driver] && [dict get $home $driver] ne $upper} {
+                    set foreign 1
+                }
+            }
+        }
+        if {$foreign} {
+            incr joining
+        } else {
+            lappend selection $cell
+        }
+    }
+    if {$selected == 0} {
+        set held $members
+    }
+    dict set channels $upper [list $lower [concat $held $selection] [llength $selection]]
+}
+puts "floorplan: $joining selection cells read two channels and stay in the spine"
 
 foreach {upper entry} $channels {
     lassign $entry lower members selected

@@ -25,6 +25,7 @@ foreach region [$block getRegions] {
     dict set mouths $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set feeds 0
+set placed {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 3} continue
     set groups {}
@@ -53,9 +54,27 @@ foreach net [$block getNets] {
         }
         [$feed findITerm A] connect $net
         [$feed findITerm X] connect $branch
-        $feed setLocation $x $y
-        $feed setPlacementStatus PLACED
+        set load_y 0.0
+        foreach iterm $loads {
+            set load_y [expr {$load_y + [lindex [[$iterm getInst] getLocation] 1]}]
+        }
+        dict lappend placed $region [list [expr {$load_y / [llength $loads]}] $feed]
         incr feeds
+    }
+}
+
+# The buffers of a channel stand in a column across its mouth, ordered as their loads lie, so
+# that they do not pile up on one spot where every wire of the channel passes.
+dict for {region entries} $placed {
+    lassign [dict get $mouths $region] x1 y1 x2 y2 x y
+    set entries [lsort -real -index 0 $entries]
+    set count [llength $entries]
+    set index 0
+    foreach entry $entries {
+        set feed [lindex $entry 1]
+        $feed setLocation $x [expr {round($y1 + ($y2 - $y1) * ($index + 0.5) / $count)}]
+        $feed setPlacementStatus PLACED
+        incr index
     }
 }
 puts "place: $feeds buffers feed channels from their mouths"
@@ -66,7 +85,9 @@ foreach region [$block getRegions] {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# Setup repair keeps the logic's structure. Rebuilt cones get new cells that join no channel,
+# and these landed between the two map channels of a wall, tying them together behind the macros.
+repair_timing -setup -skip_remap
 detailed_placement
 optimize_mirroring
 detailed_placement

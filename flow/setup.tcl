@@ -20,12 +20,20 @@ proc macro_view {folder file} {
 }
 
 # Slow and fast corners, macros included
+proc corner_libraries {corner} {
+    global platform macro_masters
+    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set libraries [list $platform/lib/[dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner].lib]
+    foreach master $macro_masters {
+        lappend libraries [macro_view lib ${master}_$suffix.lib]
+    }
+    return $libraries
+}
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $macro_masters {
-    read_liberty -corner slow [macro_view lib ${master}_slow_1p08V_125C.lib]
-    read_liberty -corner fast [macro_view lib ${master}_fast_1p32V_m55C.lib]
+foreach corner {slow fast} {
+    foreach library [corner_libraries $corner] {
+        read_liberty -corner $corner $library
+    }
 }
 
 # Design: the netlist at the first stage, the previous stage's database after that
@@ -48,3 +56,16 @@ source $platform/setRC.tcl
 # Cells that layout must not pick: keepers, antenna diodes and fill, and the clock gates,
 # which only the RTL places
 set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Once the clock tree stands: the functional constraints again, since port budgets follow the
+# tree, and the shift mode beside them, each mode at both corners
+proc read_modes {} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(FLOW_SDC)
+    set_mode shift
+    foreach corner {slow fast} {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    }
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    set_mode func
+}
