@@ -31,12 +31,13 @@ foreach inst [$block getInsts] {
 }
 
 # Core from the utilization target, outline 3:2 with the long side east-west. The margin
-# between die and core leaves room for the pins' vias. At the first sizing's 56% the channel
-# mouths overflowed at global route once the edge alleys had taken their share, so the core is
-# sized for 50%.
-set utilization 0.50
+# between die and core leaves room for the pins' vias. On the east and west it is 42 sites (20 um)
+# wider, an alley behind each macro wall for the nets that join the wall's two map channels (the
+# noise bins of N0/N1 meet those of N2/N3), which otherwise crowd the channel mouths. The lower
+# end of the utilization target leaves the channels room for their wires.
+set utilization 0.545
 set aspect 1.5
-set margin_x [expr {10 * $site_width}]
+set margin_x [expr {(10 + 42) * $site_width}]
 set margin_y $row_height
 set core_needed [expr {$macro_area + $cell_area / $utilization}]
 set linear [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
@@ -169,7 +170,7 @@ proc scan_area {cells} {
 set back_gap 4.0
 set opening 26.0
 set state_channel 48.0
-set queue_channel 30.0
+set queue_channel 31.0
 set wall_height 0.0
 foreach wrapper $west_wall {
     set wall_height [expr {$wall_height + [microns [[[find_macro $wrapper] getMaster] getHeight]]}]
@@ -184,10 +185,6 @@ foreach {channel back} $gaps {
     }
 }
 
-# Each wall stands 20 um in from the core's edge. The alley carries the nets that join the two
-# map channels of a wall (the noise bins of N0/N1 meet those of N2/N3), which otherwise crowd
-# into the 4.8 um margin behind the macros or the channel mouths.
-set edge_alley 20.0
 foreach wall [list $west_wall $east_wall] side {west east} {
     set top $core_top
     foreach wrapper $wall index {0 1 2 3 4 5 6} {
@@ -200,9 +197,9 @@ foreach wall [list $west_wall $east_wall] side {west east} {
             set y [expr {$y - 0.42}]
         }
         if {$side eq "west"} {
-            set x [expr {$core_left + $edge_alley}]
+            set x $core_left
         } else {
-            set x [expr {floor(($core_right - $edge_alley - $width) / $site_width) * $site_width}]
+            set x [expr {floor(($core_right - $width) / $site_width) * $site_width}]
         }
         set orientation [expr {$index % 2 == 0 ? "R0" : "MX"}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -224,31 +221,18 @@ foreach inst [$block getInsts] {
     }
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[microns [$box xMin]] < $core_left + $edge_alley + 1.0} {
-        set left [expr {round($core_left * $dbu)}]
-        set right [$box xMin]
-    } else {
-        set left [$box xMax]
-        set right [expr {round($core_right * $dbu)}]
-    }
-    odb::dbBlockage_create $block $left [expr {[$box yMin] - round($halo_y * $dbu)}] $right [expr {[$box yMax] + round($halo_y * $dbu)}]
-}
 
 # The openings carry only the two streams' wires, about 70 nets each, so no cell is placed there,
 # except at the east opening's outer end: there the estimate-valid and frame-fault output
 # registers sit next to their pins, with room for the spare cells of the metal-only ECO that will
-# gate one with the other. They stand west of the edge alley, whose vertical tracks stay free.
+# gate one with the other.
 set eco_width 40.0
-set eco_right [expr {$core_right - $edge_alley}]
+set eco_right $core_right
 set eco_left [expr {$eco_right - $eco_width}]
 lassign $west_opening low high
 set openings [list [list $core_left $low [microns [[[find_macro [lindex $west_wall 1]] getBBox] xMax]] $high]]
 lassign $east_opening low high
-lappend openings [list [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]] $low $eco_left $high] \
-    [list $eco_right $low $core_right $high]
+lappend openings [list [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]] $low $eco_left $high]
 foreach box $openings {
     lassign $box left low right high
     odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \

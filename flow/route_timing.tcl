@@ -1,7 +1,7 @@
 # Timing of the routed design on extracted parasitics, in both modes at both corners
 
 set out $::env(FLOW_OUT)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set metrics [open $out/metrics.txt a]
 foreach scene {slow fast shift_slow shift_fast} {
     puts $metrics [format "routed setup_wns_ns %s %.3f" $scene [worst_slack -max -scene $scene]]
