@@ -197,9 +197,17 @@ On this layout the decap check first read an empty row space of -101 um2, becaus
 blockages and macros that cover the rows, and the routed layout has blockages that overlap. It
 now takes their union on each row, which moved the free row space from 489,954 to 490,521 um2.
 
+The XOR ran on a copy of the flow's first filled GDS (105 MB, 42 layers, 16 of them base
+layers). Against itself it passed in 56 s, and against a copy with one ``sg13g2_nand2_1`` moved by
+one site it failed in 78 s::
+
+    fail GatPoly.drawing 5/0: 4 polygons, 1.298 um2, within (1147.08,514.5;1148.79,517.45)
+    xor_base_layers: FAIL, 4 of 16 base layers differ (Activ.drawing 1/0, GatPoly.drawing 5/0,
+        Cont.drawing 6/0, pSD.drawing 14/0), top cells rubellite_tpe and rubellite_tpe
+
 What is open
 ------------
 
 The skew figures rest on the placement estimate until the flow writes a SPEF
-(``CLOCK_SPEF``). The XOR has only met GDS files made for it, since no ECO exists yet, and
-``make check-xor`` fails on the missing ECO GDS until then.
+(``CLOCK_SPEF``). No ECO GDS exists yet, so ``make check-xor`` fails on its missing input until
+the ECO is built.
