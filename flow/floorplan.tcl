@@ -223,16 +223,17 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # The openings carry only the two streams' wires, about 70 nets each, so no cell is placed there,
-# except at the east opening's outer end: there the estimate-valid and frame-fault output
-# registers sit next to their pins, with room for the spare cells of the metal-only ECO that will
-# gate one with the other.
+# except at their outer ends. There the ports' buffers stand next to their pins, and on the east
+# the estimate-valid and frame-fault output registers too, with room for the spare cells of the
+# metal-only ECO that will gate one with the other.
+set pocket 60.0
 set eco_width 40.0
 set eco_right $core_right
 set eco_left [expr {$eco_right - $eco_width}]
 lassign $west_opening low high
-set openings [list [list $core_left $low [microns [[[find_macro [lindex $west_wall 1]] getBBox] xMax]] $high]]
+set openings [list [list [expr {$core_left + $pocket}] $low [microns [[[find_macro [lindex $west_wall 1]] getBBox] xMax]] $high]]
 lassign $east_opening low high
-lappend openings [list [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]] $low $eco_left $high]
+lappend openings [list [microns [[[find_macro [lindex $east_wall 1]] getBBox] xMin]] $low [expr {$core_right - $pocket}] $high]
 foreach box $openings {
     lassign $box left low right high
     odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \

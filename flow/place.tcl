@@ -83,6 +83,10 @@ puts "place: $feeds buffers feed channels from their mouths"
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# A buffer at every port that switches, so that no outside wire meets logic. The stream ports'
+# buffers go to the outer ends of the openings.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 # Setup repair keeps the logic's structure. Rebuilt cones get new cells that join no channel,
