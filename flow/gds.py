@@ -173,6 +173,19 @@ for name, number, width, height, spacing, gap, off_macros, (least, most) in fill
         placed += boxes
         keepout += boxes.sized(int(box_gap / dbu))
         after += 100.0 * boxes.area() * dbu * dbu / die_area
+    # A layer still near its minimum gets the free space itself as fill: cut every 4.5 um to stay
+    # under the filler's 5 um width limit, without parts under 0.4 um wide or 0.2 um2.
+    if number < 100 and after < least + 1.0:
+        cuts = pya.Region()
+        cut = int(0.45 / dbu)
+        for x in range(die_box.left, die_box.right, int(4.5 / dbu)):
+            cuts.insert(pya.Box(x, die_box.bottom, x + cut, die_box.top))
+        for y in range(die_box.bottom, die_box.top, int(4.5 / dbu)):
+            cuts.insert(pya.Box(die_box.left, y, die_box.right, y + cut))
+        pieces = die.sized(-int(2.0 / dbu)) - keepout - cuts
+        pieces = pieces.sized(-int(0.2 / dbu)).sized(int(0.2 / dbu)).with_area(int(0.2 / dbu / dbu), None, False)
+        placed += pieces
+        after += 100.0 * pieces.area() * dbu * dbu / die_area
     top.shapes(top_layout.layer(number, 22)).insert(placed)
     print(f"gds: {name} {before:.1f}% drawn, {after:.1f}% with fill", flush=True)
     if not least <= after <= most:
