@@ -108,16 +108,24 @@ fills = [
 ]
 
 
+# The kit's manufacturing grid, 5 nm; every corner of a fill shape lies on it.
+grid = 5
+
+
+def on_grid(value):
+    return int(round(value / grid)) * grid
+
+
 def box_array(width, height, pitch_x, pitch_y):
     boxes = pya.Region()
     margin = int(2.0 / dbu)
-    box_width = int(round(width / dbu))
-    box_height = int(round(height / dbu))
+    box_width = on_grid(width / dbu)
+    box_height = on_grid(height / dbu)
     y = die_box.bottom + margin
     while y + box_height <= die_box.top - margin:
         x = die_box.left + margin
         while x + box_width <= die_box.right - margin:
-            boxes.insert(pya.Box(int(x), int(y), int(x) + box_width, int(y) + box_height))
+            boxes.insert(pya.Box(on_grid(x), on_grid(y), on_grid(x) + box_width, on_grid(y) + box_height))
             x += pitch_x / dbu
         y += pitch_y / dbu
     return boxes
@@ -162,7 +170,7 @@ for name, number, width, height, spacing, gap, off_macros, (least, most) in fill
         if wanted <= 0.5:
             break
         # A box that the keep-out clips loses area, which is quicker to find than an interaction.
-        whole = int(round(box_width / dbu)) * int(round(box_height / dbu))
+        whole = on_grid(box_width / dbu) * on_grid(box_height / dbu)
         boxes = (box_array(box_width, box_height, box_width + box_gap, box_height + box_gap) - keepout) \
             .with_area(whole, whole + 1, False)
         dense = 100.0 * boxes.area() * dbu * dbu / die_area
