@@ -38,9 +38,10 @@ detailed_placement
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 repair_antennas sg13g2_antennanp -ratio_margin 10
 
-# Timing on the global routes, in both modes
+# Timing on the global routes, in both modes. The limits keep a margin for what extraction at the
+# slow corner adds to the estimates (its capacitance is 1.12 times the nominal).
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
