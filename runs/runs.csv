@@ -7,3 +7,19 @@ fp5-openings-repair,2026-12-21,work tree,global route,0.651,0.00,-0.275,3843,n/a
 fp6-channel-feeds,2026-12-21,6511e8f,global route,0.646,0.00,-0.279,2602,n/a,855733
 place-52f5528,2026-12-21,52f5528,global route,0.711,0.00,-0.280,2127,n/a,850426
 place-e22237e,2026-12-21,e22237e,global route,0.533,0.00,-0.287,2841,n/a,849099
+gr1-inner-channels,2026-12-21,work tree,global route,0.440,0.00,-0.294,731,n/a,n/a
+gr2-feeds-kept,2026-12-21,work tree,global route,0.552,0.00,-0.292,1201,n/a,n/a
+gr3-no-rebuilt-cones,2026-12-21,work tree,global route,-2.401,-2.40,-0.293,678,n/a,n/a
+gr4-alley-10,2026-12-21,work tree,global route,0.578,0.00,-0.279,929,n/a,n/a
+gr5-joining-cells-in-spine,2026-12-21,work tree,global route,0.308,0.00,-0.292,1177,n/a,n/a
+gr6-alley-16,2026-12-21,work tree,global route,-0.666,-0.67,-0.279,390,n/a,n/a
+gr7-core-55,2026-12-21,work tree,global route,0.691,0.00,-0.289,207,n/a,n/a
+gr8-core-52,2026-12-21,work tree,global route,0.637,0.00,-0.288,181,n/a,n/a
+gr9-outer-56,2026-12-21,work tree,global route,0.582,0.00,-0.292,825,n/a,n/a
+gr10-state-48,2026-12-21,work tree,global route,0.675,0.00,-0.287,76,n/a,n/a
+gr11-core-50,2026-12-21,work tree,global route,0.276,0.00,-0.284,51,n/a,n/a
+gr12-feeds-spread,2026-12-21,work tree,global route,0.473,0.00,-0.285,109,n/a,n/a
+gr13-margin-alley-54,2026-12-21,work tree,global route,0.021,0.00,-0.278,48,n/a,n/a
+gr14-margin-alley-55,2026-12-21,work tree,global route,0.239,0.00,-0.280,258,n/a,n/a
+gr15-margin-alley-54.5,2026-12-21,work tree,global route,0.767,0.00,-0.282,79,n/a,n/a
+route-1,2026-12-21,4b6f61a,GDS and sign-off,0.566,0.00,0.064,181,0,924417

@@ -1,0 +1,80 @@
+First whole sign-off runs
+=========================
+
+The first two whole runs of ``signoff run signoff/rubellite_tpe.toml`` on the routed and filled
+layout. The first one ran on the layout of ``e909937``, the second on ``route-1`` (the flow at
+``4b6f61a``) and was recorded into ``runs/signoff.csv``.
+
+First run
+---------
+
+The first run was stopped after 47 minutes, with every check but the drc deck's extra rules done,
+which still had two parts running on one core each. What it found:
+
+- ``electrical``: 138 ports met logic with no buffer between::
+
+      fail port_buffers: 138 ports meet logic with no buffer or pad between: m_axis_tdata[0], ...
+
+  The place stage now buffers every switching port (``runs/route.rst``).
+- ``ir``: both rails errored, because the feed points had been taken from a layout whose die was
+  since resized, so they lay above its top edge::
+
+      error drop/VDD: power.sources: ['TopMetal1', 234.8, 1525.0] lies on no wire of VDD
+
+  The points now lie on the straps of the present die.
+- ``drc``: the density deck marked ``M2.j`` (Metal2 at 33.3% against the 35% global minimum), and
+  the main deck marked Metal1 and TopMetal2 filler off the 5 nm grid (5,732 and 125,744 markers).
+  The fill now takes the free space on layers near their minimum and keeps every corner on the grid.
+
+Slack (39 items), clocks, constraints, equivalence with the synthesized netlist and with the RTL,
+crossings, structure, routing, antennas, grid, power and LVS passed.
+
+The extra rules of the kit's deck (``extra0`` to ``extra5``) took up to 30 minutes each on one core,
+and found nothing in the four parts that ended. The configuration now leaves them out, as a
+release run does at this size (``[decks] extra_rules = false``).
+
+Second run
+----------
+
+The second run took 29 minutes and was recorded. Verdict and failing items::
+
+    SIGNOFF FAIL rubellite_tpe (not signed off): 27 passed; failed: ir, electrical; not applicable:
+    frozen, rebuilt, levels, faults, record
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_stream_out.data_q[42]$_DFFE_PN0P_/Q
+         305.4 fF (at most 300)
+    fail capacitance/shift/slow_1p08V_125C: (the same pin)
+    fail drop/VSS: 1.6736 % (at most 1.6), 20.1 mV at input51859 (43.645, 1039.71)
+
+Everything else passed, the drc deck with density (590 rules, no marker), LVS, routing (no router
+violation, open or short), antennas, equivalence with the synthesized netlist and the RTL,
+crossings, the gate-level bench and the workload's power.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+Setup slack, func, slow                +0.566 ns (``u_noise_0`` read data to its capture register)
+Setup slack, shift, slow               +0.867 ns
+Hold slack, func, fast                 +0.064 ns
+Hold slack, func, slow                 +0.101 ns (``u_state_3`` write data into the macro)
+Clock latency, skew at port registers  1.505 ns, 0.083 ns
+Power at peak (workload)               148.3 mW, of it 76.3 mW in the macros
+Static drop, VDD                       10.3 mV, 0.86%
+Static drop, VSS                       20.1 mV, 1.67% (limit 1.6%)
+Die, core, cell area                   3.444 mm2, 3.352 mm2, 0.924 mm2
+Wire length                            3,056 mm on Metal2 to Metal5
+DRC markers, router violations         0, 0
+=====================================  =====================================
+
+The capacitance miss is the output register of estimate bit 42, which drives the 800 um wire
+across the east opening to its port buffer. The route stage repaired against global-route
+estimates, which come out some 12% under the extraction at the slow corner. It now keeps 15% of
+the capacitance limit and 10% of the slew limit in hand (``f516ad4``).
+On that layout ``signoff run --only electrical,slack`` passes all 19 electrical items (the pin now
+reads under the limit, the worst load at the slow corner is 39.7 fF into a state macro's read
+data) and all 39 slack items, with setup +0.540 ns and hold +0.051 ns.
+
+The VSS drop is worst at the input buffers in the west opening's pocket, the cells farthest from
+any VSS feed point: the nearest taps stand on the strap at x 224.96 um, 470 um to the north and
+1,030 um to the south. VDD, fed 30 um further in, reads half the drop there. It is open; a wider
+or denser TopMetal1 grid at the west and east edges, or feed points nearer the die's corners, are
+the candidates, and both change the power grid or the chip's tap plan.
