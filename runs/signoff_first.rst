@@ -75,6 +75,22 @@ data) and all 39 slack items, with setup +0.540 ns and hold +0.051 ns.
 
 The VSS drop is worst at the input buffers in the west opening's pocket, the cells farthest from
 any VSS feed point: the nearest taps stand on the strap at x 224.96 um, 470 um to the north and
-1,030 um to the south. VDD, fed 30 um further in, reads half the drop there. It is open; a wider
-or denser TopMetal1 grid at the west and east edges, or feed points nearer the die's corners, are
-the candidates, and both change the power grid or the chip's tap plan.
+1,030 um to the south.
+
+Third run
+---------
+
+A third whole run (unrecorded, 25 minutes) on the layout of ``f516ad4`` passed every check that
+applies, 29 in all. Its only failure was the pending row for the VSS drop, which no longer had a
+failure under it, so the row is gone::
+
+    SIGNOFF FAIL rubellite_tpe (not signed off): 29 passed; failed: ir; ...
+    drop/VDD: 0.7955 % (at most 1.6), 9.55 mV at _56829_ (829.918, 1141.98)
+    drop/VSS: 1.523 % (at most 1.6), 18.3 mV at input51859 (43.645, 1039.71)
+    fail pending/drop/VSS: nothing fails under the pending row rubellite_tpe:ir:drop/VSS: remove the row
+
+On the layout of ``f516ad4`` the drop at the same input buffer is 18.3 mV instead of 20.1 mV,
+which passes by 0.9 mV only, and the cause of the change was not traced. Feed points at the die's
+ends and quarters (x 44.96 to 2234.96 um) read 1.54% in an ``--only power,ir`` run, no better, so
+the committed taps stay. The figures in ``runs/signoff.csv`` are the second run's; the third run's lie
+within 2% of them (the record check passed).
