@@ -414,37 +414,41 @@ Floorplan
 
 The outline is a 3:2 rectangle, long side east-west. The linearity maps, the ``x`` and ``v`` state and Q0 stand in the
 west wall, the noise maps, the covariance state and Q1 in the east wall, and the lanes fill the spine between them.
-Macros face each other in pairs across 44 um channels; the state and queue macros sit flush with the die edge, so the
+Macros face each other in pairs across channels; the state and queue macros sit flush with the die edge, so the
 spine widens where the Kalman lane sits. The sample stream enters through its own opening in the west wall, the
 estimates leave on the east edge, the strobe, clock and reset come from the north, and scan from the south.
 Sizes
 ^^^^^
 
 Utilization is the standard-cell area, counted with scan flops, over the core area outside the macros. The first
-synthesis at ``COV_WIDTH`` 16 gave 39,939 cells, 7,776 of them registers, and 795,823 um2 once every register is a
-scan flop. The 14 macros take 1,887,186 um2. At 56% the core outside the macros is 795,823 / 0.56 = 1,421,113 um2,
-so the core is 3,308,299 um2, which at 3:2 is 2228.6 x 1485.5 um, and the die with its 4.8 um margin is
-2238.2 x 1493.1 um. The plan's first estimate (2150 x 1434 um for 0.67 mm2 of cells) grew by 4% on each side,
+synthesis at ``COV_WIDTH`` 16 gave 39,939 cells, 7,776 of them registers, and 797,251 um2 once every register is a
+scan flop. The 14 macros take 1,887,186 um2. At 56% the core outside the macros would be 1,423,663 um2 and the whole
+core 3,310,849 um2. The first floorplans were sized so (2228.6 x 1485.5 um of core) and left 2,841 tracks of overflow
+at global route, at the map channels' mouths and in the margin behind the walls, so the core now aims at 54.5%:
+2222.4 x 1508.2 um (3,351,868 um2), which reads 54.43% after row rounding, inside the 56% target's two points. The
+die adds a 25 um margin on the east and west for a routing alley behind each wall and 3.8 um on the north and south,
+2272.3 x 1515.8 um (3.444 mm2), a 3:2 outline. The plan's first estimate (2150 x 1434 um for 0.67 mm2 of cells) grew
 because the RTL came out larger than the planned 33,000 cells.
 
-Each wall stacks 1,259.1 um of macros in the 1,485.5 um core, which leaves 226.5 um for its gaps. The stream opening
-takes 26 um (its 70 pins at one track pitch, and as many tracks again for their wires), the two back-to-back joints
-4 um each, and each of the four channels gets 30 um plus a share of the rest in proportion to its cells:
+Each wall stacks 1,259.1 um of macros, which leaves 249.2 um of the core's height for its gaps. The gaps are sized by
+what passes through them: every map bus and read bit leaves a map channel at its mouth, so the map channels take the
+height that their wires need, and the state and queue channels what keeps their cells near 55% and 40%:
 
 ===================  ========  ======================================================  =========
 Gap                  Height    Holds                                                   Density
 ===================  ========  ======================================================  =========
-L0/L1, N0/N1         55.6 um   Input and capture registers of two maps, bin selection  76 to 80%
-L2/L3, N2/N3         55.6 um   The same                                                76 to 80%
-S0/S1, S2/S3         43.6 um   Input and capture registers of two state macros         65 to 67%
-Q0, Q1 to the edge   37.4 um   Input and capture registers of a queue macro            31 to 37%
-Openings             26 um     Sample stream (west), estimates (east), no cells        0%
+L0/L1, N0/N1         68.1 um   Input and capture registers of two maps, bin selection  61 to 64%
+L2/L3, N2/N3         68.1 um   The same                                                61 to 64%
+S0/S1, S2/S3         48.0 um   Input and capture registers of two state macros         53 to 55%
+Q0, Q1 to the edge   31.0 um   Input and capture registers of a queue macro            34 to 42%
+Openings             26 um     Sample stream (west), estimates (east), port buffers    4 to 6%
+Back-to-back joints  4 um      L3/S0, S1/Q0 and their east twins, no rows
 Spine                          Lanes, router, queue, scheduler, control                65%
 ===================  ========  ======================================================  =========
 
-The densities are those of the first placements (the floorplan run record). The spine runs at 65%, below the 68 to
-75% that the review feared, because the channels hold their bin selection, about 0.16 mm2 of cells. A map channel of
-55.6 um has about 260 horizontal tracks on Metal3 and Metal5, and after bin selection only 160 nets leave it.
+The densities are those of the placement that was routed (the route run record). The spine runs at 65%, below the
+68 to 75% that the review feared, because the channels hold their bin selection, about 0.16 mm2 of cells. Logic that
+reads two channels of one wall stays in the spine, and the nets that join them run in the alley behind the wall.
 
 Budgets
 ^^^^^^^

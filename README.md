@@ -9,42 +9,46 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 
 ![Placed layout: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
-The picture is the placed layout of commit e22237e (`make picture`, from `build/flow/place/place.def`).
+The picture is the routed layout of commit f516ad4 (`make picture` on `build/flow/final/rubellite_tpe.def`).
 
 ## Status
 
-The block is not signed off. The specification, reference model, RTL, testbench, constraints and the layout flow
-through placement are in place; clock tree, routing, fill, GDS and a whole sign-off run are not done yet. Figures
-below come from commit e22237e unless a row names another run.
+The block is not signed off yet. A whole `signoff run` on the routed, filled layout of commit f516ad4 passed every
+check that applies (29 of 29, run record [runs/signoff_first.rst](runs/signoff_first.rst)); it failed only on a
+pending row that nothing failed under any more, which has since been removed, and the run that would confirm
+SIGNOFF PASS has not been made. Two of the project's own checks miss (below), the metal-only ECO and the release are
+not done, and the RTL is not frozen. Figures come from that run unless a row names another.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Frame latency, full frame of 128 movers | every estimate within 900 cycles of the first sample | 712 cycles (bench `workload`) | met |
-| Cell count | about 33,000 standard cells | 39,939 after synthesis at `COV_WIDTH` 16 (41,576 in the trial by unit) | 21% over the estimate, see [runs/cov_width.rst](runs/cov_width.rst) |
-| Utilization | 56% at the start | 55.90% of the core outside the macros, die 2238.24 x 1493.10 um | met |
-| Setup, slow corner, placed, 5% OCV, 250 ps uncertainty | WNS no worse than -0.42 ns at placement | +0.533 ns, TNS 0 (ideal clocks) | met at placement |
-| Setup and hold closed in both modes | closed at sign-off | hold -0.287 ns at the fast corner before repair; no routed layout | open |
-| Global route | no overflow before detailed routing | 2,841 overflow, 0.6% of the die over capacity | open |
-| Static IR drop | 1.6% at peak power (2% at 1.25 times peak) | not run | open |
-| Antenna, density after fill, DRC, LVS | clean | not run | open |
-| Decap share of free row space after routing | at least 60% | not run | open |
-| Spare-cell groups | about 1% of instances, every cell within 100 um | not placed | open |
-| Metal-only ECO | estimate-valid gated with the frame fault flag | registers placed at the east outputs | open |
-| Update loop | at most 16 cycles | 14 cycles (RTL assertion); placed loop paths +0.75 ns inside the lane | met |
-| Coverage | 90% of lines and branches | 98.3% of lines, 97.7% of branches | met |
+| Setup, both modes, slow corner | closed | func +0.540 ns, shift +0.775 ns, TNS 0 | met |
+| Hold, both modes, fast and slow corners | closed | func +0.051 ns (fast), +0.084 ns (slow); shift +0.051 ns | met |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.80%, VSS 1.52% at 148.4 mW | met, VSS by 0.9 mV |
+| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density, extra rules left out at this size), LVS pass | met |
+| Decap share of free row space after routing | at least 60% | 88.8% (`make check-decap`) | met |
+| Spare-cell groups | about 1% of instances, every cell within 100 um | 725 spares in 121 groups, 1.39%, worst 89.0 um (`make check-spares`) | met |
+| Utilization | 56% at the start | 54.43% of the core outside the macros (`make check-utilization`); die 2272.32 x 1515.78 um | met within 2 points; lowered from 55.90% to clear routing congestion, [runs/route.rst](runs/route.rst) |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.59 to 1.90 ns (slow), related skew 267 ps against our 200 ps bound, SRAM clock up to 266 ps late against 150 ps (`make check-clock-skew`) | open, in `signoff/pending` |
+| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | registers at the east outputs and a spare group beside them; ECO not built | open |
+| Global route | no overflow | 181 edges over the router's target, none over the physical tracks; detailed routing clean | open |
+| Cell count | about 33,000 standard cells | 40,049 after synthesis at `COV_WIDTH` 16 (38,600 logic cells) | 21% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
+| Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
+| Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | met |
 
 ## Closed and open
 
-Closed: the specification with the review findings folded in ([doc/design_review.rst](doc/design_review.rst)); a
-bit-accurate model with its case generator; the RTL at `COV_WIDTH` 16, whose ten bench runs match the model beat for
-beat; constraints for both modes, clean in the early sign-off run; the walled floorplan, scan stitching into eight
-chains and placement, proved equivalent to the RTL; the checks of the project's own listed below.
+Closed: the specification with every review finding folded in ([doc/design_review.rst](doc/design_review.rst)); a
+bit-accurate model with its case generator; the RTL at `COV_WIDTH` 16, whose eleven bench runs match the model beat
+for beat on RTL and on the synthesized and final netlists; constraints for both modes; the walled floorplan, scan
+stitching into eight chains, spare groups, clock tree, repair in both modes at both corners, routing, decap, fill and
+the GDS, built by `make` from the checkout; the sign-off checks listed above; the project's own checks of the
+macro inputs, the four-state reset, the scan shift, utilization, decap and spares.
 
-Open: hold repair, the clock tree, detailed routing, antenna repair, decap, spare cells, fill and the GDS; the whole
-sign-off run with power and IR drop; the metal-only ECO and the release. The kit's Liberty for the 512x64 macro states
-its read-data pins' capacitance limit in the wrong unit, which sign-off will flag on all 512 of them; this waits for
-the first whole run.
+Open: the clock tree's balance around the SRAMs (the sign-off timing passes, our tighter skew bound does not); the
+thin VSS margin at the west input buffers; global-route overflow; a confirming whole run; the metal-only ECO and its
+base-layer XOR; RTL freeze and the release.
 
 ## Running it
 
@@ -56,6 +60,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs:
   floorplan and scan target check, and equivalence of the placed netlist with the RTL;
 - `make check-macro-inputs`, `make reset-check`, `make scan-shift`: the macro-input structure check, the four-state
   reset check on RTL and placed netlist, and the scan shift simulation.
+
+`make signoff` builds the filled GDS (clock tree, routing, decap, fill) and runs the whole `signoff run` and the
+layout checks (`make project-checks`: utilization, clock skew, decap, spares, base-layer XOR). It takes about an hour
+and is not part of CI.
 
 `build/` holds every result; make it a link to a folder outside the checkout if you like. Each flow stage runs again
 only when the content of its inputs changes.
