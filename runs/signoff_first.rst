@@ -94,3 +94,17 @@ which passes by 0.9 mV only, and the cause of the change was not traced. Feed po
 ends and quarters (x 44.96 to 2234.96 um) read 1.54% in an ``--only power,ir`` run, no better, so
 the committed taps stay. The figures in ``runs/signoff.csv`` are the second run's; the third run's lie
 within 2% of them (the record check passed).
+
+Fourth run
+----------
+
+A fourth whole run (``signoff run signoff/rubellite_tpe.toml``, 29 minutes, not recorded) on the same layout, at
+commit ``8732156`` with the removed pending row and the project's own rows for its clock-skew and ECO checks, gave the
+sign-off command's verdict::
+
+    SIGNOFF PASS rubellite_tpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: setup_slack_ns=0.53995 hold_slack_ns=0.051231 power_mw=148.44 synth_cells=40049
+             die_area_um2=3.4443e+06 wire_length_um=3.0584e+06
+
+The block is still not signed off: two of the project's own checks miss (clock skew around the SRAMs, and the
+base-layer XOR, which waits for the metal-only ECO), and both stand in ``signoff/pending``.

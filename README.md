@@ -13,11 +13,11 @@ The picture is the routed layout of commit f516ad4 (`make picture` on `build/flo
 
 ## Status
 
-The block is not signed off yet. A whole `signoff run` on the routed, filled layout of commit f516ad4 passed every
-check that applies (29 of 29, run record [runs/signoff_first.rst](runs/signoff_first.rst)); it failed only on a
-pending row that nothing failed under any more, which has since been removed, and the run that would confirm
-SIGNOFF PASS has not been made. Two of the project's own checks miss (below), the metal-only ECO and the release are
-not done, and the RTL is not frozen. Figures come from that run unless a row names another.
+The block is not signed off yet. The sign-off command gives **SIGNOFF PASS** on the routed, filled layout of commit
+f516ad4 (a whole run at commit 8732156: 30 checks passed, 4 not applicable; run record
+[runs/signoff_first.rst](runs/signoff_first.rst)). Two of the project's own checks still miss and stand in
+`signoff/pending`: the clock skew around the SRAMs, and the base-layer XOR, which waits for the metal-only ECO. The
+ECO and the release are not done, and the RTL is not frozen. Figures come from that layout unless a row names another.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -25,7 +25,7 @@ not done, and the RTL is not frozen. Figures come from that run unless a row nam
 | Setup, both modes, slow corner | closed | func +0.540 ns, shift +0.775 ns, TNS 0 | met |
 | Hold, both modes, fast and slow corners | closed | func +0.051 ns (fast), +0.084 ns (slow); shift +0.051 ns | met |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.80%, VSS 1.52% at 148.4 mW | met, VSS by 0.9 mV |
-| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density, extra rules left out at this size), LVS pass | met |
+| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size, as a release run does), LVS pass | met |
 | Decap share of free row space after routing | at least 60% | 88.8% (`make check-decap`) | met |
 | Spare-cell groups | about 1% of instances, every cell within 100 um | 725 spares in 121 groups, 1.39%, worst 89.0 um (`make check-spares`) | met |
 | Utilization | 56% at the start | 54.43% of the core outside the macros (`make check-utilization`); die 2272.32 x 1515.78 um | met within 2 points; lowered from 55.90% to clear routing congestion, [runs/route.rst](runs/route.rst) |
@@ -47,7 +47,7 @@ the GDS, built by `make` from the checkout; the sign-off checks listed above; th
 macro inputs, the four-state reset, the scan shift, utilization, decap and spares.
 
 Open: the clock tree's balance around the SRAMs (the sign-off timing passes, our tighter skew bound does not); the
-thin VSS margin at the west input buffers; global-route overflow; a confirming whole run; the metal-only ECO and its
+thin VSS margin at the west input buffers; global-route overflow; `make signoff` from a clean checkout in one go; the metal-only ECO and its
 base-layer XOR; RTL freeze and the release.
 
 ## Running it
