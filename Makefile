@@ -69,19 +69,19 @@ cts: place
 
 # Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells
 route: cts
-	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/route_timing.tcl \
+	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/route_finish.tcl flow/route_timing.tcl \
 	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route,$(BUILD)/route,FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
-	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v)
+	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP).spef)
 
 # Final layout: the routed DEF, and its GDS with the cells' layouts and density fill (KLayout)
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
 final: route
-	$(call stage,final,$(BUILD)/route/route.def flow/gds.py,$(GDS_VERSION),\
-	    cp $(BUILD)/route/route.def $(BUILD)/final/$(TOP).def && \
+	$(call stage,final,$(BUILD)/route/route.def $(BUILD)/route/$(TOP).spef flow/gds.py,$(GDS_VERSION),\
+	    cp $(BUILD)/route/route.def $(BUILD)/final/$(TOP).def && cp $(BUILD)/route/$(TOP).spef $(BUILD)/final/ && \
 	    env GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$(BUILD)/final/$(TOP).gds \
 	    klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; false; },\
-	    $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds)
+	    $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).gds)
 
 # Everything from a clean checkout to the filled GDS, then the whole sign-off run and the
 # project's own checks

@@ -24,73 +24,49 @@ foreach iterm [$clock_net getITerms] {
 # so that the registers on port paths stay near the mean arrival.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 
-# Each SRAM's clock pins hang on the tree one level above the leaf buffers that clock its input
-# registers, through a buffer like those, so that the SRAM sees the latency of the registers
-# that drive its inputs and capture its outputs. The parent net with the fewest loads is used,
-# which keeps the fanout limit.
-proc leaf_driver {register} {
-    set net [[$register findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
+# Each SRAM's clock pins hang on the tree through a buffer of their own, which stands beside the
+# tree buffer that drives it, so that the tree net gains one short load and the long wire to
+# the SRAM is driven by the new buffer. The first tap is the parent of a leaf buffer that clocks
+# the SRAM's input registers, and the balance below moves it to the tap whose arrival suits.
+source flow/clock_balance.tcl
+set macro_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc first_tap {macro} {
+    foreach register [macro_registers $macro] {
+        set clock_net [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]
+        set input [[[net_driver $clock_net] getInst] findITerm A]
+        if {$input eq "NULL"} continue
+        set parent [$input getNet]
+        if {$parent ne "NULL" && [llength [$parent getITerms]] <= 8} {
+            return $parent
         }
     }
-    return ""
+    error "cts: no tap for the clock of [$macro getName]"
 }
 
+set macro_buffers {}
 set joined 0
 dict for {macro pins} $macro_clocks {
-    set leaves {}
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || $net eq $clock_net} continue
-        foreach other [$net getITerms] {
-            set register [$other getInst]
-            if {[$other isOutputSignal] && [$register findITerm CLK] ne "NULL"} {
-                set leaf [leaf_driver $register]
-                if {$leaf ne "" && [$leaf findITerm A] ne "NULL"} {
-                    dict set leaves $leaf 1
-                }
-            }
-        }
-    }
-    set best ""
-    set best_loads 1000
-    foreach leaf [dict keys $leaves] {
-        set parent [[$leaf findITerm A] getNet]
-        set loads [expr {[llength [$parent getITerms]] - 1}]
-        if {$loads < $best_loads} {
-            set best $leaf
-            set best_loads $loads
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no clock buffer drives the input registers of [$macro getName]"
-    }
     set name "macro_clock_$joined"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
-    foreach iterm [$best getITerms] {
-        if {[$iterm isInputSignal]} {
-            [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        } elseif {[$iterm isOutputSignal]} {
-            [$buffer findITerm [[$iterm getMTerm] getName]] connect $net
-        }
-    }
+    [$buffer findITerm X] connect $net
     foreach pin $pins {
         [$macro findITerm $pin] connect $net
     }
-    lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found x y
-    $buffer setLocation $x [expr {$y < [[$macro getBBox] yMin] + 1000 ? $y - 8000 : $y + 4000}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked beside %s, whose parent net has %d loads" [$macro getName] [$best getName] [expr {$best_loads + 1}]]
+    set tap [first_tap $macro]
+    [$buffer findITerm A] connect $tap
+    place_beside $buffer [[net_driver $tap] getInst]
+    dict set macro_buffers $buffer $macro
     incr joined
 }
 global_connect
-detailed_placement
 
 read_modes
+estimate_parasitics -placement
+balance_macro_clocks $macro_buffers
+detailed_placement
 
 # Repair in every mode and corner. Hold into the SRAMs needs a margin (their hold at the slow
 # corner is 0.85 to 1.03 ns), so every end gets 0.1 ns.

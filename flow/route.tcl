@@ -41,6 +41,7 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 # Timing on the global routes, in both modes. The limits keep a margin for what extraction at the
 # slow corner adds to the estimates (its capacitance is 1.12 times the nominal).
 estimate_parasitics -global_routing
+
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
@@ -83,11 +84,4 @@ global_connect
 
 # Detailed route, with its own antenna cure
 detailed_route -output_drc $out/route_drc.rpt
-check_antennas -report_file $out/antenna.rpt
-check_placement -verbose
 
-# Decap share of the row space that the logic leaves free
-set free_area [expr {$row_area - [placed_area *] + [placed_area {sg13g2_decap_* sg13g2_fill_*}]}]
-puts $metrics [format "decap_share_pct %.1f" [expr {100.0 * [placed_area sg13g2_decap_*] / $free_area}]]
-puts $metrics "instances [llength [$block getInsts]]"
-close $metrics

@@ -2,6 +2,7 @@
 
 set out $::env(FLOW_OUT)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/rubellite_tpe.spef
 set metrics [open $out/metrics.txt a]
 foreach scene {slow fast shift_slow shift_fast} {
     puts $metrics [format "routed setup_wns_ns %s %.3f" $scene [worst_slack -max -scene $scene]]
