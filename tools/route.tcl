@@ -13,6 +13,15 @@ check_run -allow {STA-1556 STA-3451 DRT-9890} {placement power_grid routed route
 read_modes
 source flow/route.tcl
 
+# The tree is evened out on the extracted wires, which reroutes its nets. Three quarters of the
+# clock wire runs on Metal4 and Metal5, so the tree's long upper nets come out about 0.19 ns
+# faster than the placement estimate had them, while the short branches behind the clock gates
+# do not: gated registers were up to 270 ps late at the slow corner. A round is kept only if the
+# total of failing slack stays as it was.
+repair_clock_tree -max_skew 0.15 -judge_by total_slack -rounds 4 \
+    -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+source flow/route_finish.tcl
+
 write_db $out/route.odb
 write_def $out/route.def
 write_verilog $out/rubellite_tpe.v
