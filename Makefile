@@ -87,7 +87,7 @@ final: route
 # project's own checks
 signoff: final
 	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS); status=$$?; \
-	    $(MAKE) --no-print-directory project-checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; exit $$status
 
 # Constraints of both modes on the placed layout
 early: place
@@ -117,12 +117,15 @@ bench:
 check-macro-inputs: place
 	python3 scripts/check_macro_inputs.py $(BUILD)/place/$(TOP).v
 
+# The placed netlist in continuous integration, the routed one under make signoff
+GATE_NETLIST ?= $(BUILD)/place/$(TOP).v
+
 reset-check: place
 	tools/reset_check.sh build/checks/reset_rtl
-	tools/reset_check.sh build/checks/reset_placed $(BUILD)/place/$(TOP).v
+	tools/reset_check.sh build/checks/reset_gates $(GATE_NETLIST)
 
 scan-shift: place
-	tools/scan_shift.sh build/checks/scan_shift $(BUILD)/place/$(TOP).v
+	tools/scan_shift.sh build/checks/scan_shift $(GATE_NETLIST)
 
 # Layout targets that the sign-off command does not measure, on the final layout by default.
 # Each check prints its figure and fails when an input is missing.
@@ -155,7 +158,7 @@ check-xor:
 	python3 scripts/xor_base_layers.py --threads $(CHECK_THREADS) $(PRE_ECO_GDS) $(ECO_GDS)
 
 project-checks:
-	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares check-xor
+	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares reset-check scan-shift check-xor
 
 # Everything that continuous integration runs, with a count of passed and failed steps
 ci:
