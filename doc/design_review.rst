@@ -4,7 +4,7 @@ Rubellite-TPE design review
 The plan was reviewed before design work by readers who had no part in it, working concrete cases through it. A second
 review of the plan added six cases, and more came up while the specification was written. This table keeps each
 finding with its failing case, severity, the fix, and the test or run that covers it. Bench runs are named by their
-``+test=`` value (see ``tests/cases/README.rst``). "Planned" means the test or run is named but has not run yet.
+``+test=`` value (see ``tests/cases/README.rst``).
 
 Plan review
 -----------
@@ -28,17 +28,18 @@ Plan review
      because the frame is still running.                                        write during the walk is dropped and counted.
 7    Asynchronous reset moves SRAM inputs inside their 0.85 to        medium    Macro input registers have no reset and their enables  ``scripts/check_macro_inputs.py`` on the
      1.03 ns hold window.                                                       clear synchronously.                                   placed netlist; bench ``reset``
-8    Nearly all logic lands in the spine, at 68 to 75% against a      medium    Densities derived in the plan; bin selection moves     Region densities and overflow in
-     56% start.                                                                 into the channels.                                     ``runs/floorplan.rst``: spine 65%, map
-                                                                                                                                       channels 76 to 80%
+8    Nearly all logic lands in the spine, at 68 to 75% against a      medium    Densities derived in the plan; bin selection moves     Region densities in ``runs/route.rst``
+     56% start.                                                                 into the channels.                                     on the routed placement: spine 65%,
+                                                                                                                                       map channels 61 to 63%
 9    The loop undercounts the reciprocal and the 1.1 mm to the        medium    Table seed and one Newton step, 14-cycle loop, one     Placed loop timing in
      state macros.                                                              multiply a cycle, transport stages.                    ``runs/place_timing.rst`` (+0.75 ns in
                                                                                                                                        the lane); RTL loop assertion
-10   Averaging power over the whole frame hides a sixth of the        medium    Peak power over the interval in which both lanes run.  Power run window from the
-     peak.                                                                                                                             ``workload`` run's FIGUREs (planned)
-11   The L2/L3 channel would carry about 277 nets in 208 tracks.      medium    Bins selected in the channel; the sample stream gets   Route probes in ``runs/floorplan.rst``:
-                                                                                its own opening in the west wall.                      mouths from 413 to 160 nets; overflow
-                                                                                                                                       2,841 still open
+10   Averaging power over the whole frame hides a sixth of the        medium    Peak power over the interval in which both lanes run.  Sign-off power and drop runs over the
+     peak.                                                                                                                             ``workload`` window that the bench
+                                                                                                                                       prints (``runs/signoff_first.rst``)
+11   The L2/L3 channel would carry about 277 nets in 208 tracks.      medium    Bins selected in the channel; the sample stream gets   Route probes in ``runs/floorplan.rst``
+                                                                                its own opening in the west wall; channels sized by    and ``runs/route.rst``; detailed
+                                                                                their mouths' wires.                                   routing clean
 12   Sensor index as position cannot represent a gap, so the router   medium    A segment table of up to eight segments.               Bench ``gap``
      matches the wrong mover after one.
 13   A noise word cannot hold two bins of ``COV_WIDTH``-bit           low       Map fields are a fixed 16 bits, widened in the noise   Trial synthesis at ``COV_WIDTH`` 16 to 20
@@ -84,8 +85,7 @@ S2   With ``P12`` clamped, ``K2 * P12`` can exceed ``P22``, so       medium    T
      ``P22`` goes negative.
 S3   Deciding ``s_axis_tready`` from the offered beat's TUSER would  medium    A two-beat skid buffer; ``s_axis_tready`` comes from   Early sign-off run passes port budgets
      leave 1.7 ns between two port budgets.                                    a register.                                            in both modes
-S4   The bench cannot see the queue, so it cannot time the start of  low       The lane's latency to the queue is bounded at 32       ``workload`` FIGUREs; lane latency 15
-                                                                               cycles
-     the peak-power window itself.                                             cycles, and the window starts that long after the
+S4   The bench cannot see the queue, so it cannot time the start of  low       The lane's latency to the queue is bounded at 32       ``workload`` FIGUREs; lane latency
+     the peak-power window itself.                                             cycles, and the window starts that long after the      15 cycles
                                                                                first sample beat.
 ===  ==============================================================  ========  =====================================================  ====================================

@@ -348,8 +348,17 @@ shift    ``scan_clk``   port ``clk``   40 ns       0.25 ns setup, 0.05 ns hold
 
 There is one clock domain. Clock gates are ``sg13g2_slgcp_1`` behind ``tpe_clock_gate``, with the scan enable on
 ``scan_en``. The CORDIC stages, the map capture registers and the Kalman lane stages are gated by their valid bits.
-Full scan uses eight chains of about 700 flip-flops each, swapped after the floorplan and stitched by location after
-global placement. No chain ends on the reset synchronizer's first stage.
+Full scan uses eight chains of 972 flip-flops each, swapped after the floorplan and stitched by location after global
+placement. No chain ends on the reset synchronizer's first stage.
+
+The clock tree is built from ``clk`` with at most eight loads on a buffer, the library's fanout limit. The SRAMs are
+taken off the clock while it is built, because the tree builder would give them a tree of their own, clocked well
+before the registers beside them. Each SRAM then gets a clock buffer of its own on the tree net whose arrival puts the
+SRAM's clock pins in the middle of the arrivals at the registers that drive its inputs and capture its read data.
+After detailed routing the tree is evened out on extracted wires: most of the clock wire runs on Metal4 and Metal5, so
+the tree's long nets route faster than estimated while the short branches behind the clock gates do not. We hold the
+tree to 200 ps between registers that share a path and 150 ps between an SRAM and its own registers, at both corners
+on extracted wires. Port budgets count from the mean arrival at the registers.
 
 Sizing parameter
 ----------------

@@ -23,3 +23,8 @@ gr13-margin-alley-54,2026-12-21,work tree,global route,0.021,0.00,-0.278,48,n/a,
 gr14-margin-alley-55,2026-12-21,work tree,global route,0.239,0.00,-0.280,258,n/a,n/a
 gr15-margin-alley-54.5,2026-12-21,work tree,global route,0.767,0.00,-0.282,79,n/a,n/a
 route-1,2026-12-21,4b6f61a,GDS and sign-off,0.566,0.00,0.064,181,0,924417
+ct1-sram-balance,2026-12-21,work tree,route,0.604,0.00,0.056,236,0,n/a
+ct2-gr-tree-repair,2026-12-21,work tree,route,0.633,0.00,0.057,n/a,0,n/a
+ct3a-routed-tree-repair-0.12,2026-12-21,work tree,route,0.562,0.00,0.026,n/a,0,n/a
+ct3b-routed-tree-repair-slack,2026-12-21,work tree,route,0.607,0.00,0.072,n/a,0,n/a
+ct3c-routed-tree-repair-no-timing,2026-12-21,work tree,route,0.583,0.00,0.077,n/a,0,n/a
