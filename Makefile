@@ -102,9 +102,9 @@ eqcheck: place
 	$(call stage,equiv,$(BUILD)/place/$(TOP).v $(RTL) tools/eqcheck.yaml tools/equiv_netlist.tcl,\
 	    $(EQUIV_VERSION) $(SYNTH_VERSION) threads=$(THREADS),$(call run_equiv,$(EQUIV_DIR)),$(EQUIV_DIR)/report.json)
 
-picture: place
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$(BUILD)/place/layout.png \
-	    PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+picture: final
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=doc/figures/layout.png \
+	    PICTURE_WIDTH=900 openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # Model tests, and the bench with coverage and mutants under the sign-off command
 model-tests:

@@ -12,4 +12,8 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Supply straps cover the whole block at this width
+foreach option {"Nets/Power false" "Nets/Ground false"} {
+    lappend display -display_option $option
+}
+save_image {*}$display -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
