@@ -28,3 +28,4 @@ ct2-gr-tree-repair,2026-12-21,work tree,route,0.633,0.00,0.057,n/a,0,n/a
 ct3a-routed-tree-repair-0.12,2026-12-21,work tree,route,0.562,0.00,0.026,n/a,0,n/a
 ct3b-routed-tree-repair-slack,2026-12-21,work tree,route,0.607,0.00,0.072,n/a,0,n/a
 ct3c-routed-tree-repair-no-timing,2026-12-21,work tree,route,0.583,0.00,0.077,n/a,0,n/a
+route-2,2026-12-21,49f47d6,GDS and sign-off,0.483,0.00,0.023,266,0,921521

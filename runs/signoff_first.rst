@@ -108,3 +108,51 @@ sign-off command's verdict::
 
 The block is still not signed off: two of the project's own checks miss (clock skew around the SRAMs, and the
 base-layer XOR, which waits for the metal-only ECO), and both stand in ``signoff/pending``.
+
+Fifth run: the clock-tree layout from an empty build folder
+-----------------------------------------------------------
+
+With the SRAM clocks balanced and the routed tree evened out (``clock_tree.rst``), ``make signoff`` ran at commit
+``49f47d6`` from an empty build folder: synthesis to the filled GDS, the whole sign-off run, then the project's checks
+on the routed netlist and final layout. The routed DEF was the same, byte for byte, as the route stage's output in the
+work tree before, so the flow repeats. The sign-off command's verdict::
+
+    SIGNOFF PASS rubellite_tpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    drop/VDD: 0.8575 % (at most 1.6), 10.3 mV at _37359_ (813.97, 960.451)
+    drop/VSS: 1.5366 % (at most 1.6), 18.4 mV at input51859 (43.645, 1039.71)
+    setup/func/slow_1p08V_125C: 0.48277 ns, u_noise_3.u_macro/A_DOUT[35] to u_noise_3.read_data[35]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C: 0.022731 ns, u_state_0.capture_q$_DFF_PN0_/Q to u_state_1.write_data_q[13]$_DFF_P_/SCD
+
+The project's checks all passed except the base-layer XOR, which has no ECO layout to compare yet::
+
+    check_clock_skew: pass, slow insertion 1.37 to 1.59 ns (mean 1.47), skew 223 ps, related 162 ps, macro +124 ps;
+        fast insertion 0.60 to 0.76 ns (mean 0.65), skew 164 ps, related 141 ps, macro +117 ps
+    check_decap: pass, decap 88.6% of the free row space (at least 60%)
+    check_spares: pass, 725 spares in 121 groups, 1.40% of 51654 instances, worst distance 89.0 um (100)
+    check_utilization: pass, synthesized 54.43% (56 +- 2), layout 61.99%
+    RESET CHECK PASS: 1260 cycles, every control output known      (RTL and routed netlist)
+    SCAN SHIFT PASS                                                 (eight chains of 972, routed netlist)
+    build/flow/eco/rubellite_tpe.gds: missing or empty              (check-xor)
+
+=====================================  ====================  ====================
+Figure                                 Fourth run            Fifth run
+=====================================  ====================  ====================
+Setup slack, func, slow                +0.540 ns             +0.483 ns
+Setup slack, shift, slow               +0.775 ns             +0.861 ns
+Hold slack, fast (worst of both modes) +0.051 ns             +0.023 ns
+Hold slack, func, slow                 +0.084 ns             +0.088 ns
+Static drop, VDD and VSS               0.80%, 1.52%          0.86%, 1.54%
+Power at peak (workload)               148.4 mW              147.5 mW
+Clock skew at port registers           0.083 ns              0.091 ns
+Wire length                            3,058 mm              3,071 mm
+=====================================  ====================  ====================
+
+Fast-corner hold is the one figure that fell by much. The worst path is a scan hop from ``u_state_0.capture_q`` to
+a write-data register of ``u_state_1``. In sign-off's fast-corner report the launch clock arrives at 0.630 ns and the
+capture clock at 0.848 ns, 218 ps later, most of it in one stage (``clkbuf_4_1_0_clk``, 0.244 ns). A scan hop shares
+no functional path, so the project's related-skew bound does not cover it. The route stage read 69 ps of hold on its
+own extraction and sign-off 23 ps with its extraction and 5% OCV, so the route stage's hold figure is about 45 ps
+optimistic here. It passes, and is listed as a thin margin.
+
+A sixth whole run with ``--record`` on the same layout gave the same figures and the same verdict, and wrote them
+into ``runs/signoff.csv``.
