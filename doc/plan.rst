@@ -475,3 +475,11 @@ on the north edge and five on the south edge. Static drop must stay within 2% at
 scales with current, so the limit at peak power is 2% / 1.25 = 1.6%. Peak power is taken over the interval in which
 both lanes run, from the first measurement written to the queue to the end of the walk, because the average from the
 first sample to the last estimate is about a sixth lower.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``60582ab``, the last change under ``rtl/``, with the outline that the routed layout
+uses: die 2272.32 x 1515.78 um (3.444 mm2) and core 2222.40 x 1508.22 um, at ``COV_WIDTH`` 16. From here an RTL change
+needs a reason from a report, a review finding or a failing test. The metal-only ECO leaves the frozen RTL and scripts
+as they are, so that ``make`` still rebuilds the pre-ECO database, and carries its own change as a patch.

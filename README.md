@@ -7,48 +7,57 @@ predict and sequential update for up to 128 movers. The estimates leave on a sec
 block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Placed layout: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
+![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
-The picture is the routed layout of commit f516ad4 (`make picture` on `build/flow/final/rubellite_tpe.def`).
+The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with
+the supply nets hidden. Figures below come from the layout of commit 6780322, rebuilt from an empty build folder by
+`make signoff` at commit 49f47d6 (run record [runs/signoff_first.rst](runs/signoff_first.rst), fifth run).
 
 ## Status
 
-The block is not signed off yet. The sign-off command gives **SIGNOFF PASS** on the routed, filled layout of commit
-f516ad4 (a whole run at commit 8732156: 30 checks passed, 4 not applicable; run record
-[runs/signoff_first.rst](runs/signoff_first.rst)). Two of the project's own checks still miss and stand in
-`signoff/pending`: the clock skew around the SRAMs, and the base-layer XOR, which waits for the metal-only ECO. The
-ECO and the release are not done, and the RTL is not frozen. Figures come from that layout unless a row names another.
+The RTL is frozen (below). The sign-off command gives **SIGNOFF PASS** on the routed, filled layout (30 checks
+passed, 4 not applicable), and every project check that has something to judge passes. The block is still not signed
+off, because the metal-only ECO is not built: its base-layer XOR stands in `signoff/pending`, and the release is not
+done.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Frame latency, full frame of 128 movers | every estimate within 900 cycles of the first sample | 712 cycles (bench `workload`) | met |
-| Setup, both modes, slow corner | closed | func +0.540 ns, shift +0.775 ns, TNS 0 | met |
-| Hold, both modes, fast and slow corners | closed | func +0.051 ns (fast), +0.084 ns (slow); shift +0.051 ns | met |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.80%, VSS 1.52% at 148.4 mW | met, VSS by 0.9 mV |
+| Setup, both modes, slow corner | closed | func +0.483 ns, shift +0.861 ns, TNS 0 | met |
+| Hold, both modes, fast and slow corners | closed | +0.023 ns (fast, a scan hop into `u_state_1`), +0.088 ns (slow) | met, by 23 ps at the fast corner |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.86%, VSS 1.54% at 147.5 mW | met, VSS by 0.8 mV |
 | Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size, as a release run does), LVS pass | met |
-| Decap share of free row space after routing | at least 60% | 88.8% (`make check-decap`) | met |
-| Spare-cell groups | about 1% of instances, every cell within 100 um | 725 spares in 121 groups, 1.39%, worst 89.0 um (`make check-spares`) | met |
-| Utilization | 56% at the start | 54.43% of the core outside the macros (`make check-utilization`); die 2272.32 x 1515.78 um | met within 2 points; lowered from 55.90% to clear routing congestion, [runs/route.rst](runs/route.rst) |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.59 to 1.90 ns (slow), related skew 267 ps against our 200 ps bound, SRAM clock up to 266 ps late against 150 ps (`make check-clock-skew`) | open, in `signoff/pending` |
-| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | registers at the east outputs and a spare group beside them; ECO not built | open |
-| Global route | no overflow | 181 edges over the router's target, none over the physical tracks; detailed routing clean | open |
+| Decap share of free row space after routing | at least 60% | 88.6% (`make check-decap`) | met |
+| Spare-cell groups | about 1% of instances, every cell within 100 um | 725 spares in 121 groups, 1.40%, worst 89.0 um (`make check-spares`) | met |
+| Utilization | 56% at the start | 54.43% of the core outside the macros (`make check-utilization`) | met within 2 points; lowered from 55.90% to clear routing congestion, [runs/route.rst](runs/route.rst) |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.37 to 1.59 ns (slow), related skew 162 ps against our 200 ps bound, SRAM clock at most 124 ps after its registers against 150 ps (`make check-clock-skew`, [runs/clock_tree.rst](runs/clock_tree.rst)) | met |
+| Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
+| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | registers at the east outputs and a spare group beside them; ECO not built (`make check-xor` fails) | open |
+| Global route | no overflow | 234 gcell edges over the router's reserves by 266 tracks, none over the physical tracks; detailed routing clean | open |
 | Cell count | about 33,000 standard cells | 40,049 after synthesis at `COV_WIDTH` 16 (38,600 logic cells) | 21% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
 | Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | met |
+
+## RTL freeze
+
+The RTL is frozen as of commit 60582ab, the last change under `rtl/`, and the outline with it: die 2272.32 x
+1515.78 um (3.444 mm2), core 2222.40 x 1508.22 um. From here an RTL change needs a reason from a report, a review
+finding or a failing test, and a change that the metal-only ECO makes stays a patch in `eco/`.
 
 ## Closed and open
 
 Closed: the specification with every review finding folded in ([doc/design_review.rst](doc/design_review.rst)); a
 bit-accurate model with its case generator; the RTL at `COV_WIDTH` 16, whose eleven bench runs match the model beat
 for beat on RTL and on the synthesized and final netlists; constraints for both modes; the walled floorplan, scan
-stitching into eight chains, spare groups, clock tree, repair in both modes at both corners, routing, decap, fill and
-the GDS, built by `make` from the checkout; the sign-off checks listed above; the project's own checks of the
-macro inputs, the four-state reset, the scan shift, utilization, decap and spares.
+stitching into eight chains, spare groups, clock tree with the SRAMs balanced against their registers, repair in both
+modes at both corners, routing, decap, fill and the GDS, built by `make` from the checkout; the sign-off checks
+listed above; the project's own checks of the macro inputs, the four-state reset, the scan shift, utilization, clock
+skew, decap and spares.
 
-Open: the clock tree's balance around the SRAMs (the sign-off timing passes, our tighter skew bound does not); the
-thin VSS margin at the west input buffers; global-route overflow; `make signoff` from a clean checkout in one go; the metal-only ECO and its
-base-layer XOR; RTL freeze and the release.
+Open: the metal-only ECO and its base-layer XOR; the release; global-route overflow against the router's reserves at
+the map channels' mouths; thin margins in the VSS drop (0.8 mV, traced to a row in the west opening whose ground rail
+gets no via stack past the macro grid's halo) and in fast-corner hold (23 ps on one scan hop).
 
 ## Running it
 
@@ -62,8 +71,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs:
   reset check on RTL and placed netlist, and the scan shift simulation.
 
 `make signoff` builds the filled GDS (clock tree, routing, decap, fill) and runs the whole `signoff run` and the
-layout checks (`make project-checks`: utilization, clock skew, decap, spares, base-layer XOR). It takes about an hour
-and is not part of CI.
+project's checks (`make project-checks`: utilization, clock skew, decap, spares, the four-state reset check and the
+scan shift on the routed netlist, base-layer XOR). From an empty build folder it took 65 minutes at commit 49f47d6,
+and it is not part of CI. `make picture` draws the layout picture.
 
 `build/` holds every result; make it a link to a folder outside the checkout if you like. Each flow stage runs again
 only when the content of its inputs changes.
