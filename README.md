@@ -57,7 +57,8 @@ skew, decap and spares.
 
 Open: the metal-only ECO and its base-layer XOR; the release; global-route overflow against the router's reserves at
 the map channels' mouths; thin margins in the VSS drop (0.8 mV, traced to a row in the west opening whose ground rail
-gets no via stack past the macro grid's halo) and in fast-corner hold (23 ps on one scan hop).
+gets no via stack past the macro grid's halo, [runs/vss_drop.rst](runs/vss_drop.rst)) and in fast-corner hold (23 ps on one scan
+hop).
 
 ## Running it
 
