@@ -7,8 +7,8 @@ EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null)
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Synthesis: $(1) output folder
-run_synth = env SYNTH_OUT=$(1) THREADS=$(THREADS) RTL_FILES="$(RTL)" SDC=constraints/func.sdc \
+# Synthesis: $(1) output folder, $(2) RTL files if not the design's
+run_synth = env SYNTH_OUT=$(1) THREADS=$(THREADS) RTL_FILES="$(if $(2),$(2),$(RTL))" SDC=constraints/func.sdc \
 	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }
 
 # Layout stage: $(1) stage name, $(2) output folder, $(3) environment. The run stops at any
