@@ -16,6 +16,7 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
+	eco-source eco-synth eco eco-checks \
 	check-utilization check-clock-skew check-decap check-spares check-xor project-checks
 
 all: place early check-floorplan eqcheck
@@ -83,11 +84,39 @@ final: route
 	    klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; false; },\
 	    $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).gds)
 
-# Everything from a clean checkout to the filled GDS, then the whole sign-off run and the
-# project's own checks
-signoff: final
+# Metal-only ECO. The frozen RTL, model and bench stay as they are: the ECO's patch goes onto a copy,
+# whose model writes the bench cases that the patched design must meet.
+ECO_SOURCE = $(BUILD)/eco-source
+ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+eco-source:
+	$(call stage,eco-source,$(RTL) tb/tpe_tb.sv model/tpe_model.py model/gen_cases.py eco/function.patch,patch,\
+	    rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests && \
+	    cp -r rtl tb model $(ECO_SOURCE)/ && patch -s -p1 -d $(ECO_SOURCE) < eco/function.patch && \
+	    python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases > $(ECO_SOURCE)/gen_cases.log,\
+	    $(ECO_SOURCE)/tests/cases/workload/expect.hex)
+
+# The patched RTL synthesized again, the reference for the ECO's equivalence check
+eco-synth: eco-source
+	$(call stage,eco-synth,$(ECO_RTL) tools/synth.tcl constraints/func.sdc,$(SYNTH_VERSION) threads=$(THREADS),\
+	    $(call run_synth,$(BUILD)/eco-synth,$(ECO_RTL)),$(BUILD)/eco-synth/$(TOP).v)
+
+# Spare cells rewired on the routed database, the touched nets routed again, and the GDS
+eco: final
+	$(call stage,eco,$(BUILD)/route/route.def tools/eco.tcl flow/setup.tcl flow/eco.tcl flow/route_timing.tcl \
+	    flow/gds.py constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS) $(GDS_VERSION),\
+	    $(call run_layout,eco,$(BUILD)/eco,FLOW_DB=$(BUILD)/route/route.odb FLOW_SHIFT_SDC=constraints/shift.sdc) && \
+	    env GDS_DEF=$(BUILD)/eco/$(TOP).def GDS_OUT=$(BUILD)/eco/$(TOP).gds \
+	    klayout -zz -r flow/gds.py > $(BUILD)/eco/gds.log 2>&1 || { tail -20 $(BUILD)/eco/gds.log; false; },\
+	    $(BUILD)/eco/eco.odb $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef $(BUILD)/eco/$(TOP).gds)
+
+# Everything from a clean checkout to the filled GDS and its ECO, then a whole sign-off run of
+# each, one after the other, and the project's own checks
+signoff: final eco eco-synth
 	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS); status=$$?; \
-	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; exit $$status
+	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) || status=1; \
+	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; \
+	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 
 # Constraints of both modes on the placed layout
 early: place
@@ -159,6 +188,10 @@ check-xor:
 
 project-checks:
 	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares reset-check scan-shift check-xor
+
+# The four-state reset check and the scan shift again on the ECO's netlist
+eco-checks:
+	$(MAKE) --no-print-directory reset-check scan-shift GATE_NETLIST=$(BUILD)/eco/$(TOP).v
 
 # Everything that continuous integration runs, with a count of passed and failed steps
 ci:

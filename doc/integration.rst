@@ -61,3 +61,15 @@ Scan
 
 Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location, with every flip-flop of the block
 on a chain. In shift mode the clock gates are held open by ``scan_en``.
+
+Metal-only ECO
+--------------
+
+The block is delivered in two revisions built from the same frozen database. The ECO revision clears the
+estimate-valid bit (``m_axis_tdata[0]`` of an estimate beat) in every estimate of a frame whose sensor-fault flag
+(``m_axis_tuser[0]``) is set, so a servo that reads only the valid bit never takes an estimate that a faulty sensor
+may have fed. Status beats are unchanged, and their count of valid estimates (bits 63:56) is still the count before
+the gate. Everything else at the ports, the timing views and the pins are the same in both revisions.
+
+The change is three spare cells beside the east outputs, rewired on Metal1 to Metal5 only, so the base layers of the
+two GDS files are equal. ``make eco`` builds the ECO revision and ``make signoff`` signs off both.

@@ -1,0 +1,71 @@
+# Sign-off settings that the block and its metal-only ECO share: modes, macros, scan, crossings,
+# power and decks.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The 512x64 macro's Liberty gives its read-data pins a capacitance limit of 6.4e-14 in a library
+# whose unit is the picofarad, the 0.064 pF of the other macros written in farads. No wire meets it.
+[[timing.macro_pin]]
+name = ["u_lin_*.u_macro/A_DOUT", "u_noise_*.u_macro/A_DOUT"]
+reason = "Liberty max_capacitance of the 512x64 macro's A_DOUT is 6.4e-14 pF, the 0.064 pF of its siblings written in farads"
+
+# Scan chains are stitched in the layout flow; the RTL has the ports with scan_out tied low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# rst_n enters through the two-stage synchronizer, which samples both assertion and release.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset from the chip, sampled by tpe_reset_sync on assertion and release"
+
+# In scan mode the synchronizer is bypassed, so the tester drives reset directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer so that the tester controls reset"
+
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+# The chip feeds each rail through five taps on the north edge and five on the south edge, on the
+# TopMetal1 straps nearest to the middles of the die's five equal columns (die 2272.32 x 1515.78 um,
+# straps from y 3.56 to 1512.22 um).
+sources.VDD = [
+    ["TopMetal1", 254.96, 1510.0], ["TopMetal1", 674.96, 1510.0], ["TopMetal1", 1154.96, 1510.0],
+    ["TopMetal1", 1574.96, 1510.0], ["TopMetal1", 2054.96, 1510.0],
+    ["TopMetal1", 254.96, 6.0], ["TopMetal1", 674.96, 6.0], ["TopMetal1", 1154.96, 6.0],
+    ["TopMetal1", 1574.96, 6.0], ["TopMetal1", 2054.96, 6.0],
+]
+sources.VSS = [
+    ["TopMetal1", 224.96, 1510.0], ["TopMetal1", 704.96, 1510.0], ["TopMetal1", 1124.96, 1510.0],
+    ["TopMetal1", 1604.96, 1510.0], ["TopMetal1", 2024.96, 1510.0],
+    ["TopMetal1", 224.96, 6.0], ["TopMetal1", 704.96, 6.0], ["TopMetal1", 1124.96, 6.0],
+    ["TopMetal1", 1604.96, 6.0], ["TopMetal1", 2024.96, 6.0],
+]
+
+# The block holds some 100,000 instances with its fill cells. At this size a release run leaves the
+# kit's extra rules out, and on one core they take longer than all other checks together.
+[decks]
+extra_rules = false

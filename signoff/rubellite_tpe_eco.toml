@@ -1,0 +1,35 @@
+# Sign-off configuration of the metal-only ECO: estimate-valid gated with the frame's sensor-fault
+# flag on the routed block, with the block's limits and settings.
+include = ["signoff/rubellite_tpe.limits.toml", "signoff/rubellite_tpe.common.toml"]
+design = "eco/design.json"
+patience = 4
+
+# The RTL with the ECO's patch, synthesized again, is the reference for equivalence
+[files]
+synth = "build/flow/eco-synth/rubellite_tpe.v"
+def = "build/flow/eco/rubellite_tpe.def"
+gds = "build/flow/eco/rubellite_tpe.gds"
+
+# Only wires and vias on Metal1 to Metal5 may change: the ECO uses spare cells that stand in the
+# block already, so the base layers go to the same masks, and the clock tree, ports and pins stay.
+[frozen]
+start = "build/flow/final/rubellite_tpe.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "metal-only ECO on the frozen layout"
+
+# The ECO's own targets: no cell is added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
