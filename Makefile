@@ -87,14 +87,16 @@ final: route
 # Metal-only ECO. The frozen RTL, model and bench stay as they are: the ECO's patch goes onto a copy,
 # whose model writes the bench cases that the patched design must meet.
 ECO_SOURCE = $(BUILD)/eco-source
-ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
 
 eco-source:
-	$(call stage,eco-source,$(RTL) tb/tpe_tb.sv model/tpe_model.py model/gen_cases.py eco/function.patch,patch,\
+	$(call stage,eco-source,$(RTL) design.json tb/tpe_tb.sv model/tpe_model.py model/gen_cases.py eco/function.patch \
+	    eco/design.py,patch,\
 	    rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests && \
 	    cp -r rtl tb model $(ECO_SOURCE)/ && patch -s -p1 -d $(ECO_SOURCE) < eco/function.patch && \
+	    python3 eco/design.py $(ECO_SOURCE) $(ECO_SOURCE)/design.json && \
 	    python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases > $(ECO_SOURCE)/gen_cases.log,\
-	    $(ECO_SOURCE)/tests/cases/workload/expect.hex)
+	    $(ECO_SOURCE)/design.json $(ECO_SOURCE)/tests/cases/workload/expect.hex)
 
 # The patched RTL synthesized again, the reference for the ECO's equivalence check
 eco-synth: eco-source

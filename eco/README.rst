@@ -13,8 +13,8 @@ is carried by the files here:
     carry a low valid bit) and to the testbench (it reads the ECO's cases). ``make eco-source`` applies it to a copy
     under ``build/flow/eco-source`` and writes that copy's bench cases from its model, and ``make eco-synth``
     synthesizes the patched RTL as the reference for the equivalence check.
-``design.json``
-    The design description of the patched copy, for the ECO's sign-off configuration
+``design.py``
+    Writes the design description of the patched copy from the block's, for the ECO's sign-off configuration
     (``signoff/rubellite_tpe_eco.toml``).
 
 The layout change is ``flow/eco.tcl``, run by ``make eco`` on the routed database: it wires the nearest unused

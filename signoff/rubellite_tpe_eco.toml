@@ -1,7 +1,7 @@
 # Sign-off configuration of the metal-only ECO: estimate-valid gated with the frame's sensor-fault
 # flag on the routed block, with the block's limits and settings.
 include = ["signoff/rubellite_tpe.limits.toml", "signoff/rubellite_tpe.common.toml"]
-design = "eco/design.json"
+design = "build/flow/eco-source/design.json"
 patience = 4
 
 # The RTL with the ECO's patch, synthesized again, is the reference for equivalence
