@@ -1,0 +1,73 @@
+Metal-only ECO: estimate-valid gated with the sensor-fault flag
+===============================================================
+
+The ECO clears the estimate-valid bit at the east port on the estimate beats of a frame with a sensor fault. The
+frozen layout already holds the output registers of the valid bit, the fault flag and the status flag, and spare
+groups beside them, so the change is three spare cells rewired on the routed database (``make eco``, which runs
+``flow/eco.tcl``)::
+
+    eco: spare_107_inv (sg13g2_inv_1) 13.8 um from the port buffer
+    eco: spare_eco_nor2b (sg13g2_nor2b_1) 15.3 um from the port buffer
+    eco: spare_107_nor2 (sg13g2_nor2_1) 8.4 um from the port buffer
+    eco: 8 nets touched, 5 of them had wires
+
+The status register stands in the spine, 750 um from the east edge, but its net already runs to the status and
+``tlast`` port buffers there, so ``nor2b`` taps it beside them. The ``and2`` and ``inv`` of the group placed for this
+ECO were moved 210 um north and south by legalization when the spares went in, so the nearest ``inv`` and ``nor2``
+of a grid group were taken instead, and the gate became ``nor(!valid, nor2b(status, fault))``.
+
+The router redrew the eight touched nets with no violation (one jumper for an antenna), and the cells, their places
+and the clock tree are unchanged. On the ECO stage's own extraction the new path has 2.455 ns of setup slack at the
+slow corner (from ``valid_flag_q`` through the three cells to ``m_axis_tdata[0]``) and 0.225 ns of hold at the fast
+corner, and the block's worst slacks did not move:
+
+==============================  ============  ============
+Figure (route stage timing)     Before        After ECO
+==============================  ============  ============
+Setup, func, slow               +0.565 ns     +0.574 ns
+Hold, func, fast                +0.069 ns     +0.069 ns
+Setup, shift, slow              +1.082 ns     +1.117 ns
+Cells added, removed, moved     0             0
+Detailed-route violations       0             0
+==============================  ============  ============
+
+Function
+--------
+
+The patch in ``eco/`` changes the stream output's RTL, the model (an estimate beat of a frame with a sensor fault
+carries a low valid bit, while the status beat's count of valid estimates stays the count before the gate) and the
+bench's case folder. The model with the patch writes new expected beats for two of the eleven runs, ``fault_last``
+(512 beats differ) and ``mixed`` (160), and the others are unchanged. The ECO's cases were run against the
+unpatched RTL once, to see that they catch a missing ECO::
+
+    FAIL  bench        12 of 14 items passed, 18 s
+          fail run/test=fault_last: BENCH FAIL: 37 errors, first at cycle 7214
+          fail run/test=mixed: BENCH FAIL: 32 errors, first at cycle 5857
+
+With the patch all eleven runs pass (``signoff run signoff/rubellite_tpe_eco.toml --only lock,design,bench``).
+
+Base layers
+-----------
+
+``make check-xor`` compares the pre-ECO and ECO GDS files on every layer except Metal1 to Metal5 and Via1 to Via4::
+
+    xor_base_layers: pass, 0 of 16 base layers differ, top cells rubellite_tpe and rubellite_tpe
+
+A first sign-off configuration listed Metal1 to Metal5 under ``[frozen] layers``, which freezes those layers rather
+than freeing them, and its ``frozen`` check failed on the ECO's own wires; the list was removed, since
+``base_layers`` already holds every layer below the wiring.
+
+Sign-off
+--------
+
+The whole ECO sign-off (``signoff run signoff/rubellite_tpe_eco.toml --record``, 43 minutes, on the ECO layout
+built from commit ``e108f02``) passed, and its figures are recorded under ``rubellite_tpe_eco`` in ``signoff.csv``::
+
+    SIGNOFF PASS rubellite_tpe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    frozen: ports, pins, pin_order, outline, placement, base_layers, clock_tree: 0 changes
+    goals: bench_frame_cycles 712 (at most 900); cells_added, cells_removed, cells_resized, cells_moved 0 (at most 0)
+    drop/VDD: 0.8575 %, drop/VSS: 1.5366 % (at most 1.6)
+    setup/func/slow_1p08V_125C: 0.48278 ns; hold/func/fast_1p32V_m40C: 0.022731 ns
+
+Equivalence was proved against the patched RTL synthesized again (40,059 cells, ten more than the frozen RTL's
+synthesis), and the sign-off figures are those of the block before the ECO within 0.1 ps of slack and 0.01 mW of power.
