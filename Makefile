@@ -16,7 +16,7 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
-	eco-source eco-synth eco eco-checks \
+	eco-source eco-synth eco eco-checks views \
 	check-utilization check-clock-skew check-decap check-spares check-xor project-checks
 
 all: place early check-floorplan eqcheck
@@ -112,9 +112,26 @@ eco: final
 	    klayout -zz -r flow/gds.py > $(BUILD)/eco/gds.log 2>&1 || { tail -20 $(BUILD)/eco/gds.log; false; },\
 	    $(BUILD)/eco/eco.odb $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef $(BUILD)/eco/$(TOP).gds)
 
-# Everything from a clean checkout to the filled GDS and its ECO, then a whole sign-off run of
+# Hand-off views of the ECO layout: GDS, LEF abstract, a timing model for each corner, netlist, SPEF
+# and the constraints of both modes. The models come from the functional SDC without its input
+# drivers, and each corner is written in a session of its own.
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+views: eco
+	$(call stage,views,$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).spef $(BUILD)/eco/$(TOP).gds tools/views.tcl \
+	    flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
+	    grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/model.sdc && \
+	    $(foreach corner,slow fast,mkdir -p $(VIEWS)/$(corner) && $(call run_layout,views,$(VIEWS)/$(corner),\
+	    FLOW_CORNER=$(corner) FLOW_DB=$(BUILD)/eco/eco.odb FLOW_SDC=$(VIEWS)/model.sdc VIEW_FUNC_SDC=constraints/func.sdc \
+	    FLOW_SHIFT_SDC=constraints/shift.sdc VIEW_SPEF=$(BUILD)/eco/$(TOP).spef) && ) \
+	    cp $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).spef $(VIEWS)/ && \
+	    cp $(VIEWS)/slow/$(TOP).lef $(VIEWS)/slow/$(TOP).v $(VIEWS)/slow/$(TOP)_slow.lib $(VIEWS)/slow/$(TOP)_func.sdc \
+	    $(VIEWS)/slow/$(TOP)_shift.sdc $(VIEWS)/fast/$(TOP)_fast.lib $(VIEWS)/,\
+	    $(addprefix $(VIEWS)/,$(VIEW_FILES)))
+
+# Everything from a clean checkout to the filled GDS, its ECO and the hand-off views, then a whole sign-off run of
 # each, one after the other, and the project's own checks
-signoff: final eco eco-synth
+signoff: final eco eco-synth views
 	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS); status=$$?; \
 	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) || status=1; \
 	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; \

@@ -73,3 +73,26 @@ the gate. Everything else at the ports, the timing views and the pins are the sa
 
 The change is three spare cells beside the east outputs, rewired on Metal1 to Metal5 only, so the base layers of the
 two GDS files are equal. ``make eco`` builds the ECO revision and ``make signoff`` signs off both.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the ECO revision into ``build/flow/views``:
+
+=============================  ===================================================================================
+File                           Contents
+=============================  ===================================================================================
+``rubellite_tpe.gds``          Final layout with fill, the ECO included
+``rubellite_tpe.lef``          Abstract: outline, pins with their antenna figures, obstructions
+``rubellite_tpe_slow.lib``     Timing model at the slow corner (1.08 V, 125 C), on extracted wires
+``rubellite_tpe_fast.lib``     Timing model at the fast corner (1.32 V, -40 C)
+``rubellite_tpe.v``            Routed netlist, scan chains stitched
+``rubellite_tpe.spef``         Parasitics from the layout flow's own extraction (one RC corner)
+``rubellite_tpe_func.sdc``     Functional constraints with the clock tree built
+``rubellite_tpe_shift.sdc``    Scan-shift constraints with the clock tree built
+=============================  ===================================================================================
+
+The timing models carry the block's clock insertion delay in their arcs, and port delays in the constraints are
+stated against the mean arrival at the registers. The models were written without the input drivers that the
+block's own constraints assume, so a top level applies its own. The sign-off command extracts its own parasitics at
+each corner, so the SPEF here is for the integrator's first estimates, not the sign-off figures.

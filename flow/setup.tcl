@@ -29,8 +29,14 @@ proc corner_libraries {corner} {
     }
     return $libraries
 }
-define_corners slow fast
-foreach corner {slow fast} {
+# Every stage times both corners. A timing view is written with its corner alone, because with both
+# loaded the fast view gets the slow corner's minimum period.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners $::env(FLOW_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
     foreach library [corner_libraries $corner] {
         read_liberty -corner $corner $library
     }
