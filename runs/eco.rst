@@ -71,3 +71,26 @@ built from commit ``e108f02``) passed, and its figures are recorded under ``rube
 
 Equivalence was proved against the patched RTL synthesized again (40,059 cells, ten more than the frozen RTL's
 synthesis), and the sign-off figures are those of the block before the ECO within 0.1 ps of slack and 0.01 mW of power.
+
+Whole run from a clean checkout
+-------------------------------
+
+A fresh clone at commit ``6072451`` with an empty build folder and an empty ``HOME`` ran ``make final eco eco-synth``
+(about an hour, beside another sign-off run) and then ``make signoff`` (79 minutes), which found every stage up to
+date and ran both whole sign-off runs and the project's checks. The routed DEF and the ECO's DEF were the same, byte
+for byte, as those of the work tree. Its end::
+
+    SIGNOFF PASS rubellite_tpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rubellite_tpe_eco: 31 passed; not applicable: rebuilt, levels, faults
+    check_utilization: pass, synthesized 54.43% (56 +- 2), layout 61.99%
+    check_clock_skew: pass, slow insertion 1.37 to 1.59 ns (mean 1.47), skew 223 ps, related 162 ps, macro +124 ps; ...
+    check_decap: pass, decap 88.6% of the free row space (at least 60%), 88.6% of decap and fill
+    check_spares: pass, 725 spares in 121 groups, 1.40% of 51654 instances (0.8 to 1.5%), ..., worst distance 89.0 um (100)
+    RESET CHECK PASS: 1260 cycles, every control output known        (RTL, routed netlist and ECO netlist)
+    SCAN SHIFT PASS                                                  (routed netlist and ECO netlist)
+    xor_base_layers: pass, 0 of 16 base layers differ, top cells rubellite_tpe and rubellite_tpe
+    ci: 7 passed, 0 failed
+
+The ECO's record check passed against the figures recorded before. The hand-off views (``make views``) were added
+after this run; they read the same ECO database, and the routed DEF and the ECO's DEF came out the same again when
+the stages ran anew for them.

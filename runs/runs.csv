@@ -31,3 +31,4 @@ ct3c-routed-tree-repair-no-timing,2026-12-21,work tree,route,0.583,0.00,0.077,n/
 route-2,2026-12-21,49f47d6,GDS and sign-off,0.483,0.00,0.023,266,0,921521
 vss1-halo-3um,2026-12-21,work tree,GDS and sign-off,0.41,0.00,0.033,n/a,n/a,n/a
 eco-1,2026-12-21,e108f02,ECO route and GDS,0.574,0.00,0.069,n/a,0,921521
+signoff-clean,2026-12-21,6072451,ECO GDS and sign-off,0.483,0.00,0.023,266,0,921521

@@ -10,15 +10,17 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
 The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with
-the supply nets hidden. Figures below come from the layout of commit 6780322, rebuilt from an empty build folder by
-`make signoff` at commit 49f47d6 (run record [runs/signoff_first.rst](runs/signoff_first.rst), fifth run).
+the supply nets hidden. Figures below come from a fresh clone at commit 6072451 with an empty build folder, in which
+`make final eco eco-synth` built the layout of the frozen design and its metal-only ECO and `make signoff` then ran a
+whole sign-off of each and the project's checks (run records [runs/signoff_first.rst](runs/signoff_first.rst) and
+[runs/eco.rst](runs/eco.rst)).
 
 ## Status
 
-The RTL is frozen (below). The sign-off command gives **SIGNOFF PASS** on the routed, filled layout (30 checks
-passed, 4 not applicable), and every project check that has something to judge passes. The block is still not signed
-off, because the metal-only ECO is not built: its base-layer XOR stands in `signoff/pending`, and the release is not
-done.
+The block is signed off: in that run the sign-off command gave **SIGNOFF PASS** on the routed, filled layout of the
+frozen design (30 checks passed) and on its metal-only ECO (31 passed), and every project check passed, the
+base-layer XOR of the two GDS files included. `signoff/pending` is empty. The RTL is frozen (below). The release
+is not done yet.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -32,7 +34,7 @@ done.
 | Utilization | 56% at the start | 54.43% of the core outside the macros (`make check-utilization`) | met within 2 points; lowered from 55.90% to clear routing congestion, [runs/route.rst](runs/route.rst) |
 | Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.37 to 1.59 ns (slow), related skew 162 ps against our 200 ps bound, SRAM clock at most 124 ps after its registers against 150 ps (`make check-clock-skew`, [runs/clock_tree.rst](runs/clock_tree.rst)) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
-| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | registers at the east outputs and a spare group beside them; ECO not built (`make check-xor` fails) | open |
+| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | three spare cells rewired on Metal1 to Metal5; 0 of 16 base layers differ (`make check-xor`); no cell added, moved or resized, SIGNOFF PASS (`signoff/rubellite_tpe_eco.toml`) | met |
 | Global route | no overflow | 234 gcell edges over the router's reserves by 266 tracks, none over the physical tracks; detailed routing clean | open |
 | Cell count | about 33,000 standard cells | 40,049 after synthesis at `COV_WIDTH` 16 (38,600 logic cells) | 21% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
 | Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
@@ -51,14 +53,17 @@ Closed: the specification with every review finding folded in ([doc/design_revie
 bit-accurate model with its case generator; the RTL at `COV_WIDTH` 16, whose eleven bench runs match the model beat
 for beat on RTL and on the synthesized and final netlists; constraints for both modes; the walled floorplan, scan
 stitching into eight chains, spare groups, clock tree with the SRAMs balanced against their registers, repair in both
-modes at both corners, routing, decap, fill and the GDS, built by `make` from the checkout; the sign-off checks
-listed above; the project's own checks of the macro inputs, the four-state reset, the scan shift, utilization, clock
-skew, decap and spares.
+modes at both corners, routing, decap, fill and the GDS, built by `make` from the checkout; the metal-only ECO with
+its own patch, cases and sign-off ([eco/README.rst](eco/README.rst)); the sign-off checks listed above; the project's
+own checks of the macro inputs, the four-state reset, the scan shift, utilization, clock skew, decap, spares and the
+base-layer XOR.
 
-Open: the metal-only ECO and its base-layer XOR; the release; global-route overflow against the router's reserves at
-the map channels' mouths; thin margins in the VSS drop (0.8 mV, traced to a row in the west opening whose ground rail
-gets no via stack past the macro grid's halo, [runs/vss_drop.rst](runs/vss_drop.rst)) and in fast-corner hold (23 ps on one scan
-hop).
+Open: the release; the hand-off views (`make views`: LEF abstract, timing models, netlist, SPEF, SDC and GDS) came
+after that run, from the same routed and ECO layouts, and no top level has read them yet; global-route overflow
+against the router's reserves at the map channels' mouths; thin margins in the VSS drop (0.8 mV, traced to a row in
+the west opening whose ground rail gets no via stack past the macro grid's halo,
+[runs/vss_drop.rst](runs/vss_drop.rst)) and in fast-corner hold (23 ps on one scan hop); the failing netlist of the
+dropped halo trial, whose cause was not found.
 
 ## Running it
 
@@ -71,10 +76,12 @@ The test command is `make ci` (what `.ci/run` calls). It runs:
 - `make check-macro-inputs`, `make reset-check`, `make scan-shift`: the macro-input structure check, the four-state
   reset check on RTL and placed netlist, and the scan shift simulation.
 
-`make signoff` builds the filled GDS (clock tree, routing, decap, fill) and runs the whole `signoff run` and the
-project's checks (`make project-checks`: utilization, clock skew, decap, spares, the four-state reset check and the
-scan shift on the routed netlist, base-layer XOR). From an empty build folder it took 65 minutes at commit 49f47d6,
-and it is not part of CI. `make picture` draws the layout picture.
+`make signoff` builds the filled GDS (clock tree, routing, decap, fill) and the metal-only ECO (`make eco`), runs
+the whole `signoff run` on each, then the project's checks (`make project-checks`: utilization, clock skew, decap,
+spares, the four-state reset check and the scan shift on the routed netlist, base-layer XOR; `make eco-checks`: the
+reset check and scan shift on the ECO's netlist). It runs outside CI and takes about two hours from an empty build
+folder. `make views` writes the hand-off views of the ECO layout ([doc/integration.rst](doc/integration.rst)), and
+`make picture` draws the layout picture.
 
 `build/` holds every result; make it a link to a folder outside the checkout if you like. Each flow stage runs again
 only when the content of its inputs changes.
@@ -95,7 +102,8 @@ Verilator and Python 3 with pytest. Everything that names a tool or holds its co
 | `model/` | reference model and case generator |
 | `tests/` | model tests, generated cases, reset and scan checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout scripts (setup, floorplan, power grid, scan, placement) |
+| `flow/` | layout scripts (setup, floorplan, power grid, scan, placement, spares, clock tree, routing, GDS, ECO) |
+| `eco/` | the metal-only ECO's patch to RTL, model and bench |
 | `tools/` | tool-specific scripts and notes |
 | `scripts/` | the project's own checks and CI driver |
 | `signoff/` | sign-off configuration and the locked limits |
