@@ -76,12 +76,12 @@ The test command is `make ci` (what `.ci/run` calls). It runs:
 - `make check-macro-inputs`, `make reset-check`, `make scan-shift`: the macro-input structure check, the four-state
   reset check on RTL and placed netlist, and the scan shift simulation.
 
-`make signoff` builds the filled GDS (clock tree, routing, decap, fill) and the metal-only ECO (`make eco`), runs
-the whole `signoff run` on each, then the project's checks (`make project-checks`: utilization, clock skew, decap,
+`make signoff` builds the filled GDS (clock tree, routing, decap, fill), the metal-only ECO (`make eco`) and the
+hand-off views (`make views`, [doc/integration.rst](doc/integration.rst)), runs the whole `signoff run` on the block
+and on the ECO, then the project's checks (`make project-checks`: utilization, clock skew, decap,
 spares, the four-state reset check and the scan shift on the routed netlist, base-layer XOR; `make eco-checks`: the
 reset check and scan shift on the ECO's netlist). It runs outside CI and takes about two hours from an empty build
-folder. `make views` writes the hand-off views of the ECO layout ([doc/integration.rst](doc/integration.rst)), and
-`make picture` draws the layout picture.
+folder. `make picture` draws the layout picture.
 
 `build/` holds every result; make it a link to a folder outside the checkout if you like. Each flow stage runs again
 only when the content of its inputs changes.
@@ -90,7 +90,7 @@ only when the content of its inputs changes.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
 [tools/README.rst](tools/README.rst): the synthesis, place-and-route, simulation and equivalence tools, OpenROAD,
-Verilator and Python 3 with pytest. Everything that names a tool or holds its commands lives in `tools/`.
+KLayout (GDS merge, fill and the base-layer XOR), Verilator and Python 3 with pytest. Everything that names a tool or holds its commands lives in `tools/`.
 
 ## Layout of the repository
 
