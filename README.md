@@ -90,7 +90,8 @@ only when the content of its inputs changes.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
 [tools/README.rst](tools/README.rst): the synthesis, place-and-route, simulation and equivalence tools, OpenROAD,
-KLayout (GDS merge, fill and the base-layer XOR), Verilator and Python 3 with pytest. Everything that names a tool or holds its commands lives in `tools/`.
+KLayout (GDS merge, fill and the base-layer XOR), Verilator and Python 3 with pytest. Everything that names a tool or
+holds its commands lives in `tools/`.
 
 ## Layout of the repository
 
