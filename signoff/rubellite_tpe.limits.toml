@@ -79,3 +79,11 @@ density = true
 [[goal]]
 figure = "bench_frame_cycles"
 max = 900
+
+# Outline at the starting utilization of 56%, fixed at RTL freeze. The frozen RTL's 797,000 um2 of
+# cells (every register a scan flop) over 56%, plus 1,887,186 um2 of macros, give a core of
+# 3.311 mm2; with pin margins the 3:2 die is about 2239 x 1493 um, 3.342 mm2. The bound leaves
+# row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 3350000
