@@ -18,6 +18,9 @@ run_layout = env THREADS=$(THREADS) FLOW_OUT=$(2) FLOW_SDC=constraints/func.sdc 
 	laypnr -threads $(THREADS) --no-guess --run-record $(2)/$(1).run.json -log $(2)/$(1).log \
 	-exit tools/$(1).tcl > /dev/null 2>&1 || { tail -30 $(2)/$(1).log; false; }
 
+# Files that the equivalence stage reads
+EQUIV_FILES = tools/eqcheck.yaml tools/equiv_netlist.tcl
+
 # Equivalence of the placed netlist with the RTL: $(1) work folder (inputs go one folder below).
 # Scan is held off and scan_out, which the RTL ties low, is taken off both sides.
 EQUIV_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
