@@ -14,12 +14,12 @@ include tools/tools.mk
 # The equivalence checker refuses paths through the build link
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
-.PHONY: all synth floorplan place early check-floorplan eqcheck route-probe picture clean \
+.PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
 	eco-source eco-synth eco eco-checks views \
 	check-utilization check-clock-skew check-decap check-spares check-xor project-checks
 
-all: place early check-floorplan eqcheck
+all: place early check-floorplan equiv
 
 # A stage runs again only when the hash of its input files and settings differs from the one it
 # last finished with, or an output is missing. Dates are not used, since the checkout is laid anew
@@ -146,8 +146,8 @@ check-floorplan: place
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1; \
 	    status=$$?; grep -v '^\[INFO' $(BUILD)/place/check_floorplan.log; exit $$status
 
-eqcheck: place
-	$(call stage,equiv,$(BUILD)/place/$(TOP).v $(RTL) tools/eqcheck.yaml tools/equiv_netlist.tcl,\
+equiv: place
+	$(call stage,equiv,$(BUILD)/place/$(TOP).v $(RTL) $(EQUIV_FILES),\
 	    $(EQUIV_VERSION) $(SYNTH_VERSION) threads=$(THREADS),$(call run_equiv,$(EQUIV_DIR)),$(EQUIV_DIR)/report.json)
 
 picture: final

@@ -131,7 +131,7 @@ neither the global router's repair nor metal bridges mended, and 80 pins took a 
 fill cells go in before detailed routing; decap takes 84.4% of the free row space. Detailed
 routing ends with no violation and no antenna violation, on Metal2 to Metal5.
 
-Timing of the routed design on extracted parasitics (laypnr's extraction with the platform's
+Timing of the routed design on extracted parasitics (the router's extraction with the platform's
 rules), in ns:
 
 ========  =========  =========  =========  =========
