@@ -7,3 +7,20 @@ patience = 4
 synth = "build/flow/synth/rubellite_tpe.v"
 def = "build/flow/final/rubellite_tpe.def"
 gds = "build/flow/final/rubellite_tpe.gds"
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/lost_not_excluded.patch"
+fails = "bench:run/test=coast"
+
+[[fault]]
+patch = "tests/faults/no_coast_passes.patch"
+fails = "bench:run/test=coast"
+
+[[fault]]
+patch = "tests/faults/packet_kept_over_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/no_walk_timeout.patch"
+fails = "bench:run/test=walk_end"

@@ -33,3 +33,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Faults special to this design
+# The bench cases come from the patched model, so the copy under the build folder is made again
+[[fault]]
+patch = "tests/faults/eco_gate_reverted.patch"
+build = "make eco-source"
+fails = "bench:run/test=fault_last"
