@@ -8,6 +8,15 @@ synth = "build/flow/synth/rubellite_tpe.v"
 def = "build/flow/final/rubellite_tpe.def"
 gds = "build/flow/final/rubellite_tpe.gds"
 
+# The abstract and timing models as committed, against the views that make builds from the ECO layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
 # Faults special to this design
 [[fault]]
 patch = "tests/faults/lost_not_excluded.patch"

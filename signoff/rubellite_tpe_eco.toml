@@ -34,6 +34,15 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The abstract and timing models as committed, against the views that make builds from the ECO layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
 # Faults special to this design
 # The bench cases come from the patched model, so the copy under the build folder is made again
 [[fault]]
