@@ -19,7 +19,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid. VDD! (periphery) and VDDARRAY! (array) are separate Metal4 pins along the
 # macro, both on VDD; a 15 um pitch puts at least two VDD straps over the periphery pins.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo {2.0 4.0} -voltage_domains CORE
+# The halo is kept 1 um inside the rows' 4 um cut at the north and south edges, because pdngen
+# drops every core stack that enters it and a stack's TopMetal1 pad reaches 0.63 um past its rail.
+# At 4 um, a rail less than 4.63 um from a macro had no stack along the whole macro.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo {2.0 3.0} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0 -spacing 5.5
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
