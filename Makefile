@@ -16,8 +16,8 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
-	eco-source eco-synth eco eco-checks views \
-	check-utilization check-clock-skew check-decap check-spares check-xor project-checks
+	eco-source eco-synth eco eco-checks views update-views check-views \
+	check-utilization check-clock-skew check-decap check-spares check-rails check-xor project-checks
 
 all: place early check-floorplan equiv
 
@@ -49,14 +49,14 @@ floorplan: synth
 	    $(BUILD)/floorplan/floorplan.odb $(BUILD)/floorplan/floorplan.def)
 
 place: floorplan
-	$(call stage,place,$(BUILD)/floorplan/floorplan.def tools/place.tcl flow/setup.tcl flow/scan.tcl \
+	$(call stage,place,$(BUILD)/floorplan/floorplan.def tools/place.tcl flow/setup.tcl flow/scan.tcl flow/channels.tcl \
 	    flow/place.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,place,$(BUILD)/place,FLOW_DB=$(BUILD)/floorplan/floorplan.odb),\
 	    $(BUILD)/place/place.odb $(BUILD)/place/place.def $(BUILD)/place/$(TOP).v)
 
 # Global route of the placed design, to judge the floorplan by its congestion
 route-probe: place
-	$(call stage,route-probe,$(BUILD)/place/place.def tools/route-probe.tcl flow/setup.tcl flow/route_probe.tcl \
+	$(call stage,route-probe,$(BUILD)/place/place.def tools/route-probe.tcl flow/setup.tcl flow/route_probe.tcl flow/reserves.tcl \
 	    constraints/func.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route-probe,$(BUILD)/route-probe,FLOW_DB=$(BUILD)/place/place.odb),\
 	    $(BUILD)/route-probe/congestion.rpt)
@@ -70,7 +70,7 @@ cts: place
 
 # Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells
 route: cts
-	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/route_finish.tcl flow/route_timing.tcl \
+	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/reserves.tcl flow/route_finish.tcl flow/route_timing.tcl \
 	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route,$(BUILD)/route,FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
 	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP).spef)
@@ -119,21 +119,28 @@ VIEWS = $(BUILD)/views
 VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
 views: eco
 	$(call stage,views,$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).spef $(BUILD)/eco/$(TOP).gds tools/views.tcl \
-	    flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
+	    flow/setup.tcl flow/views.tcl scripts/stamp_views.py constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
 	    grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/model.sdc && \
 	    $(foreach corner,slow fast,mkdir -p $(VIEWS)/$(corner) && $(call run_layout,views,$(VIEWS)/$(corner),\
 	    FLOW_CORNER=$(corner) FLOW_DB=$(BUILD)/eco/eco.odb FLOW_SDC=$(VIEWS)/model.sdc VIEW_FUNC_SDC=constraints/func.sdc \
 	    FLOW_SHIFT_SDC=constraints/shift.sdc VIEW_SPEF=$(BUILD)/eco/$(TOP).spef) && ) \
 	    cp $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).spef $(VIEWS)/ && \
 	    cp $(VIEWS)/slow/$(TOP).lef $(VIEWS)/slow/$(TOP).v $(VIEWS)/slow/$(TOP)_slow.lib $(VIEWS)/slow/$(TOP)_func.sdc \
-	    $(VIEWS)/slow/$(TOP)_shift.sdc $(VIEWS)/fast/$(TOP)_fast.lib $(VIEWS)/,\
+	    $(VIEWS)/slow/$(TOP)_shift.sdc $(VIEWS)/fast/$(TOP)_fast.lib $(VIEWS)/ && \
+	    python3 scripts/stamp_views.py $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib,\
 	    $(addprefix $(VIEWS)/,$(VIEW_FILES)))
+
+# The abstract and the timing models as committed, which every whole sign-off run holds equal to
+# the views just built
+update-views: views
+	mkdir -p views && cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib views/
 
 # Everything from a clean checkout to the filled GDS, its ECO and the hand-off views, then a whole sign-off run of
 # each, one after the other, and the project's own checks
 signoff: final eco eco-synth views
 	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS); status=$$?; \
 	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) || status=1; \
+	    $(MAKE) --no-print-directory check-views || status=1; \
 	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; \
 	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 
@@ -202,11 +209,22 @@ check-decap:
 check-spares:
 	$(call run_check,check_spares.tcl,spares,CHECK_DEF=$(FINAL_DEF))
 
+# Every rail's result stays in the log; the console gets the rails without a stack and the figure
+check-rails:
+	@mkdir -p $(CHECKS) && env CHECK_DEF=$(FINAL_DEF) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_rails.tcl \
+	    > $(CHECKS)/rails.log 2>&1; status=$$?; grep -v '^\[INFO\|crossings stacked$$' $(CHECKS)/rails.log; exit $$status
+
+# The hand-off views read by a stand-in top level, against the ECO's sign-off run and routed layout
+VIEWS_REPORT ?= build/signoff/eco/report.json
+check-views:
+	$(call run_check,check_views.tcl,views,VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(BUILD)/eco/$(TOP).def \
+	    VIEWS_REPORT=$(VIEWS_REPORT) VIEWS_WORK=$(CHECKS)/views)
+
 check-xor:
 	python3 scripts/xor_base_layers.py --threads $(CHECK_THREADS) $(PRE_ECO_GDS) $(ECO_GDS)
 
 project-checks:
-	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares reset-check scan-shift check-xor
+	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares check-rails reset-check scan-shift check-xor
 
 # The four-state reset check and the scan shift again on the ECO's netlist
 eco-checks:

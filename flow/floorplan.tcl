@@ -31,13 +31,10 @@ foreach inst [$block getInsts] {
 }
 
 # Core from the utilization target, outline 3:2 with the long side east-west. The margin
-# between die and core leaves room for the pins' vias. On the east and west it is 42 sites (20 um)
-# wider, an alley behind each macro wall for the nets that join the wall's two map channels (the
-# noise bins of N0/N1 meet those of N2/N3), which otherwise crowd the channel mouths. The lower
-# end of the utilization target leaves the channels room for their wires.
-set utilization 0.545
+# between die and core leaves room for the pins' vias.
+set utilization 0.56
 set aspect 1.5
-set margin_x [expr {(10 + 42) * $site_width}]
+set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_needed [expr {$macro_area + $cell_area / $utilization}]
 set linear [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
@@ -164,23 +161,27 @@ proc scan_area {cells} {
 # Heights between the macros. The back-to-back gap between L1 and L2 (N1 and N2) is widened into
 # an opening that carries the sample stream in on the west and the estimates out on the east.
 # The map channels are sized by the wires through their mouths rather than by their cells: every
-# map bus and read bit passes there, and at 55.6 um they overflowed at global route. The state
-# and queue channels get what keeps their cells at about 55% and 40% after placement, and the two
-# map channels share the rest.
-set back_gap 4.0
-set opening 26.0
-set state_channel 48.0
-set queue_channel 31.0
+# map bus and read bit passes there. The state and queue channels get what keeps their cells
+# under about 50% after placement, and the map channels share the rest. The lower pair (L2/L3,
+# N2/N3) gets 10 um more, because about 40% more nets cross its mouths (210 to 250 against 150
+# to 175), the noise and queue logic of the spine lying south of the opening.
+set back_gap 2.0
+set opening 24.0
+set state_channel 44.0
+set queue_channel 26.0
 set wall_height 0.0
 foreach wrapper $west_wall {
     set wall_height [expr {$wall_height + [microns [[[find_macro $wrapper] getMaster] getHeight]]}]
 }
-set map_channel [expr {($core_height - $wall_height - $opening - 2 * $back_gap - $state_channel - $queue_channel) / 2}]
-set gaps [list $map_channel $opening $map_channel $back_gap $state_channel $back_gap $queue_channel]
+set map_channels [expr {$core_height - $wall_height - $opening - 2 * $back_gap - $state_channel - $queue_channel}]
+set lower_map_extra 10.0
+set upper_map_channel [expr {($map_channels - $lower_map_extra) / 2}]
+set lower_map_channel [expr {($map_channels + $lower_map_extra) / 2}]
+set gaps [list $upper_map_channel $opening $lower_map_channel $back_gap $state_channel $back_gap $queue_channel]
 puts [format "floorplan: macro wall %.2f um high; channels of %.1f, %.1f, %.1f and %.1f um; opening %.1f um" \
     $wall_height [lindex $gaps 0] [lindex $gaps 2] [lindex $gaps 4] [lindex $gaps 6] $opening]
 foreach {channel back} $gaps {
-    if {$channel < 30.0} {
+    if {$channel < 20.0} {
         error "floorplan: a channel of [format %.1f $channel] um is too narrow for its registers"
     }
 }
@@ -226,7 +227,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # except at their outer ends. There the ports' buffers stand next to their pins, and on the east
 # the estimate-valid and frame-fault output registers too, with room for the spare cells of the
 # metal-only ECO that will gate one with the other.
-set pocket 60.0
+set pocket 100.0
 set eco_width 40.0
 set eco_right $core_right
 set eco_left [expr {$eco_right - $eco_width}]

@@ -13,71 +13,8 @@ scan_stitch
 global_placement -skip_initial_place -timing_driven -routability_driven -density 0.75 \
     -keep_resize_below_overflow 0
 
-# A net whose loads lie in several channels gets one buffer at each channel's mouth, so that every
-# channel is fed from the spine. Otherwise the shortest tree runs north-south behind the macros,
-# where only the die's margin has vertical tracks. Clock nets are left to the clock tree.
-set dbu [$block getDbUnitsPerMicron]
-set mouths {}
-foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set west [expr {[$box xMin] < ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-    set x [expr {$west ? [$box xMax] + 5 * $dbu : [$box xMin] - 5 * $dbu}]
-    dict set mouths $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set feeds 0
-set placed {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 3} continue
-    set groups {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
-            set groups {}
-            break
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        dict for {region mouth} $mouths {
-            lassign $mouth x1 y1 x2 y2
-            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-                dict lappend groups $region $iterm
-            }
-        }
-    }
-    if {[dict size $groups] < 2} continue
-    dict for {region loads} $groups {
-        lassign [dict get $mouths $region] x1 y1 x2 y2 x y
-        set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "channel_feed_$feeds"]
-        set branch [odb::dbNet_create $block "channel_feed_net_$feeds"]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $branch
-        }
-        [$feed findITerm A] connect $net
-        [$feed findITerm X] connect $branch
-        set load_y 0.0
-        foreach iterm $loads {
-            set load_y [expr {$load_y + [lindex [[$iterm getInst] getLocation] 1]}]
-        }
-        dict lappend placed $region [list [expr {$load_y / [llength $loads]}] $feed]
-        incr feeds
-    }
-}
-
-# The buffers of a channel stand in a column across its mouth, ordered as their loads lie, so
-# that they do not pile up on one spot where every wire of the channel passes.
-dict for {region entries} $placed {
-    lassign [dict get $mouths $region] x1 y1 x2 y2 x y
-    set entries [lsort -real -index 0 $entries]
-    set count [llength $entries]
-    set index 0
-    foreach entry $entries {
-        set feed [lindex $entry 1]
-        $feed setLocation $x [expr {round($y1 + ($y2 - $y1) * ($index + 0.5) / $count)}]
-        $feed setPlacementStatus PLACED
-        incr index
-    }
-}
-puts "place: $feeds buffers feed channels from their mouths"
+source flow/channels.tcl
+feed_channels channel_feed
 
 # The channel regions have done their work; repair buffers and legalization may use any row.
 foreach region [$block getRegions] {
@@ -92,6 +29,10 @@ repair_design
 # Setup repair keeps the logic's structure. Rebuilt cones get new cells that join no channel,
 # and these landed between the two map channels of a wall, tying them together behind the macros.
 repair_timing -setup -skip_remap
+detailed_placement
+
+# Repair moves and adds cells with no regard to the channels, so some nets again join two channels.
+feed_channels channel_refeed
 detailed_placement
 optimize_mirroring
 detailed_placement

@@ -4,10 +4,7 @@ set block [ord::get_db_block]
 set out $::env(FLOW_OUT)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 carries the cells' pin access, so it gets the largest reserve.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source flow/reserves.tcl
 
 # Input pins whose loads lie far off get an antenna diode beside the first such load. The long
 # wire from the pin charges the loads' gates, and on Metal5 the router has no higher layer to
@@ -44,7 +41,9 @@ estimate_parasitics -global_routing
 
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+# Sign-off's extraction read fast-corner hold about 40 ps below this stage's figure on the last
+# layout (+0.023 against +0.066 ns), so hold gets 0.15 ns here.
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose

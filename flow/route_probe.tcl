@@ -3,10 +3,7 @@
 set out $::env(FLOW_OUT)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 carries the cells' pin access, so it gets the largest reserve.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source flow/reserves.tcl
 
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 

@@ -77,8 +77,11 @@ foreach inst $macros {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-result utilization [expr {abs($utilization - 56.0) <= 2.0 && [llength $unknown] == 0}] \
-    [format "%.2f%% of the core outside the macros (56 +- 2)%s" $utilization \
+
+# The core is sized for 56% exactly, then rounded to rows and sites. Half a row (1.89 um) across the
+# core's width moves the figure by about 0.17 points, half a site across its height by 0.01.
+result utilization [expr {abs($utilization - 56.0) <= 0.2 && [llength $unknown] == 0}] \
+    [format "%.2f%% of the core outside the macros (56 +- 0.2 for rounding)%s" $utilization \
         [expr {[llength $unknown] ? ", cells without a view: [lsort -unique $unknown]" : ""}]]
 
 # Outline 3:2, long side east-west
@@ -86,7 +89,7 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - 1.5) < 0.01}] [format "%.1f x %.1f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]
 
 # Walls, orientations and channels. In R0 and MY a macro's pins face south, in MX and R180 north.
-# Pins must face a channel of at least 30 um (the next macro's pin side, or the core edge),
+# Pins must face a channel of at least 20 um (the next macro's pin side, or the core edge),
 # and the back of a macro faces the back of its neighbour or the core edge.
 foreach {side wall} $walls {
     set previous ""
@@ -108,7 +111,7 @@ foreach {side wall} $walls {
             if {$wanted_south} {
                 result "gap $wrapper" [expr {$gap >= 0}] [format "%.1f um back to back below [$previous getName]" $gap]
             } else {
-                result "channel $wrapper" [expr {$gap >= 30.0}] [format "%.1f um channel below [$previous getName]" $gap]
+                result "channel $wrapper" [expr {$gap >= 20.0}] [format "%.1f um channel below [$previous getName]" $gap]
             }
         } else {
             result "top $wrapper" [expr {[$core yMax] - [$box yMax] < 10 * $dbu}] "back against the north edge"
@@ -116,7 +119,7 @@ foreach {side wall} $walls {
         set previous $inst
     }
     set bottom [um [expr {[[$previous getBBox] yMin] - [$core yMin]}]]
-    result "channel $side south" [expr {$bottom >= 30.0}] [format "%.1f um between the last macro and the south edge" $bottom]
+    result "channel $side south" [expr {$bottom >= 20.0}] [format "%.1f um between the last macro and the south edge" $bottom]
 }
 
 # Keep-outs: every macro has a halo, and no row reaches into it

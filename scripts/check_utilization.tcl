@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] layout_views.tcl]
 # The netlist is read without timing views, so its cells have no Liberty
 suppress_message ORD 2011
 
+# Starting utilization, with half a row and half a site of rounding as tolerance
 set target 56.0
-set tolerance 2.0
+set tolerance 0.2
 
 # Synthesized netlist, each flip-flop at the size of the scan flop that replaces it
 foreach lef [lef_files] {
@@ -81,7 +82,7 @@ set ok [expr {abs($synth_pct - $target) <= $tolerance}]
 puts [format "synthesized   %6d cells (%d flops at scan size) %10.0f um2" $synth_cells $swapped $synth_area]
 puts [format "layout        %6d cells (%d physical or spare left out) %10.0f um2" $layout_cells $left_out $layout_area]
 puts [format "core outside the macros %.0f um2" $free_core]
-puts [format "check_utilization: %s, synthesized %.2f%% (%.0f +- %.0f), layout %.2f%%" \
+puts [format "check_utilization: %s, synthesized %.2f%% (%.1f +- %.1f), layout %.2f%%" \
     [expr {$ok ? "pass" : "FAIL"}] $synth_pct $target $tolerance $layout_pct]
 if {!$ok} {
     exit 1
