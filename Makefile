@@ -17,7 +17,7 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 .PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
 	eco-source eco-synth eco eco-checks views update-views check-views \
-	check-utilization check-clock-skew check-decap check-spares check-rails check-xor project-checks
+	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks
 
 all: place early check-floorplan equiv
 
@@ -63,7 +63,7 @@ route-probe: place
 
 # Spare cells, clock tree and repair in both modes
 cts: place
-	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/spares.tcl flow/cts.tcl \
+	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/spares.tcl flow/channels.tcl flow/clock_balance.tcl flow/cts.tcl \
 	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,cts,$(BUILD)/cts,FLOW_DB=$(BUILD)/place/place.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
 	    $(BUILD)/cts/cts.odb $(BUILD)/cts/cts.def)
@@ -209,6 +209,10 @@ check-decap:
 check-spares:
 	$(call run_check,check_spares.tcl,spares,CHECK_DEF=$(FINAL_DEF))
 
+# Every SRAM clock pin on the free-running clock, through buffers and an even number of inverters
+check-macro-clocks:
+	$(call run_check,check_macro_clocks.tcl,macro_clocks,CHECK_DEF=$(FINAL_DEF))
+
 # Every rail's result stays in the log; the console gets the rails without a stack and the figure
 check-rails:
 	@mkdir -p $(CHECKS) && env CHECK_DEF=$(FINAL_DEF) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_rails.tcl \
@@ -224,7 +228,7 @@ check-xor:
 	python3 scripts/xor_base_layers.py --threads $(CHECK_THREADS) $(PRE_ECO_GDS) $(ECO_GDS)
 
 project-checks:
-	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares check-rails reset-check scan-shift check-xor
+	scripts/ci.sh check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks reset-check scan-shift check-xor
 
 # The four-state reset check and the scan shift again on the ECO's netlist
 eco-checks:

@@ -118,6 +118,92 @@ proc feed_channels {prefix} {
             incr index
         }
     }
+    global_connect
     puts "channels: $feeds buffers ($prefix) feed channels from their mouths"
     return $feeds
+}
+
+# The tree builder clusters sinks by distance and knows no macros, so a tree buffer in one channel
+# may drive a sink in another, around the wall. Each such sink moves to the net of another tree
+# buffer that stands in the sink's channel, or in the spine within 60 um of its mouth, has room
+# under the fanout limit of eight, carries the same clock (the port's or the same gate's), and
+# whose output the clock reaches at about the same time.
+# The net at the head of a clock net's buffer chain: the clock port's, or a clock gate's output
+proc clock_root {net} {
+    for {set hop 0} {$hop < 64} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"
+            || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc clock_channels {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [channel_boxes]
+    estimate_parasitics -placement
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$inst findITerm A] ne "NULL"} {
+                lassign [$inst getLocation] x y
+                set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                lappend drivers [list $net $arrival $x $y [channel_of $boxes $x $y] [clock_root $net]]
+            }
+        }
+    }
+    set moved 0
+    set stranded 0
+    foreach entry $drivers {
+        lassign $entry net arrival x y channel root
+        if {$channel < 0 || $root eq ""} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] sink_x sink_y
+            set sink_channel [channel_of $boxes $sink_x $sink_y]
+            if {$sink_channel < 0 || $sink_channel == $channel} continue
+            lassign [lindex $boxes $sink_channel] x1 y1 x2 y2 mouth
+            set best ""
+            set best_cost 0
+            foreach other $drivers {
+                lassign $other other_net other_arrival other_x other_y other_channel other_root
+                if {$other_net eq $net || $other_root ne $root || [llength [$other_net getITerms]] > 8} continue
+                set near_mouth [expr {$other_channel < 0 && abs($other_x - $mouth) < 60 * $dbu \
+                    && $other_y >= $y1 - 60 * $dbu && $other_y < $y2 + 60 * $dbu}]
+                if {$other_channel != $sink_channel && !$near_mouth} continue
+                set skew [expr {abs($other_arrival - $arrival)}]
+                if {$skew > 0.04} continue
+                set cost [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $other_net
+                    set best_cost $cost
+                }
+            }
+            if {$best eq ""} {
+                incr stranded
+                puts "channels: no tree net within 40 ps for [$inst getName] in its channel"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    puts "channels: $moved clock sinks moved onto a tree net of their own channel, $stranded left"
 }

@@ -50,6 +50,28 @@ proc passes_through {inst} {
     regexp {^sg13g2_(buf|inv|dlygate\w*)_} [[$inst getMaster] getName]
 }
 
+# A tap must carry the free-running clock. Below a clock gate the SRAM would miss every edge
+# while the gate is shut, although the arrival there can suit the balance as well as any other.
+proc free_running {net} {
+    set root [[[ord::get_db_block] findBTerm clk] getNet]
+    for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+        if {$net eq $root} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![passes_through $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 proc is_register {inst} {
     expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"}
 }
@@ -148,7 +170,7 @@ proc tree_taps {} {
         if {![string match clkbuf_* [$inst getName]]} continue
         set iterm [output_iterm $inst]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+        if {$net eq "NULL" || [llength [$net getITerms]] > 8 || ![free_running $net]} continue
         lassign [clock_arrival [iterm_name $iterm]] time uninverted
         if {$uninverted} {
             lappend taps [list $net $time [location $inst]]
@@ -214,6 +236,9 @@ proc balance_macro_clocks {buffers} {
     # Each buffer ends on the best tap that it was measured on
     dict for {buffer macro} $buffers {
         lassign [dict get $best $buffer] net error own low high
+        if {![free_running $net]} {
+            error "clock balance: [$macro getName] would be clocked from [$net getName], below a clock gate"
+        }
         set input [$buffer findITerm A]
         if {[$input getNet] ne $net} {
             $input disconnect

@@ -22,7 +22,11 @@ foreach iterm [$clock_net getITerms] {
 
 # Tree from clk. The library's fanout limit of eight holds for the tree too, and skew is bounded
 # so that the registers on port paths stay near the mean arrival.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -tree_buf sg13g2_buf_8
+
+# A leaf that held the capture gates of N0/N1 and N2 ran 3.9 mm of wire around the wall.
+source flow/channels.tcl
+clock_channels
 
 # Each SRAM's clock pins hang on the tree through a buffer of their own, which stands beside the
 # tree buffer that drives it, so that the tree net gains one short load and the long wire to
@@ -37,7 +41,7 @@ proc first_tap {macro} {
         set input [[[net_driver $clock_net] getInst] findITerm A]
         if {$input eq "NULL"} continue
         set parent [$input getNet]
-        if {$parent ne "NULL" && [llength [$parent getITerms]] <= 8} {
+        if {$parent ne "NULL" && [llength [$parent getITerms]] <= 8 && [free_running $parent]} {
             return $parent
         }
     }

@@ -39,10 +39,18 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 # slow corner adds to the estimates (its capacitance is 1.12 times the nominal).
 estimate_parasitics -global_routing
 
+
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup
 # Sign-off's extraction read fast-corner hold about 40 ps below this stage's figure on the last
 # layout (+0.023 against +0.066 ns), so hold gets 0.15 ns here.
+repair_timing -hold -hold_margin 0.15
+
+# The tree evened out on its global routes. Branches that run into the far ends of the channels
+# come out 0.2 to 0.4 ns later than the placement estimate had them. A round that breaks hold is
+# taken back, so it comes after hold repair, and hold is repaired again after it.
+repair_clock_tree -max_skew 0.15 -rounds 4
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
