@@ -18,7 +18,7 @@ source flow/route.tcl
 # faster than the placement estimate had them, while the short branches behind the clock gates
 # do not: gated registers were up to 270 ps late at the slow corner. A round is kept only if the
 # total of failing slack stays as it was.
-repair_clock_tree -max_skew 0.15 -judge_by total_slack -rounds 4 \
+repair_clock_tree -max_skew 0.12 -judge_by total_slack -rounds 4 -more_rounds \
     -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 source flow/route_finish.tcl
 
