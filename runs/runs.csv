@@ -32,3 +32,12 @@ route-2,2026-12-21,49f47d6,GDS and sign-off,0.483,0.00,0.023,266,0,921521
 vss1-halo-3um,2026-12-21,work tree,GDS and sign-off,0.41,0.00,0.033,n/a,n/a,n/a
 eco-1,2026-12-21,e108f02,ECO route and GDS,0.574,0.00,0.069,n/a,0,921521
 signoff-clean,2026-12-21,6072451,ECO GDS and sign-off,0.483,0.00,0.023,266,0,921521
+o1-outline-56,2026-12-21,work tree,global route,0.706,0.00,-0.278,653,n/a,851338
+o2-opening-reserve,2026-12-21,work tree,global route,-0.488,-0.49,-0.292,1005,n/a,851206
+o3-pocket-100,2026-12-21,work tree,global route,-0.449,-0.45,-0.290,524,n/a,851206
+o4-feeds-after-repair,2026-12-21,work tree,global route,0.022,0.00,-0.292,759,n/a,853570
+o5-lower-maps-12,2026-12-21,work tree,global route,-0.546,-11.08,-0.279,453,n/a,853844
+o6-queue-22,2026-12-21,work tree,global route,-0.996,-16.69,-0.279,578,n/a,854434
+o7-opening-20,2026-12-21,work tree,global route,0.747,0.00,-0.286,680,n/a,852975
+o8-back-gaps-2,2026-12-21,work tree,global route,-1.488,-34.87,-0.298,575,n/a,854102
+o9-lower-maps-10,2026-12-21,e1a0cb3,global route,-0.781,-1.40,-0.279,265,n/a,853679

@@ -9,7 +9,7 @@ drop there was higher than its neighbours' by more than distance explains.
 Cause
 -----
 
-The row at y 1039.5 um (``ROW_274``) runs along the bottom edge of ``u_lin_1``. Its VSS rail has no via stack from
+The row at y 1039.5 um (``ROW_274``) lies in the west opening, next to a macro edge. Its VSS rail has no via stack from
 Metal1 up to the TopMetal1 straps over the whole opening, while the rows above and below have one under every strap.
 The SRAMs' grid has a halo of 2 um east-west and 4 um north-south, and the router's grid generator drops a via stack
 that would cross into the halo, so the rail's current runs along Metal1 to the next row's stack.
@@ -32,3 +32,35 @@ The trial was dropped, and the layout keeps the 4 um halo. The drop passes (1.54
 flow that made it differs from the committed one only in the halo, so it is listed as an open weakness of the flow.
 The committed layout's final netlist passes the workload bench, the gate-level bench runs and equivalence with the
 RTL in every whole run so far.
+
+Fix
+---
+
+The rail check (``make check-rails``) follows every Metal1 rail of VDD and VSS under each TopMetal1 strap of the same
+net and lists the crossings without a via stack. On the layout of ``6072451`` it lists exactly one rail::
+
+    no stack: VSS y 1039.50 x 24.96-2247.36: 26 of 37 crossings without a stack, 1622.40 um without a stack
+    check_rails: FAIL, 1 of 400 rails lack a stack at 26 crossings
+
+The rail lies 4.38 um above the north edges of ``u_lin_2`` and ``u_noise_2``, the first rail in both openings (not
+along ``u_lin_1``, as first written above). The SRAM grid's halo was 4 um north and south, as wide as the rows' cut,
+and the grid generator drops every core stack that enters it. A stack's TopMetal1 pad reaches 0.63 um past its rail,
+so each stack on this rail came 0.25 um into the halo and none was kept over either macro.
+
+The SRAM grid's halo is now 3 um north and south, 1 um inside the rows' cut. Rails stay at least 4 um from a macro,
+so a pad ends at least 0.37 um outside the halo. On the floorplan of the same outline the DEF gains only the 26
+missing stacks, and nothing else moves. The new outline had the same fault on the VDD rail above ``u_lin_3`` and
+``u_noise_3`` before the change.
+
+==============================  ========  =====  =========  ======================  ==========================
+Layout                          Halo N/S  Rails  Crossings  Rails without a stack   Crossings without a stack
+==============================  ========  =====  =========  ======================  ==========================
+``6072451``, routed             4 um      400    6,220      1 (VSS y 1039.50)       26
+``6072451`` outline, floorplan  3 um      400    6,220      0                       0
+New outline, floorplan          4 um      394    5,990      1 (VDD y 771.12)        26
+New outline, floorplan          3 um      394    5,990      0                       0
+==============================  ========  =====  =========  ======================  ==========================
+
+The halo trial's bench failure, which kept the 3 um halo out of the flow, was traced to the SRAM clock balance and
+is fixed there (SRAM clocks behind capture gates, run record of that name). The drop per rail on the new layout is
+in the outline run record.

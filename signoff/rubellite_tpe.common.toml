@@ -50,19 +50,19 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 # The chip feeds each rail through five taps on the north edge and five on the south edge, on the
-# TopMetal1 straps nearest to the middles of the die's five equal columns (die 2272.32 x 1515.78 um,
-# straps from y 3.56 to 1512.22 um).
+# TopMetal1 straps nearest to the middles of the die's five equal columns (die 2239.20 x 1493.10 um,
+# straps from y 3.56 to 1489.54 um).
 sources.VDD = [
-    ["TopMetal1", 254.96, 1510.0], ["TopMetal1", 674.96, 1510.0], ["TopMetal1", 1154.96, 1510.0],
-    ["TopMetal1", 1574.96, 1510.0], ["TopMetal1", 2054.96, 1510.0],
-    ["TopMetal1", 254.96, 6.0], ["TopMetal1", 674.96, 6.0], ["TopMetal1", 1154.96, 6.0],
-    ["TopMetal1", 1574.96, 6.0], ["TopMetal1", 2054.96, 6.0],
+    ["TopMetal1", 234.8, 1487.3], ["TopMetal1", 654.8, 1487.3], ["TopMetal1", 1134.8, 1487.3],
+    ["TopMetal1", 1554.8, 1487.3], ["TopMetal1", 2034.8, 1487.3],
+    ["TopMetal1", 234.8, 6.0], ["TopMetal1", 654.8, 6.0], ["TopMetal1", 1134.8, 6.0],
+    ["TopMetal1", 1554.8, 6.0], ["TopMetal1", 2034.8, 6.0],
 ]
 sources.VSS = [
-    ["TopMetal1", 224.96, 1510.0], ["TopMetal1", 704.96, 1510.0], ["TopMetal1", 1124.96, 1510.0],
-    ["TopMetal1", 1604.96, 1510.0], ["TopMetal1", 2024.96, 1510.0],
-    ["TopMetal1", 224.96, 6.0], ["TopMetal1", 704.96, 6.0], ["TopMetal1", 1124.96, 6.0],
-    ["TopMetal1", 1604.96, 6.0], ["TopMetal1", 2024.96, 6.0],
+    ["TopMetal1", 204.8, 1487.3], ["TopMetal1", 684.8, 1487.3], ["TopMetal1", 1104.8, 1487.3],
+    ["TopMetal1", 1584.8, 1487.3], ["TopMetal1", 2004.8, 1487.3],
+    ["TopMetal1", 204.8, 6.0], ["TopMetal1", 684.8, 6.0], ["TopMetal1", 1104.8, 6.0],
+    ["TopMetal1", 1584.8, 6.0], ["TopMetal1", 2004.8, 6.0],
 ]
 
 # The block holds some 100,000 instances with its fill cells. At this size a release run leaves the
