@@ -137,9 +137,11 @@ update-views: views
 
 # Everything from a clean checkout to the filled GDS, its ECO and the hand-off views, then a whole sign-off run of
 # each, one after the other, and the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: final eco eco-synth views
-	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS); status=$$?; \
-	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory check-views || status=1; \
 	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; \
 	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
