@@ -214,7 +214,7 @@ proc balance_macro_clocks {buffers} {
             set choice_miss 1e9
             foreach tap $taps {
                 lassign $tap tap_net time tap_location
-                if {[$tap_net getName] in [dict get $tried $buffer]} continue
+                if {[$tap_net getName] in [dict get $tried $buffer] || [llength [$tap_net getITerms]] > 8} continue
                 set tap_distance [distance $tap_location $sram]
                 if {$tap_distance > $balance_reach} continue
                 set predicted [expr {$own + $time - $now + $balance_wire_delay * ($tap_distance - $now_distance)}]
@@ -233,13 +233,18 @@ proc balance_macro_clocks {buffers} {
         if {$moved == 0} break
     }
 
-    # Each buffer ends on the best tap that it was measured on
+    # Each buffer ends on the best tap that it was measured on, unless other buffers have filled it
+    # to the fanout limit since
     dict for {buffer macro} $buffers {
         lassign [dict get $best $buffer] net error own low high
         if {![free_running $net]} {
             error "clock balance: [$macro getName] would be clocked from [$net getName], below a clock gate"
         }
         set input [$buffer findITerm A]
+        if {[$input getNet] ne $net && [llength [$net getITerms]] > 8} {
+            set net [$input getNet]
+            lassign [balance_error $buffer $macro [dict get $registers $buffer]] error own low high
+        }
         if {[$input getNet] ne $net} {
             $input disconnect
             $input connect $net

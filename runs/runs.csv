@@ -41,3 +41,13 @@ o6-queue-22,2026-12-21,work tree,global route,-0.996,-16.69,-0.279,578,n/a,85443
 o7-opening-20,2026-12-21,work tree,global route,0.747,0.00,-0.286,680,n/a,852975
 o8-back-gaps-2,2026-12-21,work tree,global route,-1.488,-34.87,-0.298,575,n/a,854102
 o9-lower-maps-10,2026-12-21,e1a0cb3,global route,-0.781,-1.40,-0.279,265,n/a,853679
+r1-route-e1a0cb3,2026-12-21,e1a0cb3,detailed route,0.395,0.00,0.077,1455,0,n/a
+r2-feeds-after-tree-repair,2026-12-21,work tree,detailed route,-0.595,-7.05,0.079,1930,0,n/a
+r3-clusters-100um,2026-12-21,work tree,detailed route,-1.539,-4.56,0.029,4271,0,n/a
+r4-sinks-by-depth,2026-12-21,work tree,detailed route,0.281,0.00,0.067,1518,0,n/a
+r6-sinks-from-channel-buffers,2026-12-21,work tree,detailed route,0.174,0.00,0.098,1095,0,n/a
+r7-sinks-by-arrival,2026-12-21,work tree,detailed route,0.393,0.00,0.058,1073,0,n/a
+r9-sram-taps-free-clock,2026-12-21,work tree,detailed route,0.312,0.00,0.076,1359,0,n/a
+r10-tree-buf8,2026-12-21,work tree,detailed route,0.406,0.00,0.063,1731,0,n/a
+r14-tree-repair-after-hold,2026-12-21,a9150e2,detailed route,0.506,0.00,0.069,2279,0,n/a
+r15-routed-tree-120ps,2026-12-21,b17d814,detailed route,0.518,0.00,0.066,2279,0,n/a
