@@ -20,6 +20,7 @@ source flow/route.tcl
 # total of failing slack stays as it was.
 repair_clock_tree -max_skew 0.12 -judge_by total_slack -rounds 4 -more_rounds \
     -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+source flow/route_repair.tcl
 source flow/route_finish.tcl
 
 write_db $out/route.odb
