@@ -70,7 +70,7 @@ cts: place
 
 # Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells
 route: cts
-	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/reserves.tcl flow/route_finish.tcl flow/route_timing.tcl \
+	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/reserves.tcl flow/route_repair.tcl flow/route_finish.tcl flow/route_timing.tcl \
 	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route,$(BUILD)/route,FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
 	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP).spef)

@@ -431,33 +431,31 @@ Sizes
 
 Utilization is the standard-cell area, counted with scan flops, over the core area outside the macros. The first
 synthesis at ``COV_WIDTH`` 16 gave 39,939 cells, 7,776 of them registers, and 797,251 um2 once every register is a
-scan flop. The 14 macros take 1,887,186 um2. At 56% the core outside the macros would be 1,423,663 um2 and the whole
-core 3,310,849 um2. The first floorplans were sized so (2228.6 x 1485.5 um of core) and left 2,841 tracks of overflow
-at global route, at the map channels' mouths and in the margin behind the walls, so the core now aims at 54.5%:
-2222.4 x 1508.2 um (3,351,868 um2), which reads 54.43% after row rounding, inside the 56% target's two points. The
-die adds a 25 um margin on the east and west for a routing alley behind each wall and 3.8 um on the north and south,
-2272.3 x 1515.8 um (3.444 mm2), a 3:2 outline. The plan's first estimate (2150 x 1434 um for 0.67 mm2 of cells) grew
-because the RTL came out larger than the planned 33,000 cells.
+scan flop. The 14 macros take 1,887,186 um2. At the starting utilization of 56% the core outside the macros is
+1,423,663 um2 and the whole core 3,310,849 um2, which with rounding to rows and sites gives a core of 2229.60 x
+1485.54 um. The die adds 4.8 um on the east and west for the pins' vias and one row on the north and south:
+2239.20 x 1493.10 um (3.343 mm2), a 3:2 outline, and the floorplan check reads 55.95%. The plan's first estimate
+(2150 x 1434 um for 0.67 mm2 of cells) grew because the RTL came out larger than the planned 33,000 cells.
 
-Each wall stacks 1,259.1 um of macros, which leaves 249.2 um of the core's height for its gaps. The gaps are sized by
+Each wall stacks 1,259.1 um of macros, which leaves 226.5 um of the core's height for its gaps. The gaps are sized by
 what passes through them: every map bus and read bit leaves a map channel at its mouth, so the map channels take the
-height that their wires need, and the state and queue channels what keeps their cells near 55% and 40%:
+height that their wires need, and the state and queue channels what keeps their cells under about 50%:
 
-===================  ========  ======================================================  =========
-Gap                  Height    Holds                                                   Density
-===================  ========  ======================================================  =========
-L0/L1, N0/N1         68.1 um   Input and capture registers of two maps, bin selection  61 to 64%
-L2/L3, N2/N3         68.1 um   The same                                                61 to 64%
-S0/S1, S2/S3         48.0 um   Input and capture registers of two state macros         53 to 55%
-Q0, Q1 to the edge   31.0 um   Input and capture registers of a queue macro            34 to 42%
-Openings             26 um     Sample stream (west), estimates (east), port buffers    4 to 6%
-Back-to-back joints  4 um      L3/S0, S1/Q0 and their east twins, no rows
-Spine                          Lanes, router, queue, scheduler, control                65%
-===================  ========  ======================================================  =========
+===================  ========  ======================================================
+Gap                  Height    Holds
+===================  ========  ======================================================
+L0/L1, N0/N1         59.2 um   Input and capture registers of two maps, bin selection
+L2/L3, N2/N3         69.2 um   The same, with about 40% more nets through the mouth
+S0/S1, S2/S3         44.0 um   Input and capture registers of two state macros
+Q0, Q1 to the edge   26.0 um   Input and capture registers of a queue macro
+Openings             24 um     Sample stream (west), estimates (east), port buffers
+Back-to-back joints  2 um      L3/S0, S1/Q0 and their east twins, no rows
+Spine                          Lanes, router, queue, scheduler, control
+===================  ========  ======================================================
 
-The densities are those of the placement that was routed (the route run record). The spine runs at 65%, below the
-68 to 75% that the review feared, because the channels hold their bin selection, about 0.16 mm2 of cells. Logic that
-reads two channels of one wall stays in the spine, and the nets that join them run in the alley behind the wall.
+Logic that reads two channels of one wall stays in the spine, and a net whose loads lie in several channels enters
+each through its mouth from a buffer there, since there is no vertical track behind the walls but the die's 4.8 um
+margin. The outline run record gives the probes that decided these heights.
 
 Budgets
 ^^^^^^^
@@ -479,7 +477,9 @@ first sample to the last estimate is about a sixth lower.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``60582ab``, the last change under ``rtl/``, with the outline that the routed layout
-uses: die 2272.32 x 1515.78 um (3.444 mm2) and core 2222.40 x 1508.22 um, at ``COV_WIDTH`` 16. From here an RTL change
-needs a reason from a report, a review finding or a failing test. The metal-only ECO leaves the frozen RTL and scripts
-as they are, so that ``make`` still rebuilds the pre-ECO database, and carries its own change as a patch.
+The RTL is frozen as of commit ``60582ab``, the last change under ``rtl/``, with the outline at the starting
+utilization: die 2239.20 x 1493.10 um (3.343 mm2) and core 2229.60 x 1485.54 um, at ``COV_WIDTH`` 16. The first
+routed layouts used a die of 2272.32 x 1515.78 um at 54.5%, with routing alleys behind the walls; the outline moved
+to the specification's 56% without any RTL change. From here an RTL change needs a reason from a report, a review
+finding or a failing test. The metal-only ECO leaves the frozen RTL and scripts as they are, so that ``make`` still
+rebuilds the pre-ECO database, and carries its own change as a patch.
