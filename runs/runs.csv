@@ -51,3 +51,9 @@ r9-sram-taps-free-clock,2026-12-21,work tree,detailed route,0.312,0.00,0.076,135
 r10-tree-buf8,2026-12-21,work tree,detailed route,0.406,0.00,0.063,1731,0,n/a
 r14-tree-repair-after-hold,2026-12-21,a9150e2,detailed route,0.506,0.00,0.069,2279,0,n/a
 r15-routed-tree-120ps,2026-12-21,b17d814,detailed route,0.518,0.00,0.066,2279,0,n/a
+r16-balance-fanout-limit,2026-12-21,094f7c1,detailed route,0.436,0.00,0.071,1547,0,n/a
+r17-route-hold-0.2,2026-12-21,work tree,detailed route,0.102,0.00,0.116,2572,0,n/a
+r18-route-cap-margin-30,2026-12-21,work tree,detailed route,0.324,0.00,0.039,n/a,0,n/a
+r19-tree-repair-no-remap-feeds,2026-12-21,work tree,detailed route,-0.063,-0.06,0.003,2036,0,n/a
+r20-tree-repair-no-remap,2026-12-21,work tree,detailed route,0.356,0.00,0.000,n/a,0,n/a
+r21-repair-on-extracted-wires,2026-12-21,fdeb27c,detailed route,0.436,0.00,0.071,1547,0,n/a
