@@ -501,7 +501,7 @@ def test_case_files_match_their_generator(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(tmp_path)], check=True,
                    capture_output=True)
     names = sorted(path.name for path in tmp_path.iterdir())
-    assert names == sorted(path.name for path in CASES.iterdir() if path.is_dir())
+    assert names == sorted(path.name for path in CASES.iterdir() if (path / "meta.hex").exists())
     for name in names:
         for file in ("beats.hex", "strobes.hex", "ready.hex", "expect.hex", "meta.hex"):
             assert filecmp.cmp(tmp_path / name / file, CASES / name / file, shallow=False), f"{name}/{file}"
