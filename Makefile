@@ -137,7 +137,8 @@ update-views: views
 
 # Everything from a clean checkout to the filled GDS, its ECO and the hand-off views, then a whole sign-off run of
 # each, one after the other, and the project's own checks
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures, and
+# SIGNOFF_ARGS=--release applies the release bars; the two go in separate runs.
 SIGNOFF_ARGS ?=
 signoff: final eco eco-synth views
 	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
