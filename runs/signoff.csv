@@ -2,19 +2,19 @@ name,figure,value
 rubellite_tpe,bench_frame_cycles,712
 rubellite_tpe,bench_peak_end_ns,108591
 rubellite_tpe,bench_peak_start_ns,104499
-rubellite_tpe,cell_area_um2,921521
-rubellite_tpe,core_area_um2,3.35187e+06
-rubellite_tpe,die_area_um2,3.44434e+06
+rubellite_tpe,cell_area_um2,952302
+rubellite_tpe,core_area_um2,3.31216e+06
+rubellite_tpe,die_area_um2,3.34335e+06
 rubellite_tpe,excepted_endpoints,2032
 rubellite_tpe,exceptions,8
-rubellite_tpe,hold_slack_ns,0.022715
+rubellite_tpe,hold_slack_ns,0.060328
 rubellite_tpe,max_delays_ns,5
 rubellite_tpe,period_ns,8.333
-rubellite_tpe,power_mw,147.471
-rubellite_tpe,setup_slack_ns,0.482766
+rubellite_tpe,power_mw,149.169
+rubellite_tpe,setup_slack_ns,0.01639
 rubellite_tpe,synth_cells,40049
 rubellite_tpe,timed_endpoints,35033
-rubellite_tpe,wire_length_um,3.07118e+06
+rubellite_tpe,wire_length_um,3.06098e+06
 rubellite_tpe_eco,bench_frame_cycles,712
 rubellite_tpe_eco,bench_peak_end_ns,108591
 rubellite_tpe_eco,bench_peak_start_ns,104499
