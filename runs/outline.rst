@@ -12,7 +12,7 @@ Sizing
 
 The frozen RTL's cells take 797,251 um2 once every register is a scan flop, and the 14 macros 1,887,186 um2. At 56%
 the core outside the macros is 1,423,663 um2, and with 4.8 um margins east and west and one row north and south the
-3:2 die is 2239.20 x 1493.10 um (3,343,309 um2). The floorplan and utilization checks now hold 56% with 0.2 points
+3:2 die is 2239.20 x 1493.10 um (3,343,350 um2). The floorplan and utilization checks now hold 56% with 0.2 points
 of tolerance, which is what half a row and half a site of rounding move the figure. Both fail on the 54.5% layout::
 
     FAIL  utilization                54.43% of the core outside the macros (56 +- 0.2 for rounding)
