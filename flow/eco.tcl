@@ -41,6 +41,32 @@ if {$port_buffer eq "" || [[$port_buffer findITerm A] getNet] ne $valid_net} {
 }
 lassign [[$port_buffer findITerm A] getAvgXY] found target_x target_y
 
+# The status flag is taken from the net between its port buffer and the port. The register's own
+# net runs from the spine to the pins, and drawn anew with the gate's pin it came out at 317 fF at
+# the slow corner, over the limit of 300.
+proc buffered_from {net source} {
+    for {set hop 0} {$hop < 8} {incr hop} {
+        if {$net eq $source} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set status_tap [[$block findBTerm {m_axis_tuser[1]}] getNet]
+if {![buffered_from $status_tap $status_net]} {
+    error "eco: m_axis_tuser\[1\] is not driven through buffers from the status register"
+}
+
 # Nearest unused spare of a master: every input still on a tie net
 proc nearest_spare {master_name x y} {
     set best ""
@@ -76,7 +102,7 @@ set valid_gate [nearest_spare sg13g2_nor2_1 $target_x $target_y]
 # wires, so that the router draws it anew.
 global_route -start_incremental -allow_congestion
 
-set touched [list $valid_net $fault_net $status_net]
+set touched [list $valid_net $fault_net $status_tap]
 proc rewire {inst pin net} {
     global touched
     set iterm [$inst findITerm $pin]
@@ -97,7 +123,7 @@ set valid_out [odb::dbNet_create $block eco_valid_out]
 
 rewire $invert A $valid_net
 rewire $invert Y $valid_low
-rewire $fault_gate A $status_net
+rewire $fault_gate A $status_tap
 rewire $fault_gate B_N $fault_net
 rewire $fault_gate Y $fault_estimate
 rewire $valid_gate A $valid_low
