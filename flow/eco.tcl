@@ -41,9 +41,11 @@ if {$port_buffer eq "" || [[$port_buffer findITerm A] getNet] ne $valid_net} {
 }
 lassign [[$port_buffer findITerm A] getAvgXY] found target_x target_y
 
-# The status flag is taken from the net between its port buffer and the port. The register's own
-# net runs from the spine to the pins, and drawn anew with the gate's pin it came out at 317 fF at
-# the slow corner, over the limit of 300.
+# The status flag is taken from the net that feeds the port buffer of m_axis_tuser[1], a buffered
+# copy of the status register beside the pins. The register's own net runs from the spine to the
+# pins, and drawn anew with the gate's pin it came out at 317 fF at the slow corner, over the limit
+# of 300. The port's own net is no tap either: internal logic on a port net breaks the timing model
+# (the stand-in top read m_axis_tdata[0] 1.2 ns late).
 proc buffered_from {net source} {
     for {set hop 0} {$hop < 8} {incr hop} {
         if {$net eq $source} {
@@ -62,9 +64,14 @@ proc buffered_from {net source} {
     }
     return 0
 }
-set status_tap [[$block findBTerm {m_axis_tuser[1]}] getNet]
-if {![buffered_from $status_tap $status_net]} {
-    error "eco: m_axis_tuser\[1\] is not driven through buffers from the status register"
+set status_tap ""
+foreach iterm [[[$block findBTerm {m_axis_tuser[1]}] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set status_tap [[[$iterm getInst] findITerm A] getNet]
+    }
+}
+if {$status_tap eq "" || $status_tap eq $status_net || ![buffered_from $status_tap $status_net]} {
+    error "eco: the port buffer of m_axis_tuser\[1\] is not fed through another buffer from the status register"
 }
 
 # Nearest unused spare of a master: every input still on a tie net
