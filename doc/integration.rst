@@ -1,66 +1,191 @@
 Rubellite-TPE integration notes
 ===============================
 
-Rubellite-TPE is delivered as a hard block: a filled GDS with its abstract (LEF), timing models (Liberty) for the slow,
-typical and fast corners, the final netlist, extracted parasitics (SPEF) and the constraints by mode (SDC). This page
-gives what the chip needs to place, feed, clock and test it. Port behaviour is in the Rubellite-TPE interface document,
-and the block's own design in the Rubellite-TPE plan.
+Rubellite-TPE is a hard block of 2239.20 x 1493.10 um (3.343 mm2), a 3:2 rectangle with its long side east-west. The
+sample stream enters on the west edge and the estimates leave on the east edge. Clock, reset and frame strobe come
+from the north, and the scan ports sit on the south edge. This page gives what the chip needs to place, feed, clock
+and test the block. What each port does is in the Rubellite-TPE interface document (Ports), and the design of the
+block is in the Rubellite-TPE plan.
 
-Placement and pins
-------------------
+The figures of the block come from ``make signoff`` at commit 3c5f850, run in a fresh clone with an empty build
+folder. It built the routed layout, signed it off (SIGNOFF PASS, 31 checks passed) and ran the project's own checks.
+The ECO revision and the hand-off views come from commit 42ec71c, whose ECO stage starts from the same routed
+layout, and their figures from the ECO's whole sign-off run with the release bars at that commit (SIGNOFF PASS, 33
+checks passed) and from ``make check-xor`` and ``make check-views`` on its build.
 
-The block is a 3:2 rectangle, long side east-west. Its pins sit on the edges that face their partners:
+Outline and pins
+----------------
 
-=====  ==========================================================================
-Edge   Pins
-=====  ==========================================================================
-West   ``s_axis_*`` (sample stream from the converter front end), in an opening between the second and third linearity map
-North  ``clk``, ``rst_n``, ``frame_strobe``
-East   ``m_axis_*`` (estimate stream to the servo block), in an opening between the second and third noise map
-South  ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-=====  ==========================================================================
+Coordinates are in um from the lower left corner of the outline, which is the origin of both the abstract and the
+layout. Every signal pin is a 0.20 x 0.72 um rectangle that touches its edge. The table gives the pin centres, read
+from the routed layout and from the abstract, which agree pin for pin.
 
-Signals use Metal1 to Metal5 inside the block. The block's grid uses Metal5 and TopMetal1, and TopMetal2 is left to
-the chip.
+======  ========  ====  ======================================================  ===============================
+Edge    Layer     Pins  Ports                                                   Position (um)
+======  ========  ====  ======================================================  ===============================
+West    Metal3    40    ``s_axis_tdata`` (36 bits), ``s_axis_tuser`` (2 bits),  x 0.36, y 1024.80 to 1046.22
+                        ``s_axis_tvalid``, ``s_axis_tlast``
+West    Metal5    30    ``s_axis_tdata`` (28 bits), ``s_axis_tuser`` (1 bit),   x 0.36, y 1024.80 to 1046.22
+                        ``s_axis_tready``
+East    Metal3    36    ``m_axis_tdata`` (34 bits), ``m_axis_tuser`` (1 bit),   x 2238.84, y 1024.80 to 1046.22
+                        ``m_axis_tlast``
+East    Metal5    33    ``m_axis_tdata`` (30 bits), ``m_axis_tuser`` (1 bit),   x 2238.84, y 1024.80 to 1046.22
+                        ``m_axis_tvalid``, ``m_axis_tready``
+North   Metal2    3     ``clk`` (x 1044.48), ``rst_n`` (x 1142.40),             y 1492.74
+                        ``frame_strobe`` (x 1176.96)
+South   Metal2    14    ``scan_en`` (x 1111.20), ``test_mode`` (x 1141.92),     y 0.36, x 789.60 to 1449.12
+                        ``scan_out[7:0]``, even ``scan_in`` bits
+South   Metal4    4     odd ``scan_in`` bits                                    y 0.36, x 789.60 to 1449.12
+======  ========  ====  ======================================================  ===============================
+
+The stream pins stand in the openings of the two macro walls, between the second and third linearity map from the
+north (west edge) and between the second and third noise map (east edge). They lie on a 0.42 um pitch with a Metal3
+and a Metal5 pin at each position. Their order along the edge follows the placement rather than the bit index, so the
+chip takes each pin from the abstract. The scan pins are listed one by one under Scan.
+
+Inside the block, signals use Metal1 to Metal5 and the power grid uses Metal1, Metal5 and TopMetal1. The block draws
+no TopMetal2.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, both on TopMetal1 straps that run north to south across the
-block. The chip feeds each rail through five taps on the north edge and five on the south edge, evenly spaced, from
-TopMetal2. The block's static drop is budgeted at 1.6% of the supply at the block's peak power (2% at 1.25 times peak).
-The chip's own drop down to the taps comes on top of this and must be budgeted at the chip level.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are TopMetal1 straps, 6 um wide, which run
+north to south from y 3.15 um (3.56 um for ``VDD``) to 1489.54 um (1489.95 um for 11 of the ``VDD`` straps). Each net
+has 37 straps on a 60 um pitch, the first ``VSS`` strap centred at x 24.80 um and the first ``VDD`` strap at x 54.80
+um.
 
-Clocks and modes
-----------------
+The chip feeds each rail through five taps on the north edge and five on the south edge. A tap is a set of
+TopMetal2-to-TopMetal1 vias that the chip drops onto a strap from its own TopMetal2 grid. The taps stand on the straps
+nearest the middles of five equal columns of the die, and the drop is signed off with ideal supplies at these points:
 
-=======  ==========  ============  =================================================================
-Mode     Clock       Period        Setting of the test ports
-=======  ==========  ============  =================================================================
-func     core_clk    8.333 ns      ``test_mode`` and ``scan_en`` low
-shift    scan_clk    40 ns         ``test_mode`` and ``scan_en`` high; the tester's clock on ``clk``
-=======  ==========  ============  =================================================================
+======  ==========================================================  ================
+Rail    Strap centre, x (um)                                        Tap, y (um)
+======  ==========================================================  ================
+VDD     234.80, 654.80, 1134.80, 1554.80, 2034.80                   6.00 and 1487.30
+VSS     204.80, 684.80, 1104.80, 1584.80, 2004.80                   6.00 and 1487.30
+======  ==========================================================  ================
 
-Both clocks enter on ``clk``; the chip's clock selection chooses between them. Port delays are stated against the
-mean clock arrival at the block's registers, so the block's own clock insertion delay is part of the abstract's
-timing arcs. Setup uncertainty is 250 ps and hold uncertainty 50 ps.
+TopMetal2 over the block
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-Reset
------
+All of TopMetal2 over the block belongs to the chip. The GDS does carry density fill on TopMetal2 (layer 134, filler
+datatype 22), 31,806 boxes of 5 x 10 um on an 8 x 13 um pitch that bring the layer to 47.6% of the die. The fill keeps
+3 um from drawn TopMetal2 and at least 2 um from the outline, and since the block draws no TopMetal2, the outline
+margin is its only keep-out. The chip removes this fill wherever its own TopMetal2 straps and wires run, with the same
+3 um clearance around them, or strips it all and fills the layer again at chip level. The TopMetal1 fill on the same
+datatype keeps 3 um from the straps and needs no change, because the taps land on the straps.
 
-``rst_n`` is asynchronous at the pin. The block samples it with a two-stage synchronizer on ``clk`` for both
-assertion and release, so ``clk`` must run while reset is asserted, and reset takes effect two edges after
-``rst_n`` changes. ``rst_n`` is bounded by a 5 ns maximum delay from the pin to the synchronizer. In scan mode the
-synchronizer is bypassed.
+Drop budget
+^^^^^^^^^^^
 
-After reset the block needs its registers, mover count and mover states loaded again before it sends estimates. The
-maps survive reset.
+The specification allows 2% static drop at 1.25 times peak power. Drop scales with current, so the limit at peak power
+is 1.6% of 1.2 V (19.2 mV). Sign-off measures the drop from the ten taps of each rail, held ideal, at the peak power
+of the workload bench, 149.2 mW. The ECO's sign-off run reads the same figures.
+
+======  ===================  ==================  ===================
+Rail    Worst drop           Worst point (um)    Left for the chip
+======  ===================  ==================  ===================
+VDD     0.79% (9.53 mV)      (986.3, 778.4)      0.81% (9.67 mV)
+VSS     0.75% (8.99 mV)      (886.7, 699.1)      0.85% (10.21 mV)
+======  ===================  ==================  ===================
+
+The chip's own drop from its supply to the taps adds to these figures. The last column is what the block leaves of the
+1.6%, and so the most that the chip's grid may lose between its supply and the taps at peak power.
+
+Clocks, reset and modes
+-----------------------
+
+=======  ============  ========  ==================================  =======================================
+Mode     Clock         Period    Test ports                          Source on ``clk``
+=======  ============  ========  ==================================  =======================================
+func     ``core_clk``  8.333 ns  ``test_mode`` and ``scan_en`` low   the chip's core clock, 120 MHz
+shift    ``scan_clk``  40 ns     ``test_mode`` and ``scan_en`` high  the tester's clock, 25 MHz
+=======  ============  ========  ==================================  =======================================
+
+The block has one clock pin. The chip's clock multiplexer, outside the block, chooses between the core clock and the
+tester's clock and drives ``clk``, so both clocks use the same tree. Setup uncertainty is 250 ps and hold uncertainty
+50 ps, with derates of 0.95 early and 1.05 late.
+
+The insertion delay from ``clk`` to the registers comes from the project's clock check (``make check-clock-skew``) on
+the routed layout's extracted wires, without derates. The mean arrival at the 241 registers that the ports meet comes
+from the sign-off run:
+
+======  ==================  =========  ====================================
+Corner  Insertion delay     Mean       Mean arrival at the port registers
+======  ==================  =========  ====================================
+slow    1.51 to 1.97 ns     1.71 ns    1.814 ns
+fast    0.64 to 0.92 ns     0.73 ns    0.752 ns
+======  ==================  =========  ====================================
+
+The port budgets count from that mean arrival. The insertion delay is part of the timing models' arcs, so the chip
+does not add it again.
+
+``rst_n`` is asynchronous at the pin. In functional mode a two-stage synchronizer on ``clk`` without asynchronous
+clears samples it for assertion as well as release, so reset takes effect on the second rising edge of ``clk`` after
+``rst_n`` changes, and ``clk`` must run while reset is asserted. With ``test_mode`` high a multiplexer cell bypasses
+the synchronizer, and the tester drives the register clears directly, changing ``rst_n`` only while the shift clock is
+stopped. In both modes the path from the pin is bounded to 5 ns without the clock insertion. After reset the host
+loads the registers, the mover count and the mover states again, while the maps survive reset.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean clock arrival at the registers, with a minimum of 0 ns.
+Sign-off drives every input with an ``sg13g2_buf_4`` and loads every output with 10 fF.
+
+==============================  ======  ================================  ==============
+Ports                           Edge    Functional mode                   Scan shift
+==============================  ======  ================================  ==============
+``s_axis_*``                    West    3.3 ns                            8 ns
+``frame_strobe``                North   4.6 ns                            8 ns
+``m_axis_*``                    East    4.2 ns                            8 ns
+``scan_in``, ``scan_out``       South   2 ns                              8 ns
+``scan_en``, ``test_mode``      South   held low                          held high
+``rst_n``                       North   5 ns from the pin, asynchronous   5 ns from the pin
+==============================  ======  ================================  ==============
 
 Scan
 ----
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location, with every flip-flop of the block
-on a chain. In shift mode the clock gates are held open by ``scan_en``.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after the first global placement. All
+7,776 registers of the design are on a chain, 972 on each (counted on the routed netlist), while the spare flip-flops
+are not. In shift mode ``scan_en`` selects the scan data inputs and holds every clock gate open. The south pins, all
+at y 0.36 um:
+
+=====  ==============================  =================
+Chain  ``scan_in`` (layer, x um)       ``scan_out`` x um
+=====  ==============================  =================
+0      Metal2, 789.60                  1126.08
+1      Metal4, 789.60                  1124.64
+2      Metal2, 1446.72                 1127.04
+3      Metal4, 1446.72                 1133.28
+4      Metal2, 1448.64                 1130.88
+5      Metal4, 1448.64                 1128.48
+6      Metal2, 1449.12                 1123.20
+7      Metal4, 1449.12                 1122.24
+=====  ==============================  =================
+
+The ``scan_out`` pins are on Metal2. The project's scan shift simulation runs the netlist in shift mode, and every
+chain of the routed netlist and of the ECO's netlist passes 3,029 random bits through unchanged.
+
+Spare cells
+-----------
+
+Spare groups stand on a staggered grid over the spine, along the middle of every channel and beside any cell that
+these leave more than 90 um away, each with one ``nand2``, ``nor2``, ``inv``, ``buf``, ``mux2`` and ``dfrbp``. One
+more group of ``and2``, ``nor2b``, ``nand2``, ``inv`` and ``buf_2`` stands beside the east output registers. The
+project's spare check (``make check-spares``) reads on the routed layout:
+
+============================  ===========================================================
+Groups                        120 (119 on the grid and in the channels, 1 at the east port)
+Spare cells                   719, 1.31% of 54,835 instances
+Farthest cell from a group    88.4 um (limit 100 um)
+============================  ===========================================================
+
+Every input of a spare logic cell is tied low, and the spare flip-flops are clocked from ``clk`` as sinks of the tree.
+A later metal-only ECO takes the nearest unused spare of each kind it needs, moves its inputs from the tie onto the
+new signals and routes every net that gains or loses a pin again on Metal1 to Metal5. No cell is added, moved or
+resized, so every layer outside Metal1 to Metal5 and Via1 to Via4 stays as it was.
 
 Metal-only ECO
 --------------
@@ -69,10 +194,13 @@ The block is delivered in two revisions built from the same frozen database. The
 estimate-valid bit (``m_axis_tdata[0]`` of an estimate beat) in every estimate of a frame whose sensor-fault flag
 (``m_axis_tuser[0]``) is set, so a servo that reads only the valid bit never takes an estimate that a faulty sensor
 may have fed. Status beats are unchanged, and their count of valid estimates (bits 63:56) is still the count before
-the gate. Everything else at the ports, the timing views and the pins are the same in both revisions.
+the gate. Ports, pins, placement and clock tree are the same in both revisions (the ECO sign-off's frozen checks), and
+the views describe the ECO revision.
 
-The change is three spare cells beside the east outputs, rewired on Metal1 to Metal5 only, so the base layers of the
-two GDS files are equal. ``make eco`` builds the ECO revision and ``make signoff`` signs off both.
+The change uses the ``inv`` and ``nor2b`` of the east group and the ``nor2`` of a grid group 44.7 um away, with nine
+nets routed again, and ``make check-xor`` finds none of the 16 base layers of the two GDS files different. The
+``nor2b`` reads the status flag on the net that feeds the port buffers of ``m_axis_tuser[1]`` and ``m_axis_tlast``,
+a buffered copy of the status register beside the pins, so no port net carries internal logic.
 
 Hand-off views
 --------------
@@ -83,8 +211,8 @@ Hand-off views
 File                           Contents
 =============================  ===================================================================================
 ``rubellite_tpe.gds``          Final layout with fill, the ECO included
-``rubellite_tpe.lef``          Abstract: outline, pins with their antenna figures, obstructions
-``rubellite_tpe_slow.lib``     Timing model at the slow corner (1.08 V, 125 C), on extracted wires
+``rubellite_tpe.lef``          Abstract: outline, pins with their antenna figures, obstructions on Metal1 to TopMetal1
+``rubellite_tpe_slow.lib``     Timing model at the slow corner (1.08 V, 125 C)
 ``rubellite_tpe_fast.lib``     Timing model at the fast corner (1.32 V, -40 C)
 ``rubellite_tpe.v``            Routed netlist, scan chains stitched
 ``rubellite_tpe.spef``         Parasitics from the layout flow's own extraction (one RC corner)
@@ -92,7 +220,40 @@ File                           Contents
 ``rubellite_tpe_shift.sdc``    Scan-shift constraints with the clock tree built
 =============================  ===================================================================================
 
-The timing models carry the block's clock insertion delay in their arcs, and port delays in the constraints are
-stated against the mean arrival at the registers. The models were written without the input drivers that the
-block's own constraints assume, so a top level applies its own. The sign-off command extracts its own parasitics at
-each corner, so the SPEF here is for the integrator's first estimates, not the sign-off figures.
+No model is delivered for the typical corner. The abstract and the two models are committed under ``views/`` (``make
+update-views``), and every whole sign-off run, of the block and of the ECO, holds them equal to the ones just built.
+Each model is written in a session of its own corner from the functional constraints without their input drivers, so a
+top level applies its own. Sign-off extracts its own parasitics at each corner, so the SPEF serves the chip's first
+estimates only.
+
+Reading the views at the top
+----------------------------
+
+``make check-views`` reads the views the way a chip does. A stand-in top level (``tests/cases/views_top``) holds the
+block from its abstract and models alone, with an ``sg13g2_buf_4`` on each input and 10 fF on each output, and is
+timed in both modes at both corners. Each port's slack at the top is compared with the ECO sign-off's, the model's
+minimum period with the worst path inside the block, and the abstract with the routed layout.
+
+At the top the budgets go on a virtual clock (``core_clk_io`` or ``scan_clk_io``) whose source latency is the mean
+arrival from the ECO sign-off times the block's derates, 1.724 ns early and 1.905 ns late at the slow corner and 0.714
+and 0.789 ns at the fast corner. The models already contain the block's derates, so a top must not derate them again.
+``rst_n`` is left untimed at the top, because its model arc counts the clock insertion while the block bounds that
+path to 5 ns without it. ``scan_en`` and ``test_mode`` have no arcs, since each mode holds them constant.
+
+The models are built on the layout flow's own parasitics, one RC corner for both, while sign-off extracts each corner
+with its wire capacitance 12% above or below nominal. The check therefore allows 50 ps plus 15% of sign-off's longest
+clock to output. The table gives the top's slack less sign-off's, in ns, and both modes give the same ranges. Sign-off lists only the worst path into each endpoint, so 128 to 134 input figures in
+each mode and corner have no sign-off figure and are printed but not compared.
+
+======  =========  ================  ================  ================  ================  ==============
+Corner  Tolerance  Outputs, setup    Outputs, hold     Inputs, setup     Inputs, hold      Minimum period
+======  =========  ================  ================  ================  ================  ==============
+slow    0.697      +0.071 to +0.383  -0.355 to -0.160  -0.081 to +0.107  -0.234 to +0.105  +0.091
+fast    0.298      -0.043 to +0.090  -0.112 to +0.018  -0.086 to -0.024  +0.023 to +0.105  -0.071
+======  =========  ================  ================  ================  ================  ==============
+
+The outline and all 162 pins of the abstract equal the routed layout's, and the check passes. An earlier ECO took the
+status flag from the port net of ``m_axis_tuser[1]`` itself, and the models then read ``m_axis_tdata[0]`` 1.2 ns later
+than sign-off; the check failed on it, and the ECO was changed. Note that at the fast corner the models read up to
+105 ps more hold slack into the block than sign-off does (at ``m_axis_tready``), so the chip should keep that margin
+on hold at the block's inputs.

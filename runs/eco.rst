@@ -94,3 +94,37 @@ for byte, as those of the work tree. Its end::
 The ECO's record check passed against the figures recorded before. The hand-off views (``make views``) were added
 after this run; they read the same ECO database, and the routed DEF and the ECO's DEF came out the same again when
 the stages ran anew for them.
+
+On the 56% outline
+------------------
+
+The ECO was built again on the layout of the new outline with ``make eco``. The nearest unused spares of the port
+buffer of ``m_axis_tdata[0]`` were ``spare_eco_inv`` (14.2 um), ``spare_eco_nor2b`` (11.8 um) and ``spare_26_nor2``
+(44.7 um), and nine nets were touched, six of them with wires. Detailed routing ended clean and the base-layer XOR
+found 0 of 16 layers different.
+
+The first whole run of the ECO, in the fresh clone of ``3c5f850``, failed one electrical item::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_stream_out.status_q$_DFFE_PN0P_/Q 317.5 fF (at most 300)
+
+The status register sits in the spine and its net runs through the east opening to the port buffers of
+``m_axis_tuser[1]`` and ``m_axis_tlast``. The ECO gave that net the gate's pin and destroyed its wiring, and the router
+drew it anew on a longer way: the layout flow's extraction read 0.149 pF before and 0.274 pF after. The ECO now takes
+the status flag from the net between the port buffer of ``m_axis_tuser[1]`` and its pin, which the script checks is
+driven through buffers from the status register. The register's net keeps its wiring (0.149 pF), and the port net
+gains 0.8 fF. The equivalence check sees the same function through the buffer.
+
+That first fix took the flag from the port net of ``m_axis_tuser[1]`` itself. Its whole run passed (SIGNOFF PASS, 32
+checks), but the views check then read ``m_axis_tdata[0]`` from the timing models 1.2 ns later than sign-off, since a
+model cannot describe internal logic on a port net, and failed. The ECO now takes the flag from the net that feeds the
+port buffers of ``m_axis_tuser[1]`` and ``m_axis_tlast`` (driven by a channel feed beside the pins, 0.176 pF with the
+gate's pin), which the script checks is a buffered copy of the status register and not the register's own net. At
+``42ec71c``, on the work tree's build, the release run of the ECO gave::
+
+    SIGNOFF PASS rubellite_tpe_eco: 33 passed; not applicable: levels
+    setup/func/slow_1p08V_125C 0.30107 ns; setup/shift/slow_1p08V_125C 0.016314 ns; hold/func/fast_1p32V_m40C 0.060328 ns
+    drop/VDD 0.79417 %, drop/VSS 0.74925 %
+    xor_base_layers: pass, 0 of 16 base layers differ
+    check_views: pass, the models' port slacks at the top within tolerance of sign-off in both modes at both corners
+
+and the reset check and the scan shift passed on the ECO's netlist.

@@ -10,32 +10,49 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
 The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with
-the supply nets hidden. Figures below come from a fresh clone at commit 6072451 with an empty build folder, in which
-`make final eco eco-synth` built the layout of the frozen design and its metal-only ECO and `make signoff` then ran a
-whole sign-off of each and the project's checks (run records [runs/signoff_first.rst](runs/signoff_first.rst) and
-[runs/eco.rst](runs/eco.rst)).
+the supply nets hidden. The block's figures come from a fresh clone of commit 3c5f850 with an empty build folder, in
+which `make signoff` built the layout, its metal-only ECO and the hand-off views, and `make signoff
+SIGNOFF_ARGS=--record` ran the block's whole sign-off and recorded its figures ([runs/outline.rst](runs/outline.rst));
+the project's checks come from the same clone. The ECO's run there failed one net's capacitance limit, and the ECO
+script was changed twice after it (c15882d, 42ec71c; the block's layout is the same in all of them,
+[runs/eco.rst](runs/eco.rst)). At 42ec71c, on the work tree's build, `signoff run --release` then passed on the
+block and on the ECO, and the ECO's figures below are from that run.
 
 ## Status
 
-The block is signed off: in that run the sign-off command gave **SIGNOFF PASS** on the routed, filled layout of the
-frozen design (30 checks passed) and on its metal-only ECO (31 passed), and every project check passed, the
-base-layer XOR of the two GDS files included. `signoff/pending` is empty. The RTL is frozen (below). The release
-is not done yet.
+The block is signed off at the specification's outline, and release 1.0 stands with one listed miss of our own and one
+run still to do:
+
+- the sign-off command gave **SIGNOFF PASS** on the routed, filled layout at 56% utilization on a die of 3.343 mm2
+  (31 checks passed in the clean clone, 32 with the release bars at 42ec71c);
+- and on its metal-only ECO with the release bars (SIGNOFF PASS, 33 checks passed, at 42ec71c);
+- every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
+  ([runs/outline.rst](runs/outline.rst));
+- not yet done: one `make signoff` from a clean checkout at 42ec71c that passes both in one go (the block's clean run
+  was at 3c5f850, before the two ECO fixes).
+
+Release 1.0 is commit 42ec71c: the layout of 3c5f850 with the ECO script of that commit and the views built from it,
+released with `signoff run --release` passing on both configurations. The final `make signoff` from a clean checkout
+at that commit, which the release also asks for, is not yet run.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
+| Die area | at most 3,350,000 um2 (56% starting utilization, 3:2) | 2239.20 x 1493.10 um, 3,343,350 um2 | met |
+| Utilization | 56% at the start | 55.95% of the core outside the macros (`make check-utilization`; the check holds 56% +- 0.2 for rounding) | met |
 | Frame latency, full frame of 128 movers | every estimate within 900 cycles of the first sample | 712 cycles (bench `workload`) | met |
-| Setup, both modes, slow corner | closed | func +0.483 ns, shift +0.861 ns, TNS 0 | met |
-| Hold, both modes, fast and slow corners | closed | +0.023 ns (fast, a scan hop into `u_state_1`), +0.088 ns (slow) | met, by 23 ps at the fast corner |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.86%, VSS 1.54% at 147.5 mW | met, VSS by 0.8 mV |
-| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size, as a release run does), LVS pass | met |
-| Decap share of free row space after routing | at least 60% | 88.6% (`make check-decap`) | met |
-| Spare-cell groups | about 1% of instances, every cell within 100 um | 725 spares in 121 groups, 1.40%, worst 89.0 um (`make check-spares`) | met |
-| Utilization | 56% at the start | 54.43% of the core outside the macros (`make check-utilization`) | met within 2 points; lowered from 55.90% to clear routing congestion, [runs/route.rst](runs/route.rst) |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.37 to 1.59 ns (slow), related skew 162 ps against our 200 ps bound, SRAM clock at most 124 ps after its registers against 150 ps (`make check-clock-skew`, [runs/clock_tree.rst](runs/clock_tree.rst)) | met |
+| Setup, both modes, slow corner | closed | func +0.303 ns (`m_axis_tready` to the estimate stream), shift +0.016 ns (`rst_n` into a map channel), TNS 0 | met, by 16 ps in shift mode |
+| Hold, both modes, fast and slow corners | closed | +0.060 ns (fast, into `u_lin_1`'s address), +0.155 ns (slow) | met |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.79%, VSS 0.75% at 149.2 mW, both worst points in the spine (`make check-rails`: every rail stacked) | met |
+| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size), LVS pass on 101,920 instances | met |
+| Decap share of free row space after routing | at least 60% | 87.3% (`make check-decap`) | met |
+| Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.31%, worst 88.4 um (`make check-spares`) | met |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew`) | open, in `signoff/pending` |
+| Supply rails | every Metal1 rail joined to each TopMetal1 strap over it | 394 rails, 0 without a stack (`make check-rails`) | met |
+| SRAM clocks | on the free-running clock | 20 of 20 pins (`make check-macro-clocks`) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
-| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | three spare cells rewired on Metal1 to Metal5; 0 of 16 base layers differ (`make check-xor`); no cell added, moved or resized, SIGNOFF PASS (`signoff/rubellite_tpe_eco.toml`) | met |
-| Global route | no overflow | 234 gcell edges over the router's reserves by 266 tracks, none over the physical tracks; detailed routing clean | open |
+| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | three spare cells rewired on Metal1 to Metal5, the status flag taken from its buffered copy beside the pins; 0 of 16 base layers differ (`make check-xor`); no cell added, moved or resized; SIGNOFF PASS with the release bars (`signoff/rubellite_tpe_eco.toml`, [runs/eco.rst](runs/eco.rst)) | met |
+| Hand-off views | read by a top level | LEF abstract and slow and fast models committed in `views/`; a stand-in top from them alone reads every port within the derived tolerance of sign-off (0.697 ns slow, 0.298 ns fast) and the abstract's 162 pins equal the layout's (`make check-views`, [doc/integration.rst](doc/integration.rst)) | met |
+| Global route | no overflow | no gcell edge over the physical tracks; 1,070 edges over the router's reserves by 1,547 tracks at the route stage, detailed routing clean | open, [runs/outline.rst](runs/outline.rst) |
 | Cell count | about 33,000 standard cells | 40,049 after synthesis at `COV_WIDTH` 16 (38,600 logic cells) | 21% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
 | Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
@@ -43,27 +60,33 @@ is not done yet.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 60582ab, the last change under `rtl/`, and the outline with it: die 2272.32 x
-1515.78 um (3.444 mm2), core 2222.40 x 1508.22 um. From here an RTL change needs a reason from a report, a review
-finding or a failing test, and a change that the metal-only ECO makes stays a patch in `eco/`.
+The RTL is frozen as of commit 60582ab, the last change under `rtl/`, and the outline with it: die 2239.20 x
+1493.10 um (3.343 mm2), core 2229.60 x 1485.54 um, at the specification's 56%. The first routed layouts used a die of
+2272.32 x 1515.78 um at 54.5% with routing alleys behind the walls ([runs/outline.rst](runs/outline.rst)). From here
+an RTL change needs a reason from a report, a review finding or a failing test, and a change that the metal-only ECO
+makes stays a patch in `eco/`.
 
 ## Closed and open
 
 Closed: the specification with every review finding folded in ([doc/design_review.rst](doc/design_review.rst)); a
 bit-accurate model with its case generator; the RTL at `COV_WIDTH` 16, whose eleven bench runs match the model beat
-for beat on RTL and on the synthesized and final netlists; constraints for both modes; the walled floorplan, scan
-stitching into eight chains, spare groups, clock tree with the SRAMs balanced against their registers, repair in both
-modes at both corners, routing, decap, fill and the GDS, built by `make` from the checkout; the metal-only ECO with
-its own patch, cases and sign-off ([eco/README.rst](eco/README.rst)); the sign-off checks listed above; the project's
-own checks of the macro inputs, the four-state reset, the scan shift, utilization, clock skew, decap, spares and the
-base-layer XOR.
+for beat on RTL and on the synthesized and final netlists; constraints for both modes; the walled floorplan at 56%,
+scan stitching into eight chains, spare groups, clock tree with the SRAMs balanced against their registers on the
+free-running clock, repair in both modes at both corners, routing, repair on the extracted wires, decap, fill and the
+GDS, built by `make` from the checkout; the metal-only ECO with its own patch, cases and sign-off
+([eco/README.rst](eco/README.rst)); the hand-off views with a top-level reading of them
+([doc/integration.rst](doc/integration.rst)); the design's own planted faults (`tests/faults/`), each caught by the
+bench in every whole run; the VSS rail fix ([runs/vss_drop.rst](runs/vss_drop.rst)) and the diagnosis of the halo
+trial's failing netlist, which was the SRAM clock balance hanging SRAMs below clock gates
+([runs/netlist_diagnosis.rst](runs/netlist_diagnosis.rst)).
 
-Open: the release; the hand-off views (`make views`: LEF abstract, timing models, netlist, SPEF, SDC and GDS) came
-after that run, from the same routed and ECO layouts, and no top level has read them yet; global-route overflow
-against the router's reserves at the map channels' mouths; thin margins in the VSS drop (0.8 mV, traced to a row in
-the west opening whose ground rail gets no via stack past the macro grid's halo,
-[runs/vss_drop.rst](runs/vss_drop.rst)) and in fast-corner hold (23 ps on one scan hop); the failing netlist of the
-dropped halo trial, whose cause was not found.
+Open: the clock skew against our own bounds (related 326 ps and SRAM +204 ps at the slow corner against
+200 and 150 ps; the router's tree repair keeps no round that breaks hold, [runs/outline.rst](runs/outline.rst)); one
+`make signoff` from a clean checkout at the release commit that passes both configurations in one go (the clean run
+was at 3c5f850, and the two ECO fixes after it were signed off on the work tree's build); global-route overflow against
+the router's reserves (none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map
+channel) and fast-corner hold (60 ps); the timing models, built on one RC corner, differ from sign-off by up to about
+0.4 ns at the slow corner, within the views check's tolerance ([doc/integration.rst](doc/integration.rst)).
 
 ## Running it
 
@@ -78,10 +101,12 @@ The test command is `make ci` (what `.ci/run` calls). It runs:
 
 `make signoff` builds the filled GDS (clock tree, routing, decap, fill), the metal-only ECO (`make eco`) and the
 hand-off views (`make views`, [doc/integration.rst](doc/integration.rst)), runs the whole `signoff run` on the block
-and on the ECO, then the project's checks (`make project-checks`: utilization, clock skew, decap,
-spares, the four-state reset check and the scan shift on the routed netlist, base-layer XOR; `make eco-checks`: the
-reset check and scan shift on the ECO's netlist). It runs outside CI and takes about two hours from an empty build
-folder. `make picture` draws the layout picture.
+and on the ECO, reads the views as a top level would (`make check-views`), then runs the project's checks (`make
+project-checks`: utilization, clock skew, decap, spares, supply rails, SRAM clocks, the four-state reset check and
+the scan shift on the routed netlist, base-layer XOR; `make eco-checks`: the reset check and scan shift on the ECO's
+netlist). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures,
+and `SIGNOFF_ARGS=--release` applies the release bars; the command takes the two only in separate runs. It runs outside CI and takes about two hours from an empty build folder. `make update-views`
+copies the abstract and timing models into `views/`, and `make picture` draws the layout picture.
 
 `build/` holds every result; make it a link to a folder outside the checkout if you like. Each flow stage runs again
 only when the content of its inputs changes.
@@ -101,9 +126,10 @@ holds its commands lives in `tools/`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
-| `tests/` | model tests, generated cases, reset and scan checks |
+| `tests/` | model tests, generated cases, planted faults, reset and scan checks, cases for the layout checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout scripts (setup, floorplan, power grid, scan, placement, spares, clock tree, routing, GDS, ECO) |
+| `flow/` | layout scripts (setup, floorplan, power grid, scan, placement, channel feeds, spares, clock tree, routing, GDS, ECO, views) |
+| `views/` | the abstract and timing models as handed off, generated by `make update-views` |
 | `eco/` | the metal-only ECO's patch to RTL, model and bench |
 | `tools/` | tool-specific scripts and notes |
 | `scripts/` | the project's own checks and CI driver |
