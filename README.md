@@ -9,14 +9,14 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
-The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with
-the supply nets hidden. The block's figures come from a fresh clone of commit 3c5f850 with an empty build folder, in
-which `make signoff` built the layout, its metal-only ECO and the hand-off views, and `make signoff
-SIGNOFF_ARGS=--record` ran the block's whole sign-off and recorded its figures ([runs/outline.rst](runs/outline.rst));
-the project's checks come from the same clone. The ECO's run there failed one net's capacitance limit, and the ECO
-script was changed twice after it (c15882d, 42ec71c; the block's layout is the same in all of them,
-[runs/eco.rst](runs/eco.rst)). At 42ec71c, on the work tree's build, `signoff run --release` then passed on the
-block and on the ECO, and the ECO's figures below are from that run.
+The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with the
+supply nets hidden. The block's figures come from a fresh clone of commit 3c5f850 with an empty build folder, in which
+`make signoff` built the layout, its metal-only ECO and the hand-off views, and `make signoff SIGNOFF_ARGS=--record`
+ran the block's whole sign-off and recorded its figures ([runs/outline.rst](runs/outline.rst)); the project's checks
+come from the same clone. The ECO's run there failed one net's capacitance limit, and the ECO script was changed twice
+after it (c15882d, 42ec71c; the block's layout is the same in all of them, [runs/eco.rst](runs/eco.rst)). On the work
+tree's build, `signoff run --release` then passed on the block at cec77b9 (the views committed then were those of the
+first ECO fix) and on the ECO at 42ec71c, and the ECO's figures below are from that run.
 
 ## Status
 
@@ -24,7 +24,7 @@ The block is signed off at the specification's outline, and release 1.0 stands w
 run still to do:
 
 - the sign-off command gave **SIGNOFF PASS** on the routed, filled layout at 56% utilization on a die of 3.343 mm2
-  (31 checks passed in the clean clone, 32 with the release bars at 42ec71c);
+  (31 checks passed in the clean clone, 32 with the release bars at cec77b9);
 - and on its metal-only ECO with the release bars (SIGNOFF PASS, 33 checks passed, at 42ec71c);
 - every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
   ([runs/outline.rst](runs/outline.rst));
@@ -32,7 +32,8 @@ run still to do:
   was at 3c5f850, before the two ECO fixes).
 
 Release 1.0 is commit 42ec71c: the layout of 3c5f850 with the ECO script of that commit and the views built from it,
-released with `signoff run --release` passing on both configurations. The final `make signoff` from a clean checkout
+released with `signoff run --release` passing on the ECO at that commit and on the block at cec77b9, whose block
+layout is the same. The final `make signoff` from a clean checkout
 at that commit, which the release also asks for, is not yet run.
 
 | Target | Specification | Measured | State |
