@@ -15,8 +15,8 @@ supply nets hidden. The block's figures come from a fresh clone of commit 3c5f85
 ran the block's whole sign-off and recorded its figures ([runs/outline.rst](runs/outline.rst)); the project's checks
 come from the same clone. The ECO's run there failed one net's capacitance limit, and the ECO script was changed twice
 after it (c15882d, 42ec71c; the block's layout is the same in all of them, [runs/eco.rst](runs/eco.rst)). On the work
-tree's build, `signoff run --release` then passed on the block at cec77b9 (the views committed then were those of the
-first ECO fix) and on the ECO at 42ec71c, and the ECO's figures below are from that run.
+tree's build, `signoff run --release` then passed on the ECO at 42ec71c and on the block at 642e77f (same layout and
+views), and the ECO's figures below are from that run.
 
 ## Status
 
@@ -24,7 +24,7 @@ The block is signed off at the specification's outline, and release 1.0 stands w
 run still to do:
 
 - the sign-off command gave **SIGNOFF PASS** on the routed, filled layout at 56% utilization on a die of 3.343 mm2
-  (31 checks passed in the clean clone, 32 with the release bars at cec77b9);
+  (31 checks passed in the clean clone, 32 with the release bars at 642e77f);
 - and on its metal-only ECO with the release bars (SIGNOFF PASS, 33 checks passed, at 42ec71c);
 - every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
   ([runs/outline.rst](runs/outline.rst));
@@ -32,8 +32,8 @@ run still to do:
   was at 3c5f850, before the two ECO fixes).
 
 Release 1.0 is commit 42ec71c: the layout of 3c5f850 with the ECO script of that commit and the views built from it,
-released with `signoff run --release` passing on the ECO at that commit and on the block at cec77b9, whose block
-layout is the same. The final `make signoff` from a clean checkout
+released with `signoff run --release` passing on the ECO at that commit and on the block at 642e77f, whose layout
+and views are the same. The final `make signoff` from a clean checkout
 at that commit, which the release also asks for, is not yet run.
 
 | Target | Specification | Measured | State |
