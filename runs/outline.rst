@@ -93,6 +93,15 @@ Raising the route stage's hold margin to 0.2 ns, so that the round would be kept
 was still taken back (``r17``). The miss stands in ``signoff/pending``. Sign-off times the tree as it is, and its
 slack, clock and electrical checks pass.
 
+Three later trials started the route stage from the same tree (rows ``r22`` to ``r24``). With the global-route
+repair of the tree judged by skew alone (``-no_timing``), that repair still stopped at 390 ps, but the routed round
+was then kept: skew over all sinks fell from 462 to 282 ps at the slow corner, the worst related pair to 240 ps and
+the SRAMs' worst to +183 ps. Both still miss our bounds, the routed hold at the slow corner fell from +0.127 to
++0.005 ns in the route stage's own timing, insertion rose by 0.12 ns on average, and global route ended 2,424 tracks
+over the reserves against 1,547. Taking the useful skew to zero in the routed round changed nothing, and judging that
+round by skew alone gave the same skew (related 252 ps, SRAMs +188 ps). The tree repair reaches no further than
+about 280 ps on this floorplan, so the change was not taken.
+
 Repair on the extracted wires
 -----------------------------
 

@@ -57,3 +57,6 @@ r18-route-cap-margin-30,2026-12-21,work tree,detailed route,0.324,0.00,0.039,n/a
 r19-tree-repair-no-remap-feeds,2026-12-21,work tree,detailed route,-0.063,-0.06,0.003,2036,0,n/a
 r20-tree-repair-no-remap,2026-12-21,work tree,detailed route,0.356,0.00,0.000,n/a,0,n/a
 r21-repair-on-extracted-wires,2026-12-21,fdeb27c,detailed route,0.436,0.00,0.071,1547,0,n/a
+r22-tree-repair-by-skew-at-global-route,2026-12-22,work tree,detailed route,0.463,0.00,0.005,2424,0,n/a
+r23-routed-tree-repair-no-useful-skew,2026-12-22,work tree,detailed route,0.463,0.00,0.005,2424,0,n/a
+r24-routed-tree-repair-by-skew,2026-12-22,work tree,detailed route,0.453,0.00,0.008,2424,0,n/a
