@@ -7,11 +7,10 @@ from the north, and the scan ports sit on the south edge. This page gives what t
 and test the block. What each port does is in the Rubellite-TPE interface document (Ports), and the design of the
 block is in the Rubellite-TPE plan.
 
-The figures of the block come from ``make signoff`` at commit 3c5f850, run in a fresh clone with an empty build
-folder. It built the routed layout, signed it off (SIGNOFF PASS, 31 checks passed) and ran the project's own checks.
-The ECO revision and the hand-off views come from commit 42ec71c, whose ECO stage starts from the same routed
-layout, and their figures from the ECO's whole sign-off run with the release bars at that commit (SIGNOFF PASS, 33
-checks passed) and from ``make check-xor`` and ``make check-views`` on its build.
+The figures come from release 1.0, built by one ``make signoff`` at commit 219f65a in a fresh clone with an empty
+build folder. It built the routed layout, its ECO revision and the hand-off views, signed off the block (SIGNOFF PASS,
+32 checks passed) and the ECO (SIGNOFF PASS, 33 checks passed), and ran ``make check-views``, ``make check-xor`` and
+the project's other checks. Its figures equal those of the earlier runs on the same layout at 3c5f850 and 42ec71c.
 
 Outline and pins
 ----------------

@@ -60,3 +60,4 @@ r21-repair-on-extracted-wires,2026-12-21,fdeb27c,detailed route,0.436,0.00,0.071
 r22-tree-repair-by-skew-at-global-route,2026-12-22,work tree,detailed route,0.463,0.00,0.005,2424,0,n/a
 r23-routed-tree-repair-no-useful-skew,2026-12-22,work tree,detailed route,0.463,0.00,0.005,2424,0,n/a
 r24-routed-tree-repair-by-skew,2026-12-22,work tree,detailed route,0.453,0.00,0.008,2424,0,n/a
+release-1.0,2026-12-22,219f65a,ECO GDS and sign-off,0.016,0.00,0.060,1547,0,952302

@@ -10,31 +10,24 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
 The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with the
-supply nets hidden. The block's figures come from a fresh clone of commit 3c5f850 with an empty build folder, in which
-`make signoff` built the layout, its metal-only ECO and the hand-off views, and `make signoff SIGNOFF_ARGS=--record`
-ran the block's whole sign-off and recorded its figures ([runs/outline.rst](runs/outline.rst)); the project's checks
-come from the same clone. The ECO's run there failed one net's capacitance limit, and the ECO script was changed twice
-after it (c15882d, 42ec71c; the block's layout is the same in all of them, [runs/eco.rst](runs/eco.rst)). On the work
-tree's build, `signoff run --release` then passed on the ECO at 42ec71c and on the block at 642e77f (same layout and
-views), and the ECO's figures below are from that run.
+supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit 219f65a with an empty
+build folder, which built the layout, its metal-only ECO and the hand-off views, ran the whole sign-off of the block
+and of the ECO, read the views as a top level would and ran the project's checks ([runs/release.rst](runs/release.rst)).
+The figures equal those recorded in `runs/signoff.csv`, which both runs' record checks confirmed.
 
 ## Status
 
-The block is signed off at the specification's outline, and release 1.0 stands with one listed miss of our own and one
-run still to do:
+The block is signed off at the specification's outline, and release 1.0 stands with one listed miss of our own:
 
-- the sign-off command gave **SIGNOFF PASS** on the routed, filled layout at 56% utilization on a die of 3.343 mm2
-  (31 checks passed in the clean clone, 32 with the release bars at 642e77f);
-- and on its metal-only ECO with the release bars (SIGNOFF PASS, 33 checks passed, at 42ec71c);
+- **SIGNOFF PASS** on the routed, filled layout at 56% utilization on a die of 3.343 mm2 (32 checks passed), and
+  with the release bars at 642e77f, on the same layout and views;
+- **SIGNOFF PASS** on its metal-only ECO (33 checks passed), and with the release bars at 42ec71c, whose flow and ECO
+  script are those of 219f65a;
 - every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
-  ([runs/outline.rst](runs/outline.rst));
-- not yet done: one `make signoff` from a clean checkout at 42ec71c that passes both in one go (the block's clean run
-  was at 3c5f850, before the two ECO fixes).
+  ([runs/outline.rst](runs/outline.rst)).
 
-Release 1.0 is commit 42ec71c: the layout of 3c5f850 with the ECO script of that commit and the views built from it,
-released with `signoff run --release` passing on the ECO at that commit and on the block at 642e77f, whose layout
-and views are the same. The final `make signoff` from a clean checkout
-at that commit, which the release also asks for, is not yet run.
+Release 1.0 is commit 219f65a, tagged `v1.0`: the frozen layout, its ECO and the views in `views/`, built and signed
+off by the run above. Commits after it change only documents and run records.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -82,10 +75,9 @@ trial's failing netlist, which was the SRAM clock balance hanging SRAMs below cl
 ([runs/netlist_diagnosis.rst](runs/netlist_diagnosis.rst)).
 
 Open: the clock skew against our own bounds (related 326 ps and SRAM +204 ps at the slow corner against
-200 and 150 ps; the router's tree repair keeps no round that breaks hold, [runs/outline.rst](runs/outline.rst)); one
-`make signoff` from a clean checkout at the release commit that passes both configurations in one go (the clean run
-was at 3c5f850, and the two ECO fixes after it were signed off on the work tree's build); global-route overflow against
-the router's reserves (none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map
+200 and 150 ps; the router's tree repair keeps no round that breaks hold, and judged by skew alone it reached no
+further than 282 ps overall, related 240 ps, [runs/outline.rst](runs/outline.rst)); global-route overflow against the
+router's reserves (none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map
 channel) and fast-corner hold (60 ps); the timing models, built on one RC corner, differ from sign-off by up to about
 0.4 ns at the slow corner, within the views check's tolerance ([doc/integration.rst](doc/integration.rst)).
 
