@@ -16,7 +16,7 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
-	eco-source eco-synth eco eco-checks views update-views check-views \
+	eco-source eco-synth eco eco-checks views update-views check-views check-views-faults \
 	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks
 
 all: place early check-floorplan equiv
@@ -112,19 +112,40 @@ eco: final
 	    klayout -zz -r flow/gds.py > $(BUILD)/eco/gds.log 2>&1 || { tail -20 $(BUILD)/eco/gds.log; false; },\
 	    $(BUILD)/eco/eco.odb $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef $(BUILD)/eco/$(TOP).gds)
 
-# Hand-off views of the ECO layout: GDS, LEF abstract, a timing model for each corner, netlist, SPEF
-# and the constraints of both modes. The models come from the functional SDC without its input
-# drivers, and each corner is written in a session of its own.
+# Hand-off views of the ECO layout: GDS, LEF abstract, parasitics and a timing model for each corner, netlist
+# and the constraints of both modes. The parasitics are extracted as sign-off extracts them: the routed DEF on the
+# platform's LEF views, the cut layers' resistance from the technology LEF, the kit's extraction rules, and the
+# capacitance scaled for each corner, 1.12 at the slow corner (maximum RC), 0.88 at the fast (minimum RC) and 1
+# at the typical (the factors that sign-off's parasitics of this kit carry). Each model is written in a session
+# of its own corner, on that corner's parasitics, from the functional SDC without its input drivers.
 VIEWS = $(BUILD)/views
-VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+VIEW_CORNERS = slow fast typ
+C_SCALE_slow = 1.12
+C_SCALE_fast = 0.88
+C_SCALE_typ = 1
+EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+EXTRACT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef) $(SRAM_VIEWS)/lef/$(macro).lef))
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
+
+# $(1) corner: its parasitics from the ECO's routed DEF
+extract_corner = env EXTRACT_DEF=$(BUILD)/eco/$(TOP).def EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_RULES=$(EXTRACT_RULES) \
+	EXTRACT_C_SCALE=$(C_SCALE_$(1)) EXTRACT_SPEF=$(VIEWS)/$(TOP)_$(1).spef \
+	openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(VIEWS)/extract_$(1).log 2>&1 \
+	|| { tail -20 $(VIEWS)/extract_$(1).log; false; }
+
 views: eco
-	$(call stage,views,$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).spef $(BUILD)/eco/$(TOP).gds tools/views.tcl \
-	    flow/setup.tcl flow/views.tcl scripts/stamp_views.py constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
+	$(call stage,views,$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).gds $(EXTRACT_LEFS) $(EXTRACT_RULES) flow/extract.tcl \
+	    tools/views.tcl flow/setup.tcl flow/views.tcl scripts/stamp_views.py constraints/func.sdc constraints/shift.sdc,\
+	    $(LAYOUT_SETTINGS) $(OPENROAD_VERSION) $(foreach corner,$(VIEW_CORNERS),$(corner)=$(C_SCALE_$(corner))),\
+	    $(foreach corner,$(VIEW_CORNERS),$(call extract_corner,$(corner)) && ) \
 	    grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/model.sdc && \
 	    $(foreach corner,slow fast,mkdir -p $(VIEWS)/$(corner) && $(call run_layout,views,$(VIEWS)/$(corner),\
 	    FLOW_CORNER=$(corner) FLOW_DB=$(BUILD)/eco/eco.odb FLOW_SDC=$(VIEWS)/model.sdc VIEW_FUNC_SDC=constraints/func.sdc \
-	    FLOW_SHIFT_SDC=constraints/shift.sdc VIEW_SPEF=$(BUILD)/eco/$(TOP).spef) && ) \
-	    cp $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).spef $(VIEWS)/ && \
+	    FLOW_SHIFT_SDC=constraints/shift.sdc VIEW_SPEF=$(VIEWS)/$(TOP)_$(corner).spef) && ) \
+	    cp $(BUILD)/eco/$(TOP).gds $(VIEWS)/ && \
 	    cp $(VIEWS)/slow/$(TOP).lef $(VIEWS)/slow/$(TOP).v $(VIEWS)/slow/$(TOP)_slow.lib $(VIEWS)/slow/$(TOP)_func.sdc \
 	    $(VIEWS)/slow/$(TOP)_shift.sdc $(VIEWS)/fast/$(TOP)_fast.lib $(VIEWS)/ && \
 	    python3 scripts/stamp_views.py $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib,\
@@ -221,11 +242,53 @@ check-rails:
 	@mkdir -p $(CHECKS) && env CHECK_DEF=$(FINAL_DEF) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_rails.tcl \
 	    > $(CHECKS)/rails.log 2>&1; status=$$?; grep -v '^\[INFO\|crossings stacked$$' $(CHECKS)/rails.log; exit $$status
 
-# The hand-off views read by a stand-in top level, against the ECO's sign-off run and routed layout
+# The hand-off views read by a stand-in top level, against the ECO's sign-off run and routed layout. The
+# delivered parasitics of each corner first, net by net against those that sign-off extracted.
 VIEWS_REPORT ?= build/signoff/eco/report.json
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
 check-views:
-	$(call run_check,check_views.tcl,views,VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(BUILD)/eco/$(TOP).def \
-	    VIEWS_REPORT=$(VIEWS_REPORT) VIEWS_WORK=$(CHECKS)/views)
+	@status=0; $(foreach corner,$(VIEW_CORNERS),echo "parasitics, $(corner) corner:" && \
+	    python3 scripts/compare_spef.py $(VIEWS_DIR)/$(TOP)_$(corner).spef \
+	    $(dir $(VIEWS_REPORT))parasitics/$(SIGNOFF_CORNER_$(corner)).spef || status=1; ) \
+	    ( $(call run_check,check_views.tcl,$(VIEWS_LOG),VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(BUILD)/eco/$(TOP).def \
+	    VIEWS_REPORT=$(VIEWS_REPORT) VIEWS_WORK=$(VIEWS_WORK)) ) || status=1; exit $$status
+VIEWS_DIR ?= $(VIEWS)
+VIEWS_WORK ?= $(CHECKS)/views
+VIEWS_LOG ?= views
+
+# The views check on two faulty sets of views, on each of which it must fail: release 1.0's models, built on one
+# RC corner of the layout flow's own extraction, and a fast model written with both corners loaded. Each set has
+# the abstract and the parasitics just built, so only its models are at fault. Release 1.0 is commit $(RELEASE_1_0).
+VIEWS_FAULTS = $(CHECKS)/views-faults
+RELEASE_1_0 = 219f65a
+check-views-faults: views
+	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)/release-1.0 $(VIEWS_FAULTS)/both-corners && \
+	for set in release-1.0 both-corners; do \
+	    cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS_FAULTS)/$$set/ && \
+	    for corner in $(VIEW_CORNERS); do ln -s $(abspath $(VIEWS))/$(TOP)_$$corner.spef $(VIEWS_FAULTS)/$$set/ || exit 1; done \
+	    || exit 1; \
+	done && \
+	git show $(RELEASE_1_0):views/$(TOP)_slow.lib > $(VIEWS_FAULTS)/release-1.0/$(TOP)_slow.lib && \
+	git show $(RELEASE_1_0):views/$(TOP)_fast.lib > $(VIEWS_FAULTS)/release-1.0/$(TOP)_fast.lib && \
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_FAULTS)/model.sdc && \
+	$(call run_layout,views_fault,$(VIEWS_FAULTS)/both-corners,FLOW_DB=$(BUILD)/eco/eco.odb \
+	    FLOW_SDC=$(VIEWS_FAULTS)/model.sdc VIEW_SLOW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_FAST_SPEF=$(VIEWS)/$(TOP)_fast.spef) \
+	    || exit 1; \
+	status=0; for set in release-1.0 both-corners; do \
+	    echo "views check on the $$set models, which must fail:"; \
+	    if $(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_FAULTS)/$$set VIEWS_WORK=$(VIEWS_FAULTS)/$$set/work \
+	        VIEWS_LOG=views-faults/$$set/check > /dev/null 2>&1; then \
+	        echo "  the check passed: FAIL"; status=1; \
+	    elif grep -q '^check_views: FAIL' $(VIEWS_FAULTS)/$$set/check.log; then \
+	        grep '^check_views: FAIL' $(VIEWS_FAULTS)/$$set/check.log | sed 's/^/  /'; \
+	        grep -m3 '^  .*model \(optimistic\|pessimistic\)' $(VIEWS_FAULTS)/$$set/check.log; \
+	        echo "  the check failed, as it must"; \
+	    else \
+	        echo "  the check stopped without its verdict (log $(VIEWS_FAULTS)/$$set/check.log): FAIL"; status=1; \
+	    fi; \
+	done; exit $$status
 
 check-xor:
 	python3 scripts/xor_base_layers.py --threads $(CHECK_THREADS) $(PRE_ECO_GDS) $(ECO_GDS)

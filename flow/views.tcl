@@ -4,7 +4,7 @@
 set out $::env(FLOW_OUT)
 set corner $::env(FLOW_CORNER)
 
-# Timing model on the ECO stage's extracted wires. The functional SDC comes without its input
+# Timing model on the parasitics of this corner alone. The functional SDC comes without its input
 # drivers, which the model would otherwise add to every arc from an input.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -9,24 +9,77 @@ set case_dir $root/tests/cases/views_top
 set modes {func shift}
 set corners {slow fast}
 
-# Tolerance on each slack, top against block, for one mode and corner. write_timing_model keeps
-# the block's arcs but not how the driver meets the port's wire, nor the reconvergence credit
-# between a port's register and the one that the budgets count from. That is the fixed part, and
-# is what the model showed against the same layout timed flat on the same parasitics. The models
-# are built on the layout flow's SPEF, one RC corner for both, while sign-off extracts each corner
-# with its wire capacitance 12% above or below nominal, and the flow's own extraction lies a few
-# percent off nominal besides. A path inside the block then moves by up to 15% of its delay. The
-# longest such path that a port's slack depends on is taken as sign-off's longest clock to output.
-set fixed_tolerance 0.050
-set extraction_share 0.15
+# Tolerance on each slack, top against the block timed flat on the same parasitics. Sign-off gives
+# port paths no clock reconvergence credit (the budgets count from a reference register, not from
+# the launching or capturing one), and the top takes the block's derates on the models' delay arcs
+# as sign-off takes them on every cell and net. What still differs is the models' tables: an arc is
+# interpolated between the load and slew points at which it was written, where flat timing computes
+# it for the port's own load and slew. A model may read a port a little more pessimistic than the
+# block does, never much more optimistic.
+set optimistic_limit 0.010
+set pessimistic_limit 0.025
+
+# The project's own timing of the block must read what sign-off read: the reference register and
+# its mean arrival, and each port that sign-off's listing gives
+set agreement 0.001
 
 # rst_n has no budget at the top: it is asynchronous, and the block bounds it inside
 set asynchronous_inputs {rst_n}
 
-# Timing session: the top level in one mode at one corner, per-port slack into a file
+# Clock of each mode, as the block's constraints name it
+set mode_clock {func core_clk shift scan_clk}
+
+# Cell and macro Liberty of one corner, as the flow and sign-off read them
+proc corner_liberty {corner} {
+    global platform macro_masters
+    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set files [list $platform/lib/[dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner].lib]
+    foreach master $macro_masters {
+        lappend files [macro_view lib ${master}_$suffix.lib]
+    }
+    return $files
+}
+
+# Block session: the routed block in one mode at one corner, timed flat on the delivered parasitics
+# of that corner with the constraints that sign-off reads, as sign-off times it. Writes each port's
+# slack, the reference register of the budgets with its early and late clock arrival, and the mean.
+proc time_block {} {
+    global root mode_clock
+    lassign $::env(VIEWS_SESSION) - mode corner
+    foreach file [corner_liberty $corner] {
+        read_liberty $file
+    }
+    read_layout VIEWS_DEF
+    read_spef [input_file VIEWS_SPEF]
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $root/constraints/$mode.sdc
+
+    set clock [dict get $mode_clock $mode]
+    set reference [at_mean_arrival $clock]
+    if {[lsearch -exact $reference -reference_pin] < 0} {
+        error "at_mean_arrival $clock gave no reference register: $reference"
+    }
+    set pin [lindex $reference end]
+    set out [open $::env(VIEWS_OUT) w]
+    puts $out [join [list reference [get_full_name $pin] [get_property $pin arrival_min_rise] \
+        [get_property $pin arrival_max_rise] [mean_clock_arrival $clock]] \t]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] ni {input output}} {
+            continue
+        }
+        puts $out [join [list port $name [sta::port_direction $port] [get_property $port slack_max] \
+            [get_property $port slack_min] [sta::pin_sim_logic_value [sta::find_pin $name]]] \t]
+    }
+    close $out
+}
+
+# Top session: the stand-in top level in one mode at one corner, per-port slack into a file
 proc time_top {} {
     global case_dir
-    set mode [lindex $::env(VIEWS_SESSION) 0]
+    set mode [lindex $::env(VIEWS_SESSION) 1]
     read_liberty $::env(VIEWS_CELL_LIBERTY)
     read_liberty [input_file VIEWS_MODEL]
     foreach lef [lrange [lef_files] 0 1] {
@@ -49,10 +102,8 @@ proc time_top {} {
         set setup [get_property $port slack_max]
         set hold [get_property $port slack_min]
         set pin [sta::find_pin $name]
-        set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-        set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
         puts $out [join [list port $name [sta::port_direction $port] $setup $hold \
-            [sta::pin_sim_logic_value $pin] $early $late] \t]
+            [sta::pin_sim_logic_value $pin]] \t]
     }
     sta::with_output_to_variable text {report_check_types -min_period -verbose -digits 6}
     if {![regexp {Pin: u_block/clk\n[^P]*?\s([-0-9.]+)\s+slack} $text -> slack]} {
@@ -63,7 +114,11 @@ proc time_top {} {
 }
 
 if {[info exists ::env(VIEWS_SESSION)]} {
-    time_top
+    if {[lindex $::env(VIEWS_SESSION) 0] eq "block"} {
+        time_block
+    } else {
+        time_top
+    }
     exit 0
 }
 
@@ -73,9 +128,9 @@ foreach name {VIEWS_DIR VIEWS_DEF VIEWS_REPORT VIEWS_WORK} {
     }
 }
 set views_dir $::env(VIEWS_DIR)
-foreach file [list $views_dir/rubellite_tpe.lef $views_dir/rubellite_tpe_slow.lib \
-        $views_dir/rubellite_tpe_fast.lib $case_dir/views_top.v $case_dir/views_top_func.sdc \
-        $case_dir/views_top_shift.sdc] {
+foreach file [list $views_dir/rubellite_tpe.lef $views_dir/rubellite_tpe_slow.lib $views_dir/rubellite_tpe_fast.lib \
+        $views_dir/rubellite_tpe_slow.spef $views_dir/rubellite_tpe_fast.spef $case_dir/views_top.v \
+        $case_dir/views_top_func.sdc $case_dir/views_top_shift.sdc] {
     if {![file isfile $file] || [file size $file] == 0} {
         error "$file is missing or empty"
     }
@@ -117,9 +172,10 @@ proc signoff_corner {mode corner} {
 }
 
 # A listing row is: slack, max or min, check, port flag, slack in ns, endpoint, startpoint. Setup
-# and recovery rows count as setup, hold and removal rows as hold.
+# and recovery rows count as setup, hold and removal rows as hold. The reference row gives the
+# budgets' register and its mean arrival.
 proc read_listing {file} {
-    set listing [dict create reference {} derate {} rows {}]
+    set listing [dict create reference {} rows {}]
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         set fields [split $line \t]
@@ -135,12 +191,7 @@ proc read_listing {file} {
                 if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
                     error "$file: unreadable reference line: $line"
                 }
-                dict lappend listing reference [lindex $fields 3]
-            }
-            sdc {
-                if {[lindex $fields 1] eq "set_timing_derate"} {
-                    dict lappend listing derate [lrange $fields 2 end]
-                }
+                dict lappend listing reference [lrange $fields 2 3]
             }
         }
     }
@@ -152,37 +203,6 @@ proc read_listing {file} {
         error "$file: no slack lines"
     }
     return $listing
-}
-
-# The budgets' register is reached through the clock tree, which carries the block's derates.
-# The listing gives its mean arrival, so early and late are that times the early and late derate.
-proc reference_arrival {listing file} {
-    set factors {early {} late {}}
-    foreach row [dict get $listing derate] {
-        set value [lindex $row end]
-        set options [lrange $row 0 end-1]
-        set side [string range [lindex $options 0] 1 end]
-        if {$side ni {early late} || ![string is double -strict $value]} {
-            error "$file: unreadable derate: $row"
-        }
-        if {[llength [lsearch -all -inline -not -regexp [lrange $options 1 end] {^-(cell_delay|net_delay)$}]]} {
-            continue
-        }
-        dict lappend factors $side $value
-    }
-    set mean [lindex [dict get $listing reference] 0]
-    set arrival {}
-    foreach side {early late} {
-        set values [lsort -unique -real [dict get $factors $side]]
-        if {[llength $values] > 1} {
-            error "$file: $side derates differ between cells and nets ($values)"
-        }
-        if {![llength $values]} {
-            set values 1.0
-        }
-        lappend arrival [expr {$mean * [lindex $values 0]}]
-    }
-    return $arrival
 }
 
 # Per port: the worst row that ends at an output or starts at an input. Also the worst setup row
@@ -210,23 +230,31 @@ proc block_slacks {listing ports} {
     return $slacks
 }
 
-proc top_slacks {file} {
+# A session's file: reference, port and period lines
+proc read_session {file} {
     set ports {}
     set period ""
+    set reference {}
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
             port {
-                lassign $fields -> name direction setup hold value early late
-                if {[llength $fields] != 8} {
+                lassign $fields -> name direction setup hold value
+                if {[llength $fields] != 6} {
                     error "$file: unreadable line: $line"
                 }
-                dict set ports $name [dict create direction $direction setup $setup hold $hold value $value \
-                    early $early late $late]
+                dict set ports $name [dict create direction $direction setup $setup hold $hold value $value]
             }
             period {
                 set period [lindex $fields 2]
+            }
+            reference {
+                if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 2]] \
+                        || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+                    error "$file: unreadable line: $line"
+                }
+                set reference [lrange $fields 1 4]
             }
             default {
                 error "$file: unreadable line: $line"
@@ -234,10 +262,10 @@ proc top_slacks {file} {
         }
     }
     close $channel
-    if {![dict size $ports] || ![string is double -strict $period]} {
-        error "$file: no port or no minimum period figure"
+    if {![dict size $ports]} {
+        error "$file: no port"
     }
-    return [list $ports $period]
+    return [list $ports $period $reference]
 }
 
 proc figure {value} {
@@ -254,23 +282,41 @@ proc cell {value} {
     return [format %8.3f $value]
 }
 
-# Compare one figure: both present and within tolerance, or both absent
-proc judge {top block tolerance} {
+# Run one session of this script; on failure show the log's end
+proc session {label environment log} {
+    global script
+    set command [list env {*}$environment openroad -no_splash -threads 1 -exit $script]
+    if {[catch {exec {*}$command > $log 2>@1}]} {
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        puts [join [lrange [split [string trimright $text] \n] end-15 end] \n]
+        error "$label: the session failed (log $log)"
+    }
+}
+
+# Top against block: both present and inside the window, or both absent
+proc judge {top block} {
+    global optimistic_limit pessimistic_limit
     if {$top eq "" && $block eq ""} {
         return [list "" ""]
     }
     if {$top eq "" || $block eq ""} {
-        return [list "" [expr {$top eq "" ? "untimed at the top" : "not in the sign-off listing"}]]
+        return [list "" [expr {$top eq "" ? "untimed at the top" : "untimed in the block"}]]
     }
     set difference [expr {$top - $block}]
-    if {abs($difference) > $tolerance} {
-        return [list $difference "differs by more than [format %.3f $tolerance] ns"]
+    if {$difference > $optimistic_limit} {
+        return [list $difference "model optimistic by more than [format %.3f $optimistic_limit] ns"]
+    }
+    if {$difference < -$pessimistic_limit} {
+        return [list $difference "model pessimistic by more than [format %.3f $pessimistic_limit] ns"]
     }
     return [list $difference ""]
 }
 
 set platform_lib $platform/lib
 set timing_dir [file join [file dirname $report] timing]
+set summary {}
 foreach mode $modes {
     foreach corner $corners {
         set signoff [signoff_corner $mode $corner]
@@ -279,125 +325,133 @@ foreach mode $modes {
             error "$listing_file is missing"
         }
         set listing [read_listing $listing_file]
-        lassign [reference_arrival $listing $listing_file] clock_early clock_late
+        lassign [lindex [dict get $listing reference] 0] signoff_reference signoff_mean
 
+        # The block, timed flat on this corner's delivered parasitics
+        set block_out $::env(VIEWS_WORK)/block_${mode}_$corner.tsv
+        file delete $block_out
+        session "$mode $corner block" [list "VIEWS_SESSION=block $mode $corner" VIEWS_DEF=$::env(VIEWS_DEF) \
+            VIEWS_SPEF=$views_dir/rubellite_tpe_$corner.spef VIEWS_OUT=$block_out] \
+            $::env(VIEWS_WORK)/block_${mode}_$corner.log
+        lassign [read_session $block_out] block_ports - block_reference
+        lassign $block_reference reference clock_early clock_late mean
+        if {$reference ne $signoff_reference} {
+            fail "$mode $corner: the block's reference register is $reference, sign-off's $signoff_reference"
+        }
+        if {abs($mean - $signoff_mean) > $agreement} {
+            fail "$mode $corner: the block's mean clock arrival is [format %.4f $mean] ns, sign-off's [format %.4f $signoff_mean] ns"
+        }
+
+        # The top, from the views alone, its budgets counted from that register's arrival
         set cell_liberty $platform_lib/sg13g2_stdcell_$signoff.lib
         if {![file isfile $cell_liberty]} {
             error "$cell_liberty is missing"
         }
-        set out $::env(VIEWS_WORK)/${mode}_$corner.tsv
-        file delete $out
-        set session [list "VIEWS_SESSION=$mode $corner" VIEWS_CELL_LIBERTY=$cell_liberty \
+        set top_out $::env(VIEWS_WORK)/${mode}_$corner.tsv
+        file delete $top_out
+        session "$mode $corner top" [list "VIEWS_SESSION=top $mode $corner" VIEWS_CELL_LIBERTY=$cell_liberty \
             VIEWS_MODEL=$views_dir/rubellite_tpe_$corner.lib VIEWS_LEF=$views_dir/rubellite_tpe.lef \
-            VIEWS_CLOCK_EARLY=$clock_early VIEWS_CLOCK_LATE=$clock_late VIEWS_OUT=$out]
-        set log $::env(VIEWS_WORK)/${mode}_$corner.log
-        set command [list env {*}$session openroad -no_splash -threads 1 -exit $script]
-        if {[catch {exec {*}$command > $log 2>@1}]} {
-            set channel [open $log]
-            set text [read $channel]
-            close $channel
-            puts [join [lrange [split [string trimright $text] \n] end-15 end] \n]
-            error "$mode $corner: the top-level session failed (log $log)"
+            VIEWS_CLOCK_EARLY=$clock_early VIEWS_CLOCK_LATE=$clock_late VIEWS_OUT=$top_out] \
+            $::env(VIEWS_WORK)/${mode}_$corner.log
+        lassign [read_session $top_out] top_ports top_period
+        if {![string is double -strict $top_period]} {
+            error "$top_out: no minimum period figure"
         }
-        lassign [top_slacks $out] top_ports top_period
-        set block [block_slacks $listing $top_ports]
-        # Both sides see the same budget at an output, so sign-off's clock to output is the top's
-        # arrival less the difference in slack
-        set longest 0.0
-        dict for {name port} $top_ports {
-            set late [figure [dict get $port late]]
-            set setup [figure [dict get $port setup]]
-            if {[dict get $port direction] eq "output" && $late ne "" && $setup ne "" \
-                    && [dict exists $block $name setup]} {
-                set longest [expr {max($longest, $late + $setup - [dict get $block $name setup])}]
-            }
-        }
-        if {$longest <= 0} {
-            error "$mode $corner: no clock to output at the top"
-        }
-        set tolerance [expr {$fixed_tolerance + $extraction_share * $longest}]
+        set listed [block_slacks $listing $top_ports]
 
         puts ""
-        puts [format "%s mode, %s corner (sign-off corner %s): budgets count from %.3f ns (early), %.3f ns (late)" \
-            $mode $corner $signoff $clock_early $clock_late]
-        puts [format "tolerance %.3f ns = %.3f ns + %.0f%% of sign-off's longest clock to output, %.3f ns" \
-            $tolerance $fixed_tolerance [expr {100 * $extraction_share}] $longest]
-        puts [format "sign-off worst over every path: setup %.3f ns, hold %.3f ns" \
-            [dict get $figures setup_slack_${mode}_${signoff}_ns] [dict get $figures hold_slack_${mode}_${signoff}_ns]]
-        puts [format "%-18s %-6s %8s %8s %8s  %8s %8s %8s  %s" port dir "top" "block" "diff" "top" "block" "diff" ""]
-        puts [format "%-18s %-6s %26s  %26s" "" "" "------------ setup -------" "------------ hold --------"]
+        puts [format "%s mode, %s corner (sign-off corner %s): budgets count from %s at %.3f ns (early), %.3f ns (late)" \
+            $mode $corner $signoff $reference $clock_early $clock_late]
+        puts [format "sign-off worst over every path: setup %.3f ns, hold %.3f ns; window: top less block from %.3f to %+.3f ns" \
+            [dict get $figures setup_slack_${mode}_${signoff}_ns] [dict get $figures hold_slack_${mode}_${signoff}_ns] \
+            -$pessimistic_limit $optimistic_limit]
+        puts [format "%-18s %-6s %8s %8s %8s %8s  %8s %8s %8s %8s  %s" port dir top block diff sign-off \
+            top block diff sign-off ""]
+        puts [format "%-18s %-6s %35s  %35s" "" "" "---------------- setup --------------" \
+            "---------------- hold ---------------"]
         set compared 0
-        set unlisted 0
-        set worst {}
+        set listed_count 0
+        set range {}
         foreach name [lsort -dictionary [dict keys $top_ports]] {
-            set direction [dict get $top_ports $name direction]
             if {$name eq "clk"} {
                 continue
             }
+            if {![dict exists $block_ports $name]} {
+                fail "$mode $corner $name: a port of the top but not of the block"
+                continue
+            }
+            set direction [dict get $top_ports $name direction]
             set notes {}
             set line [format "%-18s %-6s" $name $direction]
             set value [dict get $top_ports $name value]
-            if {$value in {0 1}} {
-                if {[dict exists $block $name]} {
-                    fail "$mode $corner $name: held at $value at the top but timed at sign-off"
-                    puts "$line held at $value at the top but timed at sign-off"
-                } else {
-                    puts "$line held at $value in this mode, untimed on both sides"
+            set block_value [dict get $block_ports $name value]
+            if {$value in {0 1} || $block_value in {0 1}} {
+                if {$value ne $block_value} {
+                    fail "$mode $corner $name: held at $value at the top and at $block_value in the block"
                 }
+                puts "$line held at $value in this mode, untimed on both sides"
                 continue
             }
             foreach key {setup hold} {
                 set top [figure [dict get $top_ports $name $key]]
-                set signed [expr {[dict exists $block $name $key] ? [dict get $block $name $key] : ""}]
-                if {$name in $asynchronous_inputs && $top eq ""} {
-                    append line " [cell ""] [cell $signed] [cell ""] "
-                    if {$signed ne ""} {
-                        lappend notes "$key: asynchronous, bounded inside the block"
+                set block [figure [dict get $block_ports $name $key]]
+                set signed [expr {[dict exists $listed $name $key] ? [dict get $listed $name $key] : ""}]
+
+                # The block's own timing against sign-off's listing: equal at an output, where the
+                # listing has the worst path into the port; at an input the listing has the worst
+                # path into each register, so the port's worst is no later than its rows
+                if {$signed ne ""} {
+                    incr listed_count
+                    if {$block eq ""} {
+                        fail "$mode $corner $name $key: untimed in the block, [format %.3f $signed] ns at sign-off"
+                    } elseif {$direction eq "output" && abs($block - $signed) > $agreement} {
+                        fail "$mode $corner $name $key: block [format %.4f $block] ns, sign-off [format %.4f $signed] ns"
+                    } elseif {$direction eq "input" && $block > $signed + $agreement} {
+                        fail "$mode $corner $name $key: block [format %.4f $block] ns above sign-off's row [format %.4f $signed] ns"
+                    }
+                } elseif {$direction eq "output" && $block ne ""} {
+                    fail "$mode $corner $name $key: timed in the block but not in the sign-off listing"
+                }
+
+                if {$name in $::asynchronous_inputs && $top eq ""} {
+                    append line " [cell ""] [cell $block] [cell ""] [cell $signed] "
+                    if {$block ne ""} {
+                        lappend notes "$key: asynchronous, bounded inside the block, not compared"
                     }
                     continue
                 }
-                lassign [judge $top $signed $tolerance] difference verdict
-                append line " [cell $top] [cell $signed] [cell $difference] "
+                lassign [judge $top $block] difference verdict
+                append line " [cell $top] [cell $block] [cell $difference] [cell $signed] "
                 if {$difference ne ""} {
                     incr compared
-                    if {![dict exists $worst $key] || $top < [dict get $worst $key top]} {
-                        dict set worst $key top $top
+                    set range_key "$direction $key"
+                    if {![dict exists $range $range_key]} {
+                        dict set range $range_key [list $difference $difference]
                     }
-                    if {![dict exists $worst $key block] || $signed < [dict get $worst $key block]} {
-                        dict set worst $key block $signed
-                    }
+                    lassign [dict get $range $range_key] low high
+                    dict set range $range_key [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
                 }
-                if {$verdict eq "not in the sign-off listing" && $direction eq "input"} {
-                    incr unlisted
+                if {$verdict ne ""} {
                     lappend notes "$key: $verdict"
-                } elseif {$verdict ne ""} {
-                    lappend notes "$key: $verdict"
-                    fail "$mode $corner $name $key: $verdict (top [figure $top], block [figure $signed])"
+                    fail "$mode $corner $name $key: $verdict (top [figure $top], block [figure $block])"
                 }
             }
             puts "$line [join $notes {; }]"
         }
 
-        set line [format "%-25s" "worst over ports"]
-        foreach key {setup hold} {
-            if {[dict exists $worst $key]} {
-                set top [dict get $worst $key top]
-                set signed [dict get $worst $key block]
-                append line " [cell $top] [cell $signed] [cell [expr {$top - $signed}]] "
-            } else {
-                append line " [cell ""] [cell ""] [cell ""] "
-            }
-        }
-        puts $line
-
         # The model's minimum period against the worst setup between two pins inside the block
-        lassign [judge [figure $top_period] [figure [dict get $block "" inside]] $tolerance] difference verdict
-        puts [format "%-25s %s %s %s  %s" "clk minimum period" [cell [figure $top_period]] \
-            [cell [figure [dict get $block "" inside]]] [cell $difference] $verdict]
+        set inside [figure [dict get $listed "" inside]]
+        lassign [judge [figure $top_period] $inside] difference verdict
+        puts [format "%-25s %s %s %s  %s" "clk minimum period" [cell [figure $top_period]] [cell $inside] \
+            [cell $difference] $verdict]
         if {$verdict ne ""} {
             fail "$mode $corner minimum period: $verdict"
         }
-        puts "$compared figures compared; $unlisted input figures have no row in the sign-off listing"
+        puts "$compared figures compared with the block; $listed_count of them also in the sign-off listing"
+        foreach {range_key bounds} $range {
+            puts [format "  %-13s top less block %+.3f to %+.3f ns" $range_key {*}$bounds]
+            dict set summary "$mode $corner $range_key" $bounds
+        }
         if {!$compared} {
             fail "$mode $corner: no port figure compared"
         }
@@ -522,5 +576,6 @@ if {[llength $failures]} {
     puts "check_views: FAIL, problems: [llength $failures]"
     exit 1
 }
-puts "check_views: pass, the models' port slacks at the top within tolerance of sign-off in both modes at\
-    both corners, abstract pins and outline equal to the layout's"
+puts "check_views: pass, the models' port slacks at the top within [format %.3f $pessimistic_limit] ns below and\
+    [format %.3f $optimistic_limit] ns above the block's on the same parasitics in both modes at both corners, the block's\
+    own timing equal to sign-off's, abstract pins and outline equal to the layout's"
