@@ -157,7 +157,7 @@ update-views: views
 	mkdir -p views && cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib views/
 
 # Everything from a clean checkout to the filled GDS, its ECO and the hand-off views, then a whole sign-off run of
-# each, one after the other, and the project's own checks
+# each, one after the other, the views check on the good views and on two faulty sets, and the project's own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures, and
 # SIGNOFF_ARGS=--release applies the release bars; the two go in separate runs.
 SIGNOFF_ARGS ?=
@@ -165,6 +165,7 @@ signoff: final eco eco-synth views
 	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory check-views || status=1; \
+	    $(MAKE) --no-print-directory check-views-faults || status=1; \
 	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; \
 	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 

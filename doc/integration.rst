@@ -117,7 +117,7 @@ fast    0.64 to 0.92 ns     0.73 ns    0.752 ns
 ======  ==================  =========  ====================================
 
 The port budgets count from that mean arrival. The insertion delay is part of the timing models' arcs, so the chip
-does not add it again.
+does not add it again. The models' clock-to-output arcs come without the block's derates (see Hand-off views).
 
 ``rst_n`` is asynchronous at the pin. In functional mode a two-stage synchronizer on ``clk`` without asynchronous
 clears samples it for assertion as well as release, so reset takes effect on the second rising edge of ``clk`` after
@@ -211,48 +211,101 @@ File                           Contents
 =============================  ===================================================================================
 ``rubellite_tpe.gds``          Final layout with fill, the ECO included
 ``rubellite_tpe.lef``          Abstract: outline, pins with their antenna figures, obstructions on Metal1 to TopMetal1
-``rubellite_tpe_slow.lib``     Timing model at the slow corner (1.08 V, 125 C)
-``rubellite_tpe_fast.lib``     Timing model at the fast corner (1.32 V, -40 C)
+``rubellite_tpe_slow.lib``     Timing model at the slow corner (1.08 V, 125 C), on ``rubellite_tpe_slow.spef``
+``rubellite_tpe_fast.lib``     Timing model at the fast corner (1.32 V, -40 C), on ``rubellite_tpe_fast.spef``
+``rubellite_tpe_slow.spef``    Parasitics at the slow corner: maximum RC, capacitance 1.12 times nominal
+``rubellite_tpe_fast.spef``    Parasitics at the fast corner: minimum RC, capacitance 0.88 times nominal
+``rubellite_tpe_typ.spef``     Parasitics at the typical corner: nominal RC
 ``rubellite_tpe.v``            Routed netlist, scan chains stitched
-``rubellite_tpe.spef``         Parasitics from the layout flow's own extraction (one RC corner)
 ``rubellite_tpe_func.sdc``     Functional constraints with the clock tree built
 ``rubellite_tpe_shift.sdc``    Scan-shift constraints with the clock tree built
 =============================  ===================================================================================
 
+The parasitics are extracted as sign-off extracts them: the routed DEF read on the platform's LEF views, each cut
+layer's resistance from the technology LEF, the kit's OpenRCX rules, and the capacitance scaled for the corner with
+resistance unchanged. ``make check-views`` compares each file net by net with the parasitics that the ECO's sign-off
+run extracted at the same corner: all 55,812 nets are in both, and the largest difference in a net's capacitance is
+9e-6 of it, with none in resistance. Release 1.0 delivered one SPEF from the layout flow's own extraction instead,
+whose vias had a tenth of the technology LEF's resistance and whose capacitance was nominal; against sign-off's slow
+corner its nets differed by up to 97% in capacitance and 89% in resistance.
+
 No model is delivered for the typical corner. The abstract and the two models are committed under ``views/`` (``make
 update-views``), and every whole sign-off run, of the block and of the ECO, holds them equal to the ones just built.
-Each model is written in a session of its own corner from the functional constraints without their input drivers, so a
-top level applies its own. Sign-off extracts its own parasitics at each corner, so the SPEF serves the chip's first
-estimates only.
+Each model is written in a session with its own corner alone, on that corner's parasitics, from the functional
+constraints without their input drivers, so a top level applies its own.
+
+What the models carry:
+
+- Each arc from ``clk`` to an output includes the clock insertion delay, as do the setup and hold arcs at the inputs.
+- The block's derates (0.95 early, 1.05 late, on cells and nets) are in the input checks but not in the clock-to-output
+  arcs, which the writer leaves without them: timed flat without derates, ``m_axis_tdata[18]`` reads 2.725 ns late
+  and 2.659 ns early at the slow corner, and the model 2.727 and 2.661 ns. A top that derates its cells by 0.95 and
+  1.05 derates the block's delay arcs the same way (``set_timing_derate -cell_delay`` on the instance), and leaves its
+  checks alone (no ``-cell_check``).
+- ``rst_n`` has an arc that counts the clock insertion, while the block bounds that path to 5 ns without it, so a top
+  leaves ``rst_n`` untimed at the block's pin (it is asynchronous).
 
 Reading the views at the top
 ----------------------------
 
 ``make check-views`` reads the views the way a chip does. A stand-in top level (``tests/cases/views_top``) holds the
-block from its abstract and models alone, with an ``sg13g2_buf_4`` on each input and 10 fF on each output, and is
-timed in both modes at both corners. Each port's slack at the top is compared with the ECO sign-off's, the model's
-minimum period with the worst path inside the block, and the abstract with the routed layout.
+block from its abstract and models alone, with an ``sg13g2_buf_4`` driving each input and 10 fF on each output, as
+the block's own constraints have them, and is timed in both modes at both corners. Each port's slack at the top is
+compared with the block's, timed flat in the project's own session on the delivered parasitics of the same corner with
+the constraints that sign-off reads. That session must read what sign-off read: the same reference register for the
+budgets and the same mean clock arrival (within 1 ps), each output's slack equal to sign-off's listing (within 1 ps)
+and no input's slack above its listed rows. Sign-off lists only the worst path into each endpoint, so many inputs have
+no sign-off figure of their own; the block session gives every port one, and all 156 timed ports are compared on both
+sides. ``rst_n`` is not compared (see above), nor are ``scan_en`` and ``test_mode``, which each mode holds constant.
+The model's minimum period is compared with the worst setup slack between two registers inside the block.
 
-At the top the budgets go on a virtual clock (``core_clk_io`` or ``scan_clk_io``) whose source latency is the mean
-arrival from the ECO sign-off times the block's derates, 1.724 ns early and 1.905 ns late at the slow corner and 0.714
-and 0.789 ns at the fast corner. The models already contain the block's derates, so a top must not derate them again.
-``rst_n`` is left untimed at the top, because its model arc counts the clock insertion while the block bounds that
-path to 5 ns without it. ``scan_en`` and ``test_mode`` have no arcs, since each mode holds them constant.
+The port budgets count from the clock's arrival at the block's reference register, the register nearest the mean
+arrival, and sign-off reads that register's late arrival in a setup check and its early arrival in a hold check, at
+inputs and outputs alike. At the top the budgets go on virtual clocks whose source latency is that register's arrival
+from the block session: at the slow corner ``u_stream_out.g_entry[8].entry_q[46]``, 1.724 ns early and 1.905 ns
+late; at the fast corner ``u_kalman_lane.g_carry[10].p11_q[6]``, 0.714 and 0.789 ns. A launch takes the late latency
+in a setup check, so the inputs' virtual clock (``core_clk_io``, ``scan_clk_io``) has them as they are; a capture
+takes the early latency in a setup check, so the outputs' (``core_clk_out``, ``scan_clk_out``) has them the other way
+round. A chip top with real registers on the far side of the ports reads its own clock arrivals instead; the budgets
+in Port budgets are what the block was signed off with.
 
-The models are built on the layout flow's own parasitics, one RC corner for both, while sign-off extracts each corner
-with its wire capacitance 12% above or below nominal. The check therefore allows 50 ps plus 15% of sign-off's longest
-clock to output. The table gives the top's slack less sign-off's, in ns, and both modes give the same ranges. Sign-off lists only the worst path into each endpoint, so 128 to 134 input figures in
-each mode and corner have no sign-off figure and are printed but not compared.
+Tolerance
+^^^^^^^^^
 
-======  =========  ================  ================  ================  ================  ==============
-Corner  Tolerance  Outputs, setup    Outputs, hold     Inputs, setup     Inputs, hold      Minimum period
-======  =========  ================  ================  ================  ================  ==============
-slow    0.697      +0.071 to +0.383  -0.355 to -0.160  -0.081 to +0.107  -0.234 to +0.105  +0.091
-fast    0.298      -0.043 to +0.090  -0.112 to +0.018  -0.086 to -0.024  +0.023 to +0.105  -0.071
-======  =========  ================  ================  ================  ================  ==============
+The check allows the top's slack to fall below the block's by at most 25 ps (a pessimistic model) and to rise above
+it by at most 10 ps (an optimistic model), for every port, in both modes at both corners. The window follows from what
+still differs between a model and flat timing on the same parasitics:
 
-The outline and all 162 pins of the abstract equal the routed layout's, and the check passes. An earlier ECO took the
-status flag from the port net of ``m_axis_tuser[1]`` itself, and the models then read ``m_axis_tdata[0]`` 1.2 ns later
-than sign-off; the check failed on it, and the ECO was changed. Note that at the fast corner the models read up to
-105 ps more hold slack into the block than sign-off does (at ``m_axis_tready``), so the chip should keep that margin
-on hold at the block's inputs.
+- Parasitics: none. Model and block are timed on the same files, which equal sign-off's.
+- Derates: none once the top derates the models' delay arcs as above (outputs within 2 ps in the run below).
+- Budget reference: none, since the top's virtual clocks carry the reference register's own arrivals.
+- Clock reconvergence credit: none lost. Sign-off's port paths count their budgets from the reference register, and
+  the flat path reports of ``m_axis_tdata[18]`` and ``scan_out[6]`` at the slow corner show a credit of 0 ps, so
+  the model, which has no reconvergence credit, loses none on them.
+- Tables: each model arc is interpolated between the slew and load points at which it was written, and the top's
+  driver sees the block's input as the model's pin capacitance where flat timing sees the wire behind the pin. This
+  is the one difference left, and it can go either way. Measured: -9 to +4 ps over all 1,248 port figures.
+
+The window is about two and a half times the measured difference on each side, and is one-sided in the sense that a
+model may be pessimistic by more than it may be optimistic. Release 1.0's check allowed 50 ps plus 15% of the longest
+clock to output (0.697 ns at the slow corner), because its models were built on other parasitics than sign-off's.
+
+The table gives the top's slack less the block's, in ns, from the run described in the README; both modes give the same
+ranges.
+
+======  ================  ================  ================  ================  ==============
+Corner  Outputs, setup    Outputs, hold     Inputs, setup     Inputs, hold      Minimum period
+======  ================  ================  ================  ================  ==============
+slow    -0.002 to -0.000  +0.000 to +0.004  +0.001 to +0.004  -0.009 to +0.002  -0.002
+fast    -0.002 to -0.000  +0.001 to +0.002  +0.001 to +0.002  -0.003 to +0.001  -0.001
+======  ================  ================  ================  ================  ==============
+
+The check fails on release 1.0's models (``make check-views-faults``): with the top and block as above, 1,036 of the
+1,252 figures lie outside the window, the first ``frame_strobe`` at the slow corner, 28 ps pessimistic in setup and
+55 ps optimistic in hold, and ``m_axis_tdata[0]`` 275 ps optimistic in setup. It also fails on a fast model written
+in a session with both corners loaded, whose minimum period then comes from the slow corner (2 of 1,252 figures). Release 1.0's
+advice to keep 105 ps of extra hold margin at the block's inputs is withdrawn: the fast model now reads the inputs'
+hold within 3 ps of the block.
+
+The outline and all 162 pins of the abstract equal the routed layout's.
+
