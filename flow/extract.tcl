@@ -59,5 +59,11 @@ puts "cut resistances from $tech_lef: $cuts"
 define_process_corner -ext_model_index 0 corner
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+file delete $::env(EXTRACT_SPEF)
 write_spef $::env(EXTRACT_SPEF)
+
+# The writer only notes a file that it cannot open
+if {![file isfile $::env(EXTRACT_SPEF)] || [file size $::env(EXTRACT_SPEF)] == 0} {
+    error "$::env(EXTRACT_SPEF) was not written"
+}
 puts "parasitics written to $::env(EXTRACT_SPEF), capacitance scaled by $scale"
