@@ -61,11 +61,14 @@ route-probe: place
 	    $(call run_layout,route-probe,$(BUILD)/route-probe,FLOW_DB=$(BUILD)/place/place.odb),\
 	    $(BUILD)/route-probe/congestion.rpt)
 
-# Spare cells, clock tree and repair in both modes
+# Spare cells, clock tree and repair in both modes. CLOCK_TREE=regions builds the trial tree with our own
+# top (flow/clock_top.tcl) in place of the builder's tree from clk.
+CLOCK_TREE ?= builder
 cts: place
-	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/spares.tcl flow/channels.tcl flow/clock_balance.tcl flow/cts.tcl \
-	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
-	    $(call run_layout,cts,$(BUILD)/cts,FLOW_DB=$(BUILD)/place/place.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
+	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/spares.tcl flow/channels.tcl flow/clock_balance.tcl \
+	    flow/clock_top.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS) clock_tree=$(CLOCK_TREE),\
+	    $(call run_layout,cts,$(BUILD)/cts,FLOW_DB=$(BUILD)/place/place.odb FLOW_SHIFT_SDC=constraints/shift.sdc \
+	    FLOW_CLOCK_TREE=$(CLOCK_TREE)),\
 	    $(BUILD)/cts/cts.odb $(BUILD)/cts/cts.def)
 
 # Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells

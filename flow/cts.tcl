@@ -22,11 +22,24 @@ foreach iterm [$clock_net getITerms] {
 
 # Tree from clk. The library's fanout limit of eight holds for the tree too, and skew is bounded
 # so that the registers on port paths stay near the mean arrival.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -tree_buf sg13g2_buf_8
-
-# A leaf that held the capture gates of N0/N1 and N2 ran 3.9 mm of wire around the wall.
 source flow/channels.tcl
-clock_channels
+if {$::env(FLOW_CLOCK_TREE) eq "builder"} {
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -tree_buf sg13g2_buf_8
+
+    # A leaf that held the capture gates of N0/N1 and N2 ran 3.9 mm of wire around the wall.
+    clock_channels
+} elseif {$::env(FLOW_CLOCK_TREE) eq "regions"} {
+    # Trial: our own top with one tree a region and a tree a clock gate, offsets padded out
+    source flow/clock_top.tcl
+    set region_nets [build_clock_top]
+    set tree_nets [lmap net [concat [gated_clock_nets] $region_nets] {$net getName}]
+    clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_skew 0.15 -tree_buf sg13g2_buf_8 -no_tree_balance
+    source flow/clock_balance.tcl
+    balance_clock_units
+    detailed_placement
+} else {
+    error "cts: FLOW_CLOCK_TREE $::env(FLOW_CLOCK_TREE) is neither builder nor regions"
+}
 
 # Each SRAM's clock pins hang on the tree through a buffer of their own, which stands beside the
 # tree buffer that drives it, so that the tree net gains one short load and the long wire to
