@@ -146,9 +146,14 @@ proc build_clock_top {} {
     # Taps on the trunk, one for each channel height, each driving the mouths at that height; the
     # spine drivers hang on the trunk themselves
     set taps {}
+    set gate_taps {}
     dict for {key driver} $drivers {
         if {[lindex $key 0] eq "spine"} {
-            [$driver findITerm A] connect $trunk
+            lassign [location $driver] x y
+            set tap [clock_top_buffer clock_top_spine_tap_[lindex $key 1] $centre $y]
+            [$tap findITerm A] connect $trunk
+            [$driver findITerm A] connect [clock_top_output $tap]
+            lappend gate_taps $tap
             continue
         }
         lassign [lindex $boxes [lindex $key 1]] x1 y1 x2 y2
@@ -160,18 +165,39 @@ proc build_clock_top {} {
         }
         [$driver findITerm A] connect [clock_top_output [dict get $taps $height]]
     }
+    lappend gate_taps {*}[dict values $taps]
     [$root findITerm A] connect $clock_net
 
-    # The clock gates on a tree of their own straight from the pin, so that the registers behind
-    # the slowest gate come first and every other gate can be delayed to suit the tree behind it
-    set gate_y [expr {[tcl::mathop::+ {*}[lmap iterm $gates {lindex [$iterm getAvgXY] 2}]] / double([llength $gates])}]
-    set gate_driver [clock_top_buffer clock_top_gates $centre $gate_y]
-    [$gate_driver findITerm A] connect $clock_net
+    # Each clock gate is fed through a buffer beside the nearest trunk tap with room, so that the
+    # registers behind the gates, whose trees are the slowest, get the clock as early as the top allows
+    set gate_tap [clock_top_buffer clock_top_gate_tap $centre [expr {([$core yMin] + [$core yMax]) / 2}]]
+    [$gate_tap findITerm A] connect $trunk
+    lappend gate_taps $gate_tap
+    set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
+    set feeds 0
     foreach iterm $gates {
+        set gate [$iterm getInst]
+        set best ""
+        set best_distance 1e12
+        foreach tap $gate_taps {
+            if {[llength [[clock_top_output $tap] getITerms]] > 8} continue
+            set reach [distance [location $tap] [location $gate]]
+            if {$reach < $best_distance} {
+                set best $tap
+                set best_distance $reach
+            }
+        }
+        if {$best eq ""} {
+            error "clock top: no trunk tap with room for [$gate getName]"
+        }
+        set feed [clock_top_buffer clock_gate_feed_$feeds 0 0]
+        $feed swapMaster $feed_master
+        place_beside $feed $best
+        [$feed findITerm A] connect [clock_top_output $best]
         $iterm disconnect
-        $iterm connect [clock_top_output $gate_driver]
+        $iterm connect [clock_top_output $feed]
+        incr feeds
     }
-    dict set drivers {gates 0} $gate_driver
 
     # Report
     dict for {key driver} $drivers {
@@ -207,7 +233,8 @@ set unit_tolerance 0.015
 set unit_rounds 10
 set unit_pad_master sg13g2_buf_4
 set unit_pad_step 0.12
-set unit_trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set unit_trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 proc is_clock_gate {inst} {
     string match sg13g2_*lgcp_* [[$inst getMaster] getName]
@@ -286,6 +313,24 @@ proc add_pad {inst input master} {
     return $pad
 }
 
+# The pad right ahead of a unit's input pin, if any
+proc last_pad {input} {
+    set driver [[net_driver [$input getNet]] getInst]
+    expr {[string match clock_pad_* [$driver getName]] ? $driver : ""}
+}
+
+proc remove_pad {pad} {
+    set upstream [[$pad findITerm A] getNet]
+    set net [[$pad findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $upstream
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+}
+
 proc balance_clock_units {} {
     global unit_tolerance unit_rounds unit_pad_master unit_pad_step unit_trim_masters
     set ::clock_pads 0
@@ -318,24 +363,48 @@ proc balance_clock_units {} {
             [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
     }
 
-    # The last pad of each unit sized to its best, all units at once, two passes
+    # Units still off by more than the tolerance, in two passes: a late unit loses its last pad,
+    # an early unit without one gets one, and then every unit's last pad is tried in each size and
+    # delay cell, all units at once, and kept in the one that brings its unit nearest the target
     foreach pass {0 1} {
-        dict for {inst pad} $last {
-            set best [$pad getMaster]
-            set best_error [expr {abs([dict get $means $inst] - $target)}]
-            if {$best_error <= $unit_tolerance} continue
-            foreach name $unit_trim_masters {
-                set master [[ord::get_db] findMaster $name]
-                if {$master eq [$pad getMaster]} continue
-                $pad swapMaster $master
-                estimate_parasitics -placement
-                set error [expr {abs([unit_mean [lindex [dict get $units $inst] 1]] - $target)}]
-                if {$error < $best_error} {
-                    set best $master
-                    set best_error $error
+        dict for {inst entry} $units {
+            set input [lindex $entry 0]
+            set pad [last_pad $input]
+            set error [expr {[dict get $means $inst] - $target}]
+            if {$error > $unit_tolerance && $pad ne ""} {
+                remove_pad $pad
+            } elseif {$error < -$unit_tolerance && $pad eq ""} {
+                add_pad $inst $input $pad_master
+            }
+        }
+        set means [unit_means $units]
+        set best {}
+        dict for {inst entry} $units {
+            set pad [last_pad [lindex $entry 0]]
+            if {$pad ne ""} {
+                dict set best $inst [list $pad [$pad getMaster] [expr {abs([dict get $means $inst] - $target)}]]
+            }
+        }
+        foreach name $unit_trim_masters {
+            set master [[ord::get_db] findMaster $name]
+            dict for {inst choice} $best {
+                lassign $choice pad kept error
+                if {$error > $unit_tolerance} {
+                    $pad swapMaster $master
                 }
             }
-            $pad swapMaster $best
+            set trial [unit_means $units]
+            dict for {inst choice} $best {
+                lassign $choice pad kept error
+                set now [expr {abs([dict get $trial $inst] - $target)}]
+                if {[$pad getMaster] eq $master && $now < $error} {
+                    dict set best $inst [list $pad $master $now]
+                }
+            }
+        }
+        dict for {inst choice} $best {
+            lassign $choice pad kept error
+            $pad swapMaster $kept
         }
         set means [unit_means $units]
     }

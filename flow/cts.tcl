@@ -30,11 +30,11 @@ if {$::env(FLOW_CLOCK_TREE) eq "builder"} {
     clock_channels
 } elseif {$::env(FLOW_CLOCK_TREE) eq "regions"} {
     # Trial: our own top with one tree a region and a tree a clock gate, offsets padded out
+    source flow/clock_balance.tcl
     source flow/clock_top.tcl
     set region_nets [build_clock_top]
     set tree_nets [lmap net [concat [gated_clock_nets] $region_nets] {$net getName}]
     clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_skew 0.15 -tree_buf sg13g2_buf_8 -no_tree_balance
-    source flow/clock_balance.tcl
     balance_clock_units
     detailed_placement
 } else {
