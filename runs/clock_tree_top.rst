@@ -1,0 +1,123 @@
+Clock tree top for the walled floorplan
+=======================================
+
+Release 1.0's clock tree is the builder's, grown from ``clk`` over the whole die, and it misses our skew bounds
+(200 ps between related sinks, 150 ps between an SRAM and its registers). Here we measure where its sinks lie and
+when the clock reaches them, work out what a tree top built for the walls would need, and record the first trials
+of such a top. The trials are not adopted, and the pending row stands.
+
+Where the time goes on release 1.0
+----------------------------------
+
+We read release 1.0's routed layout with sign-off's own parasitics of each corner and the project's clock check
+(``scripts/check_clock_skew.tcl`` with ``CHECK_SPEF_SLOW`` and ``CHECK_SPEF_FAST``). On these parasitics the tree
+reads worse than on the layout flow's own extraction, which the release figures come from::
+
+    slow insertion 1.596 to 2.256 ns (mean 1.814), related 361 ps, SRAM +241 ps (u_lin_3 A_CLK)
+    fast insertion 0.658 to 1.024 ns (mean 0.752), related 262 ps, SRAM -168 ps (u_noise_0 A_CLK)
+
+The regions come from the macro boxes: ten channels between the macros of each wall (two of them the openings,
+which hold only the stream-port registers and spares), and the spine, cut into three parts by height. The spine
+holds 6,260 of the 7,965 sinks. Each channel has sinks from its mouth to within 10 um of the die edge, 680 to
+808 um away. Mean arrival per region at the slow corner, against the block's mean of 1.814 ns:
+
+=================================  =========  =====  ====================  =========
+Region                             Registers  Gates  Slow min/mean/max     vs mean
+=================================  =========  =====  ====================  =========
+Spine, north / middle / south      6,260      36     1.62 to 2.01          -30 to +20 ps
+u_lin_0/u_lin_1, u_lin_2/u_lin_3   287 each   2      1.67 to 1.96          +46, +51 ps
+u_state_0/u_state_1, u_queue_0     164, 89    2, 1   1.60 to 1.88          -87, -71 ps
+u_noise_0/u_noise_1                286        2      1.71 to 1.96          +41 ps
+u_noise_2/u_noise_3                290        2      1.84 to 2.05          +119 ps
+u_state_2/u_state_3, u_queue_1     155, 73    2, 1   1.73 to 1.95          +46, +9 ps
+=================================  =========  =====  ====================  =========
+
+Inside most regions the sinks spread over 190 to 390 ps, as much as the regions' means. The worst related pairs
+lie inside the spine, and both clock paths of each part at ``clknet_2_0_0_clk``, the fourth net from ``clk``: one
+``sg13g2_buf_16`` at (989, 781) um drives seven branches over 2,421 um of wire, and each branch serves both spine
+and channel sinks. Eight of the twenty SRAM clock pins miss 150 ps at the slow corner.
+
+Arithmetic of a top
+-------------------
+
+Clock wire on Metal4 and Metal5 extracts to 0.44 ohm/um and 0.136 fF/um at the slow corner (fitted over the
+1,657 clock nets of the sign-off SPEF, with 20 ohm taken off for each via cut). A trunk from the ``clk`` pin down
+the spine's centre line (x 1119.4 um) reaches the channel mouths after 630 um (the upper map channels) to 1,980
+um (the queue channels). At these lengths the cell sets a stage's delay: an ``sg13g2_buf_16`` driving 1,000 um of
+0.4 um wire takes 0.22 ns at the slow corner, of which the wire is about a tenth, so one unbuffered trunk with a
+tap buffer at each mouth height spreads the mouths by only 29 to 48 ps. Equal wire to all ten mouths would need
+7.5 mm of detour, most of it at the crowded upper mouths. A channel's tree of three stages below its mouth takes
+about 0.54 ns at the slow corner, and the spine's parts need one stage more. From this we took three structures
+to try, in this order:
+
+- A, regions: one driver per channel mouth and per spine part, fed by a trunk with a tap at each channel height,
+  the builder run below each driver, and each tree's offset evened out;
+- B, equal wire: an H-tree or fishbone with equal wire to every mouth;
+- C, SRAMs as leaves: as A, with each SRAM clock pin a sink of its channel's tree.
+
+Timing in the layout flow against sign-off
+------------------------------------------
+
+The route stage times and repairs on the router's own extraction, one RC set for both corners, with the vias at a
+tenth of the technology LEF's resistance. On release 1.0's routed layout it reads func setup +0.435 ns at the slow
+corner where sign-off reads +0.303 ns, and shift setup +0.256 against +0.016 ns. Read into the router as
+sign-off-equal SPEF files of each corner (``flow/extract.tcl``), one file for each scene and with each mode's SDC
+read after them, the same layout times within 2 ps of sign-off in every scene, and every register's clock
+arrival within 2 ps:
+
+==============================================  ===========  ===========  ===========  ===========
+Parasitics (setup / hold, ns)                   func slow    func fast    shift slow   shift fast
+==============================================  ===========  ===========  ===========  ===========
+sign-off                                        0.303/0.155  2.518/0.060  0.016/0.155  2.888/0.060
+router's extraction, as the route stage reads   0.435/0.127  2.527/0.071  0.256/0.127  2.986/0.071
+sign-off-equal SPEF, SDC read after them        0.301/0.154  2.517/0.060  0.015/0.154  2.888/0.061
+==============================================  ===========  ===========  ===========  ===========
+
+The difference splits into the missing capacitance factor of each corner (-0.126 ns at func slow), the vias
+(-0.047 ns), the router's own capacitance (+0.039 ns), and, in shift mode, reading the SDC before the parasitics
+(0.050 ns), since the port budgets count from a register picked by its arrival when the SDC is read. No setting
+of the router's extraction closes the gap: it has no corner factor, and its capacitance stays 1 to 4% above
+sign-off's on the same layout. The router's tree repair extracts afresh inside itself, so it cannot time on the
+SPEF files. A route stage split at the routed DEF (extract each corner, read the files into every scene, repair
+and reroute incrementally, extract again) was tried on a copy of release 1.0's database and times as sign-off
+does; it is not in the flow yet.
+
+Trials of structure A
+---------------------
+
+``CLOCK_TREE=regions`` builds structure A (``flow/clock_top.tcl``): a ``sg13g2_buf_16`` root beside the pin, a
+trunk with one tap for each of the four channel heights, a driver at each of the eight populated mouths and one
+for each spine part, and the 50 clock gates on a tree of their own from the pin. The builder builds a tree below
+each driver and below each gate (``-clk_nets``), and buffers ahead of the drivers and gates bring every tree's
+mean arrival at the slow corner to the latest one's. Each trial ran the cts and route stages by hand from release
+1.0's placed database, and was measured on sign-off-equal parasitics as above.
+
+Each tree came out well balanced inside itself (2 to 100 ps at the placement estimate), but the trees differ by a
+lot. A gate is a leaf of its region's tree, and the tree behind it adds 0.3 to 1.2 ns, so the builder alone put
+the registers behind gates up to 1.1 ns after the rest. Listing only the region nets leaves the gated nets
+without a tree (slews of 4 to 8 ns), and marking our top as fixed leaves the region nets unbuffered, so each gate
+needs a tree of its own and the offsets have to be evened out by us. The placer had put several gates up to 600
+um from their registers, beside their enable logic, which added a chain of repeaters behind each. The second trial
+moves each gate to the middle of its registers first.
+
+================================  =========  =========  ==========  ==========  =========  =========  =========
+Trial                             Slow skew  Related    SRAM        Fast rel.   Insertion  Setup      Hold fast
+                                  all (ps)   slow (ps)  slow (ps)   / SRAM      slow (ns)  slow (ns)  (ns)
+================================  =========  =========  ==========  ==========  =========  =========  =========
+release 1.0 (builder from clk)    660        361        +241        262 / -168  1.60-2.26  +0.303     +0.060
+A1 regions, gates as placed       291        252        -115        158 / +100  2.01-2.30  -1.361     +0.079
+A2 regions, gates moved           511        479        -232        316 / -111  2.03-2.54  -0.490     +0.054
+================================  =========  =========  ==========  ==========  =========  =========  =========
+
+The evened-out target lands at 2.2 to 2.3 ns at the placement estimate, set by the gated trees that span the
+spine (``u_atan_lane.g_stage[7]``, 110 registers over 500 um), against 1.8 ns for release 1.0. A1 met our SRAM
+bound at both corners and the related bound at the fast corner, but with 0.4 ns more insertion the port paths
+lost their margin: the route stage's hold repair put delay cells on the path from ``m_axis_tready`` and setup
+failed by 1.36 ns at the slow corner. In A2 the latest sink is ``u_stream_out.valid_flag_q`` (2.545 ns, 0.39 ns
+after the mean), the capture register of that same path, so the route stage's tree repair, which times on the
+router's own extraction and kept rounds that changed some 2,000 clock cells and connections, probably spent skew on
+it; we did not trace which round. Neither trial is taken.
+
+What limits structure A here is the insertion of the gated trees and the route stage's tree repair, not the top.
+Next: split the route stage as above so that its repair times on sign-off's parasitics; feed each clock gate from a
+tap near the trunk so that the gated trees start earlier; and try B and C.
