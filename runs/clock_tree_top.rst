@@ -87,10 +87,12 @@ Trials of structure A
 
 ``CLOCK_TREE=regions`` builds structure A (``flow/clock_top.tcl``): a ``sg13g2_buf_16`` root beside the pin, a
 trunk with one tap for each of the four channel heights, a driver at each of the eight populated mouths and one
-for each spine part, and the 50 clock gates on a tree of their own from the pin. The builder builds a tree below
-each driver and below each gate (``-clk_nets``), and buffers ahead of the drivers and gates bring every tree's
-mean arrival at the slow corner to the latest one's. Each trial ran the cts and route stages by hand from release
-1.0's placed database, and was measured on sign-off-equal parasitics as above.
+for each spine part, and the 50 clock gates on a tree of their own from the pin (a1, a2) or fed from the trunk's
+taps (a3, a4). The builder builds a tree below each driver and below each gate (``-clk_nets``), and buffers ahead of
+the drivers and gates bring every tree's mean arrival at the slow corner to the latest one's. Each trial ran the
+cts and route stages by hand, four threads, from release 1.0's placed database, and was measured on sign-off-equal
+parasitics as above. The scripts of a2 are those of commit 765111b and of a4 those of d3e75ec; a1 and a3 ran on
+work trees between them.
 
 Each tree came out well balanced inside itself (2 to 100 ps at the placement estimate), but the trees differ by a
 lot. A gate is a leaf of its region's tree, and the tree behind it adds 0.3 to 1.2 ns, so the builder alone put
@@ -104,20 +106,39 @@ moves each gate to the middle of its registers first.
 Trial                             Slow skew  Related    SRAM        Fast rel.   Insertion  Setup      Hold fast
                                   all (ps)   slow (ps)  slow (ps)   / SRAM      slow (ns)  slow (ns)  (ns)
 ================================  =========  =========  ==========  ==========  =========  =========  =========
-release 1.0 (builder from clk)    660        361        +241        262 / -168  1.60-2.26  +0.303     +0.060
-A1 regions, gates as placed       291        252        -115        158 / +100  2.01-2.30  -1.361     +0.079
-A2 regions, gates moved           511        479        -232        316 / -111  2.03-2.54  -0.490     +0.054
+release 1.0 (builder from clk)    660        361        +241        262 / -168  1.60-2.26  +0.016     +0.060
+a1 regions, gates as placed       291        252        -115        158 / +100  2.01-2.30  -1.361     +0.079
+a2 regions, gates moved           511        479        -232        316 / -111  2.03-2.54  -0.490     +0.054
+a3 gates fed from the trunk       413        256        +206        152 / -138  1.70-2.11  +0.151     +0.083
+a3n a3, no tree repair at route   423        342        -114        133 / -102  1.59-2.01  +0.139     +0.072
+a4 a3 with pads trimmed           436        384        -218        133 / -85   1.71-2.14  -0.052     +0.044
 ================================  =========  =========  ==========  ==========  =========  =========  =========
 
-The evened-out target lands at 2.2 to 2.3 ns at the placement estimate, set by the gated trees that span the
-spine (``u_atan_lane.g_stage[7]``, 110 registers over 500 um), against 1.8 ns for release 1.0. A1 met our SRAM
+Setup is the worst over both modes; release 1.0's +0.016 ns is in shift mode. The evened-out target in a1 and a2
+lands at 2.2 to 2.3 ns at the placement estimate, set by the gated trees that span the spine
+(``u_atan_lane.g_stage[7]``, 110 registers over 500 um), against 1.8 ns for release 1.0. A1 met our SRAM
 bound at both corners and the related bound at the fast corner, but with 0.4 ns more insertion the port paths
 lost their margin: the route stage's hold repair put delay cells on the path from ``m_axis_tready`` and setup
 failed by 1.36 ns at the slow corner. In A2 the latest sink is ``u_stream_out.valid_flag_q`` (2.545 ns, 0.39 ns
 after the mean), the capture register of that same path, so the route stage's tree repair, which times on the
 router's own extraction and kept rounds that changed some 2,000 clock cells and connections, probably spent skew on
-it; we did not trace which round. Neither trial is taken.
+it; we did not trace which round.
 
-What limits structure A here is the insertion of the gated trees and the route stage's tree repair, not the top.
-Next: split the route stage as above so that its repair times on sign-off's parasitics; feed each clock gate from a
-tap near the trunk so that the gated trees start earlier; and try B and C.
+In a3 each gate is fed through a buffer beside the nearest tap of the trunk (one tap for each channel height, one
+for each spine part and one more in the middle), which brings the gates' clock pins to 0.8 to 0.87 ns and the
+target to 1.96 ns at the placement estimate. Routed, it is the best so far: both bounds are met at the fast corner,
+the related skew at the slow corner falls from 361 to 256 ps and the SRAM offset from +241 to +206 ps, setup gains
+in shift mode (+0.507 ns against +0.016) and hold at the fast corner is +0.083 ns. The overflow against the router's
+reserves, read from the route stage's congestion report as for release 1.0, is 1,591 tracks against 1,547.
+
+The last two rows show where the rest comes from. Without the route stage's tree repair (a3n) the related skew at
+the slow corner is 342 ps and the overflow against the reserves nearly vanishes (1 track), so that repair both
+mends and costs. Trimming every tree to within 15 to 50 ps of the target at the placement estimate (a4, with the
+last pad of each tree tried in each buffer size and delay cell) made the routed slow corner worse, 384 ps: the
+estimate misreads each tree's routed arrival at the slow corner on sign-off's parasitics by up to about 300 ps,
+more than the balance it is asked for. Part of that is known: the estimates take the platform's vias at a tenth of
+the technology LEF's resistance and one capacitance for both corners. None of the trials is taken.
+
+What limits structure A now is the balance after routing, not the top. Next: split the route stage so that its
+repairs and a final trim of each tree's pads time on sign-off's parasitics of each corner; give the estimates the
+technology LEF's via resistance and each corner's capacitance factor; then try B and C.

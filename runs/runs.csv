@@ -61,5 +61,8 @@ r22-tree-repair-by-skew-at-global-route,2026-12-22,work tree,detailed route,0.46
 r23-routed-tree-repair-no-useful-skew,2026-12-22,work tree,detailed route,0.463,0.00,0.005,2424,0,n/a
 r24-routed-tree-repair-by-skew,2026-12-22,work tree,detailed route,0.453,0.00,0.008,2424,0,n/a
 release-1.0,2026-12-22,219f65a,ECO GDS and sign-off,0.016,0.00,0.060,1547,0,952302
-a1-regions-gates-as-placed,2026-12-22,work tree,detailed route,-1.361,-7.53,0.079,3226,0,n/a
-a2-regions-gates-moved,2026-12-22,765111b,detailed route,-0.490,-0.49,0.054,2835,0,n/a
+a1-regions-gates-as-placed,2026-12-22,work tree,detailed route,-1.361,-7.53,0.079,35,0,n/a
+a2-regions-gates-moved,2026-12-22,765111b,detailed route,-0.490,-0.49,0.054,1787,0,n/a
+a3-regions-gates-fed-from-trunk,2026-12-22,work tree,detailed route,0.151,0.00,0.083,1591,0,n/a
+a3n-same-without-route-tree-repair,2026-12-22,work tree,detailed route,0.139,0.00,0.072,1,0,n/a
+a4-regions-pads-trimmed,2026-12-22,d3e75ec,detailed route,-0.052,-0.05,0.044,1282,0,n/a
