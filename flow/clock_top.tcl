@@ -363,17 +363,17 @@ proc balance_clock_units {} {
             [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
     }
 
-    # Units still off by more than the tolerance, in two passes: a late unit loses its last pad,
-    # an early unit without one gets one, and then every unit's last pad is tried in each size and
+    # Units still off by more than the tolerance, in three passes: a late unit loses its last pad,
+    # an early unit gets one more, and then every unit's last pad is tried in each size and
     # delay cell, all units at once, and kept in the one that brings its unit nearest the target
-    foreach pass {0 1} {
+    foreach pass {0 1 2} {
         dict for {inst entry} $units {
             set input [lindex $entry 0]
             set pad [last_pad $input]
             set error [expr {[dict get $means $inst] - $target}]
             if {$error > $unit_tolerance && $pad ne ""} {
                 remove_pad $pad
-            } elseif {$error < -$unit_tolerance && $pad eq ""} {
+            } elseif {$error < -$unit_tolerance} {
                 add_pad $inst $input $pad_master
             }
         }

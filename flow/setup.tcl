@@ -56,8 +56,11 @@ if {[info exists ::env(FLOW_DB)]} {
 }
 read_sdc $::env(FLOW_SDC)
 
-# Wire parasitics from the platform's correlation
+# Wire parasitics from the platform's correlation, on sign-off's corners unless asked otherwise
 source $platform/setRC.tcl
+if {![info exists ::env(FLOW_CORNER_RC)] || $::env(FLOW_CORNER_RC)} {
+    source flow/corner_rc.tcl
+}
 
 # Cells that layout must not pick: keepers, antenna diodes and fill, and the clock gates,
 # which only the RTL places
