@@ -36,27 +36,31 @@ define stage
 	fi
 endef
 
-LAYOUT_SETTINGS = $(LAYOUT_VERSION) threads=$(THREADS)
+# CORNER_RC=1 gives the layout stages' estimates each sign-off corner's capacitance factor and the technology LEF's
+# via resistance (flow/corner_rc.tcl), in trial
+CORNER_RC ?= 0
+export FLOW_CORNER_RC = $(CORNER_RC)
+LAYOUT_SETTINGS = $(LAYOUT_VERSION) threads=$(THREADS) corner_rc=$(CORNER_RC)
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl constraints/func.sdc,$(SYNTH_VERSION) threads=$(THREADS),\
 	    $(call run_synth,$(BUILD)/synth),$(BUILD)/synth/$(TOP).v)
 
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/synth/$(TOP).v tools/floorplan.tcl flow/setup.tcl flow/floorplan.tcl \
+	$(call stage,floorplan,$(BUILD)/synth/$(TOP).v tools/floorplan.tcl flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl \
 	    flow/scan.tcl flow/pdn.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,floorplan,$(BUILD)/floorplan,FLOW_NETLIST=$(BUILD)/synth/$(TOP).v),\
 	    $(BUILD)/floorplan/floorplan.odb $(BUILD)/floorplan/floorplan.def)
 
 place: floorplan
-	$(call stage,place,$(BUILD)/floorplan/floorplan.def tools/place.tcl flow/setup.tcl flow/scan.tcl flow/channels.tcl \
+	$(call stage,place,$(BUILD)/floorplan/floorplan.def tools/place.tcl flow/setup.tcl flow/corner_rc.tcl flow/scan.tcl flow/channels.tcl \
 	    flow/place.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,place,$(BUILD)/place,FLOW_DB=$(BUILD)/floorplan/floorplan.odb),\
 	    $(BUILD)/place/place.odb $(BUILD)/place/place.def $(BUILD)/place/$(TOP).v)
 
 # Global route of the placed design, to judge the floorplan by its congestion
 route-probe: place
-	$(call stage,route-probe,$(BUILD)/place/place.def tools/route-probe.tcl flow/setup.tcl flow/route_probe.tcl flow/reserves.tcl \
+	$(call stage,route-probe,$(BUILD)/place/place.def tools/route-probe.tcl flow/setup.tcl flow/corner_rc.tcl flow/route_probe.tcl flow/reserves.tcl \
 	    constraints/func.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route-probe,$(BUILD)/route-probe,FLOW_DB=$(BUILD)/place/place.odb),\
 	    $(BUILD)/route-probe/congestion.rpt)
@@ -65,7 +69,7 @@ route-probe: place
 # top (flow/clock_top.tcl) in place of the builder's tree from clk.
 CLOCK_TREE ?= builder
 cts: place
-	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/spares.tcl flow/channels.tcl flow/clock_balance.tcl \
+	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/corner_rc.tcl flow/spares.tcl flow/channels.tcl flow/clock_balance.tcl \
 	    flow/clock_top.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS) clock_tree=$(CLOCK_TREE),\
 	    $(call run_layout,cts,$(BUILD)/cts,FLOW_DB=$(BUILD)/place/place.odb FLOW_SHIFT_SDC=constraints/shift.sdc \
 	    FLOW_CLOCK_TREE=$(CLOCK_TREE)),\
@@ -73,7 +77,7 @@ cts: place
 
 # Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells
 route: cts
-	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/route.tcl flow/reserves.tcl flow/route_repair.tcl flow/route_finish.tcl flow/route_timing.tcl \
+	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/corner_rc.tcl flow/route.tcl flow/reserves.tcl flow/route_repair.tcl flow/route_finish.tcl flow/route_timing.tcl \
 	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route,$(BUILD)/route,FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
 	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP).spef)
@@ -108,7 +112,7 @@ eco-synth: eco-source
 
 # Spare cells rewired on the routed database, the touched nets routed again, and the GDS
 eco: final
-	$(call stage,eco,$(BUILD)/route/route.def tools/eco.tcl flow/setup.tcl flow/eco.tcl flow/route_timing.tcl \
+	$(call stage,eco,$(BUILD)/route/route.def tools/eco.tcl flow/setup.tcl flow/corner_rc.tcl flow/eco.tcl flow/route_timing.tcl \
 	    flow/gds.py constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS) $(GDS_VERSION),\
 	    $(call run_layout,eco,$(BUILD)/eco,FLOW_DB=$(BUILD)/route/route.odb FLOW_SHIFT_SDC=constraints/shift.sdc) && \
 	    env GDS_DEF=$(BUILD)/eco/$(TOP).def GDS_OUT=$(BUILD)/eco/$(TOP).gds \
@@ -141,7 +145,7 @@ extract_corner = env EXTRACT_DEF=$(BUILD)/eco/$(TOP).def EXTRACT_LEFS="$(EXTRACT
 
 views: eco
 	$(call stage,views,$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).gds $(EXTRACT_LEFS) $(EXTRACT_RULES) flow/extract.tcl \
-	    tools/views.tcl flow/setup.tcl flow/views.tcl scripts/stamp_views.py constraints/func.sdc constraints/shift.sdc,\
+	    tools/views.tcl flow/setup.tcl flow/corner_rc.tcl flow/views.tcl scripts/stamp_views.py constraints/func.sdc constraints/shift.sdc,\
 	    $(LAYOUT_SETTINGS) $(OPENROAD_VERSION) $(foreach corner,$(VIEW_CORNERS),$(corner)=$(C_SCALE_$(corner))),\
 	    $(foreach corner,$(VIEW_CORNERS),$(call extract_corner,$(corner)) && ) \
 	    grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/model.sdc && \

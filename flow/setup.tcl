@@ -56,9 +56,9 @@ if {[info exists ::env(FLOW_DB)]} {
 }
 read_sdc $::env(FLOW_SDC)
 
-# Wire parasitics from the platform's correlation, on sign-off's corners unless asked otherwise
+# Wire parasitics from the platform's correlation, on request on sign-off's corners
 source $platform/setRC.tcl
-if {![info exists ::env(FLOW_CORNER_RC)] || $::env(FLOW_CORNER_RC)} {
+if {[info exists ::env(FLOW_CORNER_RC)] && $::env(FLOW_CORNER_RC)} {
     source flow/corner_rc.tcl
 }
 
