@@ -112,6 +112,8 @@ a2 regions, gates moved           511        479        -232        316 / -111  
 a3 gates fed from the trunk       413        256        +206        152 / -138  1.70-2.11  +0.151     +0.083
 a3n a3, no tree repair at route   423        342        -114        133 / -102  1.59-2.01  +0.139     +0.072
 a4 a3 with pads trimmed           436        384        -218        133 / -85   1.71-2.14  -0.052     +0.044
+a5 a3, estimates on the corners   461        394        +186        148 / +34   1.50-1.97  +0.204     +0.056
+a6 a5, trim adds pads             508        426        -233        179 / +83   1.63-2.14  -0.148     +0.050
 ================================  =========  =========  ==========  ==========  =========  =========  =========
 
 Setup is the worst over both modes; release 1.0's +0.016 ns is in shift mode. The evened-out target in a1 and a2
@@ -137,7 +139,18 @@ mends and costs. Trimming every tree to within 15 to 50 ps of the target at the 
 last pad of each tree tried in each buffer size and delay cell) made the routed slow corner worse, 384 ps: the
 estimate misreads each tree's routed arrival at the slow corner on sign-off's parasitics by up to about 300 ps,
 more than the balance it is asked for. Part of that is known: the estimates take the platform's vias at a tenth of
-the technology LEF's resistance and one capacitance for both corners. None of the trials is taken.
+the technology LEF's resistance and one capacitance for both corners.
+
+For a5 and a6 the whole flow ran again (``make route CLOCK_TREE=regions CORNER_RC=1``, four threads) with the
+estimates of every stage on sign-off's corners: the platform's wire values times 1.12 at the slow corner and 0.88
+at the fast, and every via at the technology LEF's resistance (``flow/corner_rc.tcl``). The route stage's own
+reading of setup at the slow corner then came within 7 ps of sign-off's parasitics in a5 (+0.211 against +0.204
+ns) and within 66 ps in a6, against 0.13 ns on release 1.0, and the overflow against the reserves fell to 42
+tracks in a5 (1,167 in a6). The trees' balance did not follow: the slow corner's related skew was 394 and 426 ps,
+with the worst pair in a5 between an atan lane gate's registers, left 0.2 ns early by the trim, and the map
+registers of ``u_lin_1``. None of the trials is taken. The code of a5 and a6 is at a4c44ef, where the
+corner estimates are on by default; from 387495c they are on request (``CORNER_RC=1``) and the default flow is
+release 1.0.1's.
 
 What limits structure A now is the balance after routing, not the top. Next: split the route stage so that its
 repairs and a final trim of each tree's pads time on sign-off's parasitics of each corner; give the estimates the

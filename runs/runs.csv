@@ -66,3 +66,5 @@ a2-regions-gates-moved,2026-12-22,765111b,detailed route,-0.490,-0.49,0.054,1787
 a3-regions-gates-fed-from-trunk,2026-12-22,work tree,detailed route,0.151,0.00,0.083,1591,0,n/a
 a3n-same-without-route-tree-repair,2026-12-22,work tree,detailed route,0.139,0.00,0.072,1,0,n/a
 a4-regions-pads-trimmed,2026-12-22,d3e75ec,detailed route,-0.052,-0.05,0.044,1282,0,n/a
+a5-regions-corner-estimates,2026-12-22,work tree,detailed route,0.204,0.00,0.056,42,0,n/a
+a6-regions-corner-estimates-trim,2026-12-22,a4c44ef,detailed route,-0.148,-0.15,0.050,1167,0,n/a
