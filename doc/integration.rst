@@ -7,10 +7,11 @@ from the north, and the scan ports sit on the south edge. This page gives what t
 and test the block. What each port does is in the Rubellite-TPE interface document (Ports), and the design of the
 block is in the Rubellite-TPE plan.
 
-The figures come from release 1.0, built by one ``make signoff`` at commit 219f65a in a fresh clone with an empty
-build folder. It built the routed layout, its ECO revision and the hand-off views, signed off the block (SIGNOFF PASS,
-32 checks passed) and the ECO (SIGNOFF PASS, 33 checks passed), and ran ``make check-views``, ``make check-xor`` and
-the project's other checks. Its figures equal those of the earlier runs on the same layout at 3c5f850 and 42ec71c.
+The figures come from release 1.0.1, built by one ``make signoff`` at commit 548857b in a fresh clone with an empty
+build folder. It built the routed layout, its ECO revision and the hand-off views, signed off the block (SIGNOFF
+PASS, 32 checks passed) and the ECO (SIGNOFF PASS, 33 checks passed), and ran ``make check-views``, ``make
+check-views-faults``, ``make check-xor`` and the project's other checks. The layout is that of release 1.0, whose
+routed DEF files it repeats exactly; release 1.0.1 changes only the hand-off views and their check.
 
 Outline and pins
 ----------------

@@ -1,3 +1,41 @@
+Release 1.0.1 run
+=================
+
+Release 1.0.1 was built by one ``make signoff`` in a fresh clone of commit ``548857b`` with an empty build folder, on
+eight threads, in 108 minutes. Commits after it up to the tag change only documents and run records. The run built
+the layout, its metal-only ECO and the hand-off views with the per-corner parasitics and models, ran the whole
+sign-off of the block and of the ECO, the views check and its two faulty sets, and the project's checks.
+
+Both configurations passed, each with its record check holding the figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS rubellite_tpe: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS rubellite_tpe_eco: 33 passed; not applicable: levels
+
+The timing, drop, power and physical figures are those of release 1.0 in the table below, since the layout is the
+same. What the run added:
+
+- Each corner's SPEF of the views (slow, fast, typical) equals the parasitics that the ECO's sign-off extracted, net
+  by net (largest difference 9e-6 in the file's units).
+- The views check passed: all 156 timed ports, in both modes at both corners, lie within -9 to +4 ps of the block
+  timed flat on the same parasitics (1,248 figures, window -25 to +10 ps), and the abstract's 162 pins equal the
+  layout's. The table is in the Rubellite-TPE integration notes (Reading the views at the top).
+- The views check failed, as it must, on the two faulty sets: on release 1.0's models (one RC corner of the layout
+  flow's own extraction) with 1,036 figures outside the window, and on a fast model written in a session with both
+  corners loaded with 2 figures outside it (the minimum period, taken from the slow corner).
+- Utilization 55.95%, decap 87.3%, spares 719 in 120 groups (worst 88.4 um), supply rails 0 of 394 without a stack,
+  SRAM clocks 20 of 20, the four-state reset check and the scan shift on the routed and the ECO's netlists, and the
+  base-layer XOR (0 of 16 layers) passed. The clock skew check failed as listed in ``signoff/pending``, with the
+  figures of release 1.0, so ``make signoff`` ended with that one failed check.
+
+The release bars ran in runs of their own on the same layout and views: ``signoff run --release`` on the block
+(SIGNOFF PASS, 32 passed) and on the ECO (SIGNOFF PASS, 33 passed), the block from a work tree at ``624ae08`` whose
+views equal those of ``548857b`` and the ECO at ``548857b``.
+
+The layout is that of release 1.0. Built again from clean folders, ``v1.0`` (``219f65a``) and ``548857b`` give the
+same routed DEF files, byte for byte (SHA-256 ``b3ed40d2...`` for the block, ``7503e0c5...`` for the ECO), and an
+XOR of every layer of the two GDS files (``scripts/xor_base_layers.py --editable ''``) finds none of the 42 layers
+different, for the block and for the ECO. The GDS files differ only in the dates that the writer stamps into them.
+
 Release 1.0 run
 ===============
 

@@ -10,24 +10,30 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
 The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with the
-supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit 219f65a with an empty
+supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit 548857b with an empty
 build folder, which built the layout, its metal-only ECO and the hand-off views, ran the whole sign-off of the block
-and of the ECO, read the views as a top level would and ran the project's checks ([runs/release.rst](runs/release.rst)).
-The figures equal those recorded in `runs/signoff.csv`, which both runs' record checks confirmed.
+and of the ECO, read the views as a top level would, ran the views check on two faulty sets of models, and ran the
+project's checks ([runs/release.rst](runs/release.rst)). The figures equal those recorded in `runs/signoff.csv`,
+which both runs' record checks confirmed.
 
 ## Status
 
-The block is signed off at the specification's outline, and release 1.0 stands with one listed miss of our own:
+The block is signed off at the specification's outline, and release 1.0.1 stands with one listed miss of our own:
 
 - **SIGNOFF PASS** on the routed, filled layout at 56% utilization on a die of 3.343 mm2 (32 checks passed), and
-  with the release bars at 642e77f, on the same layout and views;
-- **SIGNOFF PASS** on its metal-only ECO (33 checks passed), and with the release bars at 42ec71c, whose flow and ECO
-  script are those of 219f65a;
+  with the release bars (`--release`) in a run of its own on the same layout and views;
+- **SIGNOFF PASS** on its metal-only ECO (33 checks passed), and with the release bars in a run of its own;
 - every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
-  ([runs/outline.rst](runs/outline.rst)).
+  ([runs/clock_tree_top.rst](runs/clock_tree_top.rst)).
 
-Release 1.0 is commit 219f65a, tagged `v1.0`: the frozen layout, its ECO and the views in `views/`, built and signed
-off by the run above. Commits after it change only documents and run records.
+Release 1.0.1 is tagged `v1.0.1` on the commit that adds the documents written from its run; its flow, scripts and
+views are those of 548857b, and the commits between change only documents and run records. It delivers the layout of
+release 1.0 unchanged (built again from clean folders, the routed DEF files are identical and no layer of either GDS
+differs, [runs/release.rst](runs/release.rst)) with new hand-off
+views: parasitics of each sign-off corner, extracted as sign-off extracts them, and a timing model of each corner
+written on that corner's parasitics, checked against the block to within 25 ps pessimistic and 10 ps optimistic.
+Release 1.0 (commit 219f65a, tag `v1.0`) had models built on one RC corner of the layout flow's own extraction,
+up to 0.38 ns optimistic at the slow corner. Both stay buildable from their tags.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -40,12 +46,12 @@ off by the run above. Commits after it change only documents and run records.
 | Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size), LVS pass on 101,920 instances | met |
 | Decap share of free row space after routing | at least 60% | 87.3% (`make check-decap`) | met |
 | Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.31%, worst 88.4 um (`make check-spares`) | met |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew`) | open, in `signoff/pending` |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` on the layout flow's parasitics; on sign-off's, related 361 and 262 ps, SRAM +241 and -168 ps) | open, in `signoff/pending` |
 | Supply rails | every Metal1 rail joined to each TopMetal1 strap over it | 394 rails, 0 without a stack (`make check-rails`) | met |
 | SRAM clocks | on the free-running clock | 20 of 20 pins (`make check-macro-clocks`) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
 | Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | three spare cells rewired on Metal1 to Metal5, the status flag taken from its buffered copy beside the pins; 0 of 16 base layers differ (`make check-xor`); no cell added, moved or resized; SIGNOFF PASS with the release bars (`signoff/rubellite_tpe_eco.toml`, [runs/eco.rst](runs/eco.rst)) | met |
-| Hand-off views | read by a top level | LEF abstract and slow and fast models committed in `views/`; a stand-in top from them alone reads every port within the derived tolerance of sign-off (0.697 ns slow, 0.298 ns fast) and the abstract's 162 pins equal the layout's (`make check-views`, [doc/integration.rst](doc/integration.rst)) | met |
+| Hand-off views | read by a top level | LEF abstract and slow and fast models committed in `views/`, SPEF of each sign-off corner equal to sign-off's net by net; a stand-in top from the views alone reads all 156 timed ports within -9 to +4 ps of the block timed flat on the same parasitics (window -25 to +10 ps), and the check fails on release 1.0's models and on a model written with both corners loaded; the abstract's 162 pins equal the layout's (`make check-views`, [doc/integration.rst](doc/integration.rst)) | met |
 | Global route | no overflow | no gcell edge over the physical tracks; 1,070 edges over the router's reserves by 1,547 tracks at the route stage, detailed routing clean | open, [runs/outline.rst](runs/outline.rst) |
 | Cell count | about 33,000 standard cells | 40,049 after synthesis at `COV_WIDTH` 16 (38,600 logic cells) | 21% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
 | Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
@@ -75,11 +81,12 @@ trial's failing netlist, which was the SRAM clock balance hanging SRAMs below cl
 ([runs/netlist_diagnosis.rst](runs/netlist_diagnosis.rst)).
 
 Open: the clock skew against our own bounds (related 326 ps and SRAM +204 ps at the slow corner against
-200 and 150 ps; the router's tree repair keeps no round that breaks hold, and judged by skew alone it reached no
-further than 282 ps overall, related 240 ps, [runs/outline.rst](runs/outline.rst)); global-route overflow against the
-router's reserves (none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map
-channel) and fast-corner hold (60 ps); the timing models, built on one RC corner, differ from sign-off by up to about
-0.4 ns at the slow corner, within the views check's tolerance ([doc/integration.rst](doc/integration.rst)).
+200 and 150 ps on the layout flow's own parasitics, and 361 and +241 ps on sign-off's; trials of a tree top with a
+driver for each channel and spine part reach 256 and +206 ps, and meet both bounds at the fast corner, but are not
+yet taken, [runs/clock_tree_top.rst](runs/clock_tree_top.rst)); global-route overflow against the router's reserves
+(none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map channel) and
+fast-corner hold (60 ps); the layout flow's route stage times on its own extraction, 0.13 to 0.24 ns above
+sign-off at the slow corner.
 
 ## Running it
 
@@ -94,7 +101,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs:
 
 `make signoff` builds the filled GDS (clock tree, routing, decap, fill), the metal-only ECO (`make eco`) and the
 hand-off views (`make views`, [doc/integration.rst](doc/integration.rst)), runs the whole `signoff run` on the block
-and on the ECO, reads the views as a top level would (`make check-views`), then runs the project's checks (`make
+and on the ECO, reads the views as a top level would (`make check-views`) and checks that this fails on two faulty
+sets of models (`make check-views-faults`), then runs the project's checks (`make
 project-checks`: utilization, clock skew, decap, spares, supply rails, SRAM clocks, the four-state reset check and
 the scan shift on the routed netlist, base-layer XOR; `make eco-checks`: the reset check and scan shift on the ECO's
 netlist). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures,
