@@ -16,7 +16,7 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
-	eco-source eco-synth eco eco-checks views update-views check-views check-views-faults \
+	eco-source eco-synth eco eco-checks views update-views final-rc extract-rc check-views check-views-faults \
 	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks
 
 all: place early check-floorplan equiv
@@ -137,17 +137,17 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
 
-# $(1) corner: its parasitics from the ECO's routed DEF
-extract_corner = env EXTRACT_DEF=$(BUILD)/eco/$(TOP).def EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_RULES=$(EXTRACT_RULES) \
-	EXTRACT_C_SCALE=$(C_SCALE_$(1)) EXTRACT_SPEF=$(VIEWS)/$(TOP)_$(1).spef \
-	openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(VIEWS)/extract_$(1).log 2>&1 \
-	|| { tail -20 $(VIEWS)/extract_$(1).log; false; }
+# $(1) corner, $(2) routed DEF, $(3) output folder: the corner's parasitics
+extract_corner = env EXTRACT_DEF=$(2) EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_RULES=$(EXTRACT_RULES) \
+	EXTRACT_C_SCALE=$(C_SCALE_$(1)) EXTRACT_SPEF=$(3)/$(TOP)_$(1).spef \
+	openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(3)/extract_$(1).log 2>&1 \
+	|| { tail -20 $(3)/extract_$(1).log; false; }
 
 views: eco
 	$(call stage,views,$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).gds $(EXTRACT_LEFS) $(EXTRACT_RULES) flow/extract.tcl \
 	    tools/views.tcl flow/setup.tcl flow/corner_rc.tcl flow/views.tcl scripts/stamp_views.py constraints/func.sdc constraints/shift.sdc,\
 	    $(LAYOUT_SETTINGS) $(OPENROAD_VERSION) $(foreach corner,$(VIEW_CORNERS),$(corner)=$(C_SCALE_$(corner))),\
-	    $(foreach corner,$(VIEW_CORNERS),$(call extract_corner,$(corner)) && ) \
+	    $(foreach corner,$(VIEW_CORNERS),$(call extract_corner,$(corner),$(BUILD)/eco/$(TOP).def,$(VIEWS)) && ) \
 	    grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/model.sdc && \
 	    $(foreach corner,slow fast,mkdir -p $(VIEWS)/$(corner) && $(call run_layout,views,$(VIEWS)/$(corner),\
 	    FLOW_CORNER=$(corner) FLOW_DB=$(BUILD)/eco/eco.odb FLOW_SDC=$(VIEWS)/model.sdc VIEW_FUNC_SDC=constraints/func.sdc \
@@ -157,6 +157,19 @@ views: eco
 	    $(VIEWS)/slow/$(TOP)_shift.sdc $(VIEWS)/fast/$(TOP)_fast.lib $(VIEWS)/ && \
 	    python3 scripts/stamp_views.py $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib,\
 	    $(addprefix $(VIEWS)/,$(VIEW_FILES)))
+
+# The final layout's parasitics at the slow and fast corners, extracted as for the views, for the clock check
+FINAL_RC = $(BUILD)/final-rc
+final-rc: final
+	$(call stage,final-rc,$(BUILD)/final/$(TOP).def $(EXTRACT_LEFS) $(EXTRACT_RULES) flow/extract.tcl,\
+	    $(OPENROAD_VERSION) slow=$(C_SCALE_slow) fast=$(C_SCALE_fast),\
+	    $(foreach corner,slow fast,$(call extract_corner,$(corner),$(BUILD)/final/$(TOP).def,$(FINAL_RC)) && ) true,\
+	    $(FINAL_RC)/$(TOP)_slow.spef $(FINAL_RC)/$(TOP)_fast.spef)
+
+# Any routed DEF's parasitics at the slow and fast corners, for trials: make extract-rc RC_DEF=... RC_OUT=...
+extract-rc:
+	@test -f "$(RC_DEF)" && mkdir -p $(RC_OUT) || { echo "extract-rc: RC_DEF=$(RC_DEF) is not a file"; false; }
+	$(foreach corner,slow fast,$(call extract_corner,$(corner),$(RC_DEF),$(RC_OUT)) && ) true
 
 # The abstract and the timing models as committed, which every whole sign-off run holds equal to
 # the views just built
@@ -168,7 +181,7 @@ update-views: views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures, and
 # SIGNOFF_ARGS=--release applies the release bars; the two go in separate runs.
 SIGNOFF_ARGS ?=
-signoff: final eco eco-synth views
+signoff: final final-rc eco eco-synth views
 	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory check-views || status=1; \
@@ -221,7 +234,8 @@ CHECK_THREADS ?= 3
 CHECK_NETLIST ?= $(BUILD)/synth/$(TOP).v
 FINAL_DEF     ?= $(BUILD)/final/$(TOP).def
 CLOCK_DEF     ?= $(FINAL_DEF)
-CLOCK_SPEF    ?= $(wildcard $(BUILD)/final/$(TOP).spef)
+CLOCK_SPEF_SLOW ?= $(FINAL_RC)/$(TOP)_slow.spef
+CLOCK_SPEF_FAST ?= $(FINAL_RC)/$(TOP)_fast.spef
 PRE_ECO_GDS   ?= $(BUILD)/final/$(TOP).gds
 ECO_GDS       ?= $(BUILD)/eco/$(TOP).gds
 
@@ -233,7 +247,7 @@ check-utilization:
 	$(call run_check,check_utilization.tcl,utilization,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DEF=$(FINAL_DEF))
 
 check-clock-skew:
-	$(call run_check,check_clock_skew.tcl,clock_skew,CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF))
+	$(call run_check,check_clock_skew.tcl,clock_skew,CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CHECK_SPEF_FAST=$(CLOCK_SPEF_FAST))
 
 check-decap:
 	$(call run_check,check_decap.tcl,decap,CHECK_DEF=$(FINAL_DEF))
