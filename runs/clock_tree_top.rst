@@ -114,6 +114,7 @@ a3n a3, no tree repair at route   423        342        -114        133 / -102  
 a4 a3 with pads trimmed           436        384        -218        133 / -85   1.71-2.14  -0.052     +0.044
 a5 a3, estimates on the corners   461        394        +186        148 / +34   1.50-1.97  +0.204     +0.056
 a6 a5, trim adds pads             508        426        -233        179 / +83   1.63-2.14  -0.148     +0.050
+b0 builder, estimates on corners  515        312        -247        169 / +140  1.44-1.96  +0.423     +0.075
 ================================  =========  =========  ==========  ==========  =========  =========  =========
 
 Setup is the worst over both modes; release 1.0's +0.016 ns is in shift mode. The evened-out target in a1 and a2
@@ -151,6 +152,20 @@ with the worst pair in a5 between an atan lane gate's registers, left 0.2 ns ear
 registers of ``u_lin_1``. None of the trials is taken. The code of a5 and a6 is at a4c44ef, where the
 corner estimates are on by default; from 387495c they are on request (``CORNER_RC=1``) and the default flow is
 release 1.0.1's.
+
+Row b0 is the stock builder's tree from ``clk``, as in release 1.0, with the estimates on sign-off's corners
+(``make route CLOCK_TREE=builder CORNER_RC=1``, four threads, scripts of 387495c). It is not a new structure, but it
+separates what the corner estimates give from what our top gives. Against release 1.0 the related skew at the slow
+corner falls from 361 to 312 ps and the insertion by 0.15 ns, both bounds are met at the fast corner (169 ps, SRAM
++140 ps), the overflow against the reserves falls to 1 track, and setup rises to +0.423 ns in shift mode and +0.523
+ns in func mode. The route stage's own routed reading of func setup at the slow corner is +0.575 ns, 52 ps above
+sign-off's parasitics. The SRAM offset at the slow corner is -247 ps (``u_lin_1``'s read registers late to its
+clock pin), and the worst related pair is an atan lane register late to a ``u_lin_1`` map register. So the corner
+estimates alone do about as much for the related skew as our top with gates fed from the trunk (a3, 256 ps), and
+neither brings the SRAM offset under 150 ps at the slow corner.
+
+From f900465 the project's clock check reads the final layout's own sign-off-equal parasitics of each corner
+(``make final-rc``, ``make extract-rc`` for a trial's DEF), so the figures of this page and of the check agree.
 
 What limits structure A now is the balance after routing, not the top. Next: split the route stage so that its
 repairs and a final trim of each tree's pads time on sign-off's parasitics of each corner; give the estimates the

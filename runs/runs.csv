@@ -69,3 +69,4 @@ a4-regions-pads-trimmed,2026-12-22,d3e75ec,detailed route,-0.052,-0.05,0.044,128
 a5-regions-corner-estimates,2026-12-22,work tree,detailed route,0.204,0.00,0.056,42,0,n/a
 a6-regions-corner-estimates-trim,2026-12-22,a4c44ef,detailed route,-0.148,-0.15,0.050,1167,0,n/a
 release-1.0.1,2026-12-22,548857b,ECO GDS and sign-off,0.016,0.00,0.060,1547,0,952302
+b0-builder-corner-estimates,2026-12-22,387495c,detailed route,0.423,0.00,0.075,1,0,n/a
