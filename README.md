@@ -26,7 +26,7 @@ The block is signed off at the specification's outline, and release 1.0.1 stands
 - every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
   ([runs/clock_tree_top.rst](runs/clock_tree_top.rst)).
 
-Release 1.0.1 is tagged `v1.0.1` on the commit that adds the documents written from its run; its flow, scripts and
+Release 1.0.1 is tagged `v1.0.1` on commit 6fe79c3, which adds the documents written from its run; its flow, scripts and
 views are those of 548857b, and the commits between change only documents and run records. It delivers the layout of
 release 1.0 unchanged (built again from clean folders, the routed DEF files are identical and no layer of either GDS
 differs, [runs/release.rst](runs/release.rst)) with new hand-off
@@ -46,7 +46,7 @@ up to 0.38 ns optimistic at the slow corner. Both stay buildable from their tags
 | Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size), LVS pass on 101,920 instances | met |
 | Decap share of free row space after routing | at least 60% | 87.3% (`make check-decap`) | met |
 | Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.31%, worst 88.4 um (`make check-spares`) | met |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` on the layout flow's parasitics; on sign-off's, related 361 and 262 ps, SRAM +241 and -168 ps) | open, in `signoff/pending` |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` as it ran at 548857b, on the layout flow's parasitics; from f900465 it reads sign-off's parasitics of each corner, on which the same layout gives related 361 and 262 ps, SRAM +241 and -168 ps) | open, in `signoff/pending` |
 | Supply rails | every Metal1 rail joined to each TopMetal1 strap over it | 394 rails, 0 without a stack (`make check-rails`) | met |
 | SRAM clocks | on the free-running clock | 20 of 20 pins (`make check-macro-clocks`) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
@@ -82,8 +82,9 @@ trial's failing netlist, which was the SRAM clock balance hanging SRAMs below cl
 
 Open: the clock skew against our own bounds (related 326 ps and SRAM +204 ps at the slow corner against
 200 and 150 ps on the layout flow's own parasitics, and 361 and +241 ps on sign-off's; trials of a tree top with a
-driver for each channel and spine part reach 256 and +206 ps, and meet both bounds at the fast corner, but are not
-yet taken, [runs/clock_tree_top.rst](runs/clock_tree_top.rst)); global-route overflow against the router's reserves
+driver for each channel and spine part reach 256 and +206 ps, and the stock tree on estimates at sign-off's corners
+312 and -247 ps, both meeting the bounds at the fast corner, but none is taken yet,
+[runs/clock_tree_top.rst](runs/clock_tree_top.rst)); global-route overflow against the router's reserves
 (none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map channel) and
 fast-corner hold (60 ps); the layout flow's route stage times on its own extraction, 0.13 to 0.24 ns above
 sign-off at the slow corner.
