@@ -15,9 +15,9 @@ include tools/tools.mk
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 .PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
-	ci model-tests bench check-macro-inputs reset-check scan-shift cts route final signoff \
+	ci model-tests bench check-macro-inputs reset-check scan-shift cts route trim final signoff \
 	eco-source eco-synth eco eco-checks views update-views final-rc extract-rc check-views check-views-faults \
-	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks
+	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks clock-power
 
 all: place early check-floorplan equiv
 
@@ -36,9 +36,9 @@ define stage
 	fi
 endef
 
-# CORNER_RC=1 gives the layout stages' estimates each sign-off corner's capacitance factor and the technology LEF's
-# via resistance (flow/corner_rc.tcl), in trial
-CORNER_RC ?= 0
+# The layout stages' estimates take each sign-off corner's capacitance factor and the technology LEF's via
+# resistance (flow/corner_rc.tcl); CORNER_RC=0 gives them the platform's values, as up to release 1.0.1
+CORNER_RC ?= 1
 export FLOW_CORNER_RC = $(CORNER_RC)
 LAYOUT_SETTINGS = $(LAYOUT_VERSION) threads=$(THREADS) corner_rc=$(CORNER_RC)
 
@@ -82,11 +82,39 @@ route: cts
 	    $(call run_layout,route,$(BUILD)/route,FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
 	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP).spef)
 
+# The routed tree evened out on sign-off's parasitics of each corner: the layout extracted as sign-off extracts it
+# (flow/extract.tcl), pads planned against the related sinks' and the SRAMs' skew (flow/clock_trim.py), placed and
+# routed incrementally, and extracted again, for a few rounds. CLOCK_TRIM=0 takes the route stage's layout as it is.
+CLOCK_TRIM ?= 1
+TRIM_INPUTS = tools/trim.tcl flow/setup.tcl flow/corner_rc.tcl flow/trim.tcl flow/clock_trim.tcl flow/clock_trim.py \
+	flow/clock_balance.tcl flow/extract.tcl flow/reserves.tcl flow/route_timing.tcl $(EXTRACT_LEFS) $(EXTRACT_RULES) \
+	constraints/func.sdc constraints/shift.sdc
+trim: route
+	$(call stage,trim,$(BUILD)/route/route.def $(TRIM_INPUTS),$(LAYOUT_SETTINGS) $(OPENROAD_VERSION) \
+	    slow=$(C_SCALE_slow) fast=$(C_SCALE_fast),\
+	    $(call run_layout,trim,$(BUILD)/trim,FLOW_DB=$(BUILD)/route/route.odb FLOW_SHIFT_SDC=constraints/shift.sdc \
+	    EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_RULES=$(EXTRACT_RULES) FLOW_C_SCALE_SLOW=$(C_SCALE_slow) \
+	    FLOW_C_SCALE_FAST=$(C_SCALE_fast)),\
+	    $(BUILD)/trim/trim.odb $(BUILD)/trim/trim.def $(BUILD)/trim/$(TOP).v $(BUILD)/trim/$(TOP).spef)
+
+# The routed layout that the final stage and the ECO take
+ifeq ($(CLOCK_TRIM),1)
+ROUTED_STAGE = trim
+ROUTED_DB    = $(BUILD)/trim/trim.odb
+ROUTED_DEF   = $(BUILD)/trim/trim.def
+ROUTED_DIR   = $(BUILD)/trim
+else
+ROUTED_STAGE = route
+ROUTED_DB    = $(BUILD)/route/route.odb
+ROUTED_DEF   = $(BUILD)/route/route.def
+ROUTED_DIR   = $(BUILD)/route
+endif
+
 # Final layout: the routed DEF, and its GDS with the cells' layouts and density fill (KLayout)
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
-final: route
-	$(call stage,final,$(BUILD)/route/route.def $(BUILD)/route/$(TOP).spef flow/gds.py,$(GDS_VERSION),\
-	    cp $(BUILD)/route/route.def $(BUILD)/final/$(TOP).def && cp $(BUILD)/route/$(TOP).spef $(BUILD)/final/ && \
+final: $(ROUTED_STAGE)
+	$(call stage,final,$(ROUTED_DEF) $(ROUTED_DIR)/$(TOP).spef flow/gds.py,$(GDS_VERSION),\
+	    cp $(ROUTED_DEF) $(BUILD)/final/$(TOP).def && cp $(ROUTED_DIR)/$(TOP).spef $(BUILD)/final/ && \
 	    env GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$(BUILD)/final/$(TOP).gds \
 	    klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; false; },\
 	    $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).gds)
@@ -112,9 +140,9 @@ eco-synth: eco-source
 
 # Spare cells rewired on the routed database, the touched nets routed again, and the GDS
 eco: final
-	$(call stage,eco,$(BUILD)/route/route.def tools/eco.tcl flow/setup.tcl flow/corner_rc.tcl flow/eco.tcl flow/route_timing.tcl \
+	$(call stage,eco,$(ROUTED_DEF) tools/eco.tcl flow/setup.tcl flow/corner_rc.tcl flow/eco.tcl flow/route_timing.tcl \
 	    flow/gds.py constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS) $(GDS_VERSION),\
-	    $(call run_layout,eco,$(BUILD)/eco,FLOW_DB=$(BUILD)/route/route.odb FLOW_SHIFT_SDC=constraints/shift.sdc) && \
+	    $(call run_layout,eco,$(BUILD)/eco,FLOW_DB=$(ROUTED_DB) FLOW_SHIFT_SDC=constraints/shift.sdc) && \
 	    env GDS_DEF=$(BUILD)/eco/$(TOP).def GDS_OUT=$(BUILD)/eco/$(TOP).gds \
 	    klayout -zz -r flow/gds.py > $(BUILD)/eco/gds.log 2>&1 || { tail -20 $(BUILD)/eco/gds.log; false; },\
 	    $(BUILD)/eco/eco.odb $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef $(BUILD)/eco/$(TOP).gds)
@@ -186,8 +214,9 @@ signoff: final final-rc eco eco-synth views
 	    signoff run signoff/$(TOP)_eco.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory check-views || status=1; \
 	    $(MAKE) --no-print-directory check-views-faults || status=1; \
-	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(BUILD)/route/$(TOP).v || status=1; \
-	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(ROUTED_DIR)/$(TOP).v || status=1; \
+	    $(MAKE) --no-print-directory eco-checks || status=1; \
+	    $(MAKE) --no-print-directory clock-power || status=1; exit $$status
 
 # Constraints of both modes on the placed layout
 early: place
@@ -311,6 +340,11 @@ check-views-faults: views
 	        echo "  the check stopped without its verdict (log $(VIEWS_FAULTS)/$$set/check.log): FAIL"; status=1; \
 	    fi; \
 	done; exit $$status
+
+# The clock network's share of power at the workload's peak, from the whole sign-off run's power table
+POWER_TABLE ?= build/signoff/full/power/instances.tsv
+clock-power:
+	python3 scripts/clock_power.py $(POWER_TABLE) $(FINAL_DEF)
 
 check-xor:
 	python3 scripts/xor_base_layers.py --threads $(CHECK_THREADS) $(PRE_ECO_GDS) $(ECO_GDS)
