@@ -356,9 +356,13 @@ taken off the clock while it is built, because the tree builder would give them 
 before the registers beside them. Each SRAM then gets a clock buffer of its own on the tree net whose arrival puts the
 SRAM's clock pins in the middle of the arrivals at the registers that drive its inputs and capture its read data.
 After detailed routing the tree is evened out on extracted wires: most of the clock wire runs on Metal4 and Metal5, so
-the tree's long nets route faster than estimated while the short branches behind the clock gates do not. We hold the
-tree to 200 ps between registers that share a path and 150 ps between an SRAM and its own registers, at both corners
-on extracted wires. Port budgets count from the mean arrival at the registers.
+the tree's long nets route faster than estimated while the short branches behind the clock gates do not. The layout
+stages estimate wires on sign-off's parasitic corners (each corner's capacitance factor, the technology LEF's via
+resistance). The routed tree is then trimmed on sign-off's own parasitics of each corner: early leaves get pads in
+front of their drivers, planned as the least delays that bring every related pair within its bound, and the pads
+are routed incrementally and the layout extracted again. We hold the tree to 200 ps between registers that share a
+path and 150 ps between an SRAM and its own registers, at both corners on sign-off's parasitics. Port budgets count
+from the mean arrival at the registers.
 
 Sizing parameter
 ----------------

@@ -157,7 +157,7 @@ Row b0 is the stock builder's tree from ``clk``, as in release 1.0, with the est
 (``make route CLOCK_TREE=builder CORNER_RC=1``, four threads, scripts of 387495c). It is not a new structure, but it
 separates what the corner estimates give from what our top gives. Against release 1.0 the related skew at the slow
 corner falls from 361 to 312 ps and the insertion by 0.15 ns, both bounds are met at the fast corner (169 ps, SRAM
-+140 ps), the overflow against the reserves falls to 1 track, and setup rises to +0.423 ns in shift mode and +0.523
++140 ps), the route stage's final congestion report holds one marker (see the correction below), and setup rises to +0.423 ns in shift mode and +0.523
 ns in func mode. The route stage's own routed reading of func setup at the slow corner is +0.575 ns, 52 ps above
 sign-off's parasitics. The SRAM offset at the slow corner is -247 ps (``u_lin_1``'s read registers late to its
 clock pin), and the worst related pair is an atan lane register late to a ``u_lin_1`` map register. So the corner
@@ -167,6 +167,77 @@ neither brings the SRAM offset under 150 ps at the slow corner.
 From f900465 the project's clock check reads the final layout's own sign-off-equal parasitics of each corner
 (``make final-rc``, ``make extract-rc`` for a trial's DEF), so the figures of this page and of the check agree.
 
-What limits structure A now is the balance after routing, not the top. Next: split the route stage so that its
-repairs and a final trim of each tree's pads time on sign-off's parasitics of each corner; give the estimates the
-technology LEF's via resistance and each corner's capacitance factor; then try B and C.
+What limited structure A was the balance after routing, not the top, which led to the trim below. Structures B and C
+were not tried.
+
+Trim on sign-off's parasitics (adopted)
+---------------------------------------
+
+The trials above show that the placement estimate misreads each branch's routed delay by more than the balance
+asked of it, whatever the top. So the balance moved after routing, onto the parasitics that sign-off reads: the
+trim stage (``make trim``, ``flow/trim.tcl`` with ``flow/clock_trim.tcl`` and the planner ``flow/clock_trim.py``),
+between the route stage and the final layout. Each round writes the routed DEF, extracts it at the slow and the
+fast corner with ``flow/extract.tcl`` (the same extraction as the views and ``make final-rc``), reads both files
+into both modes, and reads every sink's clock arrival at both corners. The planner relates sinks as the project's
+clock check does (a data path through combinational cells; an SRAM clock pin and the registers at its pins through
+buffers) and finds the least delay for each leaf net that brings every related pair within a bound at both corners,
+as longest paths over difference constraints (a pad's delay at the fast corner taken as its slow delay over 2.35).
+A delay that all leaves below a net share goes in front of that net's driver, and a net whose own sinks need more
+than the nets below it (an SRAM's clock buffer on a leaf net, for instance) gets a buffer behind it for those
+sinks. Each pad is picked by trying every chain of one or two cells from a menu (inverter pairs from 0.056 ns,
+``sg13g2_buf_8`` 0.097 ns, up to the delay cells, at the slow corner) in front of the driver and timing it at a
+sink below; then hold is repaired to 70 ps on the same parasitics, the pads are legalized where fill and decap
+stood, only the touched nets are routed again, fill and decap are laid again and the layout is extracted afresh.
+
+The first versions missed by what the in-session timing did not see:
+
+- a pad's own short net has no parasitics until it is routed, and a ``sg13g2_buf_1`` driving 14 um of wire took
+  0.146 ns where the timer had read 0.10; the timer now sees 0.3 fF a micron of wire on each new net (5 fF for a
+  pad beside its driver), which is what the pads' routed nets extracted to;
+- a pad joins a net whose parasitics come from the SPEF, and the timer then estimates that net's wire; each try is
+  therefore timed from the first pad's input, where the wire to the driver's input will lead once routed;
+- resizing the tree's own drivers for a finer step moved the nets beside them as much as the net it was meant for,
+  so the tree's cells keep their sizes, and the menu's inverter pairs give the finer steps instead;
+- a delay given past what a pair needs cannot be taken back by adding pads, and planning later rounds on the tree
+  without its pads (taking each slot's pads out and choosing anew) moved leaves by the error of that subtraction,
+  up to 0.1 ns, since a pad's smaller input load speeds its parent net. Later rounds now add pads to the tree as it
+  stands, only for pairs over 140 and 100 ps, and a round that leaves the worst pair further from our bounds is
+  taken back with its wires.
+
+Rows c1 to c3 ran the trim by hand from b0's routed database (four threads); c4 is the trim stage as committed, from
+the same routed database (``make trim``, four threads, scripts of 76308ba and d9fce04; the route stage's inputs are
+b0's). The figures come from ``make check-clock-skew`` on the trimmed layout's own parasitics of each corner, except
+where noted.
+
+==================================  =========  =========  ==========  ==========  =========  =========  =========
+Trial                               Slow skew  Related    SRAM        Fast rel.   Insertion  Setup      Hold fast
+                                    all (ps)   slow (ps)  slow (ps)   / SRAM      slow (ns)  slow (ns)  (ns)
+==================================  =========  =========  ==========  ==========  =========  =========  =========
+b0 builder, estimates on corners    515        312        -247        169 / +140  1.44-1.96  +0.423     +0.075
+c1 b0 trimmed, pads added, no wire  438        301        +225        146 / -91   1.54-1.98  +0.378     +0.120
+c2 c1 with wire loads and sizes     452        210        -166        130 / +88   1.58-2.04  +0.369     +0.095
+c3 c2, planned to 100 and 70 ps     402        207        -161        123 / -97   1.58-1.98  +0.348     +0.117
+c4 b0 trimmed, trim stage           386        172        +131        126 / +94   1.59-1.98  +0.371     +0.115
+==================================  =========  =========  ==========  ==========  =========  =========  =========
+
+C4 passes the project's clock check at both corners: related 172 ps and SRAM +131 ps at the slow corner, 126 ps
+and +94 ps at the fast, against 200 and 150 ps. Its first round took the planner's worst related pair from 328 to
+185 ps and the worst SRAM pair from 260 to 136 ps (the planner takes each leaf's latest sink, so it reads a little
+above the check); the second round found no leaf that needed 50 ps or more for pairs over 140 and 100 ps, and the
+trim ended. The round placed 433 pad cells and routed 1,703 nets again (the pads' and the hold repair's, and those at
+cells that the legalizer moved). Setup on the trimmed layout's parasitics is +0.484 ns in func mode and +0.371 ns in
+shift mode at the slow corner, TNS 0, and hold +0.115 ns at the fast corner. The insertion at the slow corner is
+1.59 to 1.98 ns (mean 1.76) and at the fast 0.64 to 0.87 ns (mean 0.72).
+
+Overflow, counted again. Release 1.0's 1,547 tracks over the router's reserves is the figure that the route stage
+reports when its repair on extracted wires opens an incremental session (GRT-1276), the global routes then in
+memory. On that measure b0 has 1,454 tracks. The figure of one track given above for b0 (and the one and 42 tracks
+of a3n and a5) came from counting the markers in the route stage's final congestion report, which holds only what
+the last incremental route could not place; those figures are not comparable with release 1.0's, and the databases
+of a3n and a5 are gone, so they were not counted again. The trim's incremental routes stored no congestion marker
+(GRT-1279 in each round), so c4's overflow against the reserves is the route stage's, 1,454 tracks, and detailed
+routing ends clean.
+
+What limits the trim is its step: the smallest pad is 56 ps at the slow corner, so leaves that need less stay as
+they are, and the margin left is 28 ps on the related bound and 19 ps on the SRAM bound at the slow corner. The
+clock network's share of power at the workload peak is in the release record.

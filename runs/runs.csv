@@ -69,4 +69,8 @@ a4-regions-pads-trimmed,2026-12-22,d3e75ec,detailed route,-0.052,-0.05,0.044,128
 a5-regions-corner-estimates,2026-12-22,work tree,detailed route,0.204,0.00,0.056,42,0,n/a
 a6-regions-corner-estimates-trim,2026-12-22,a4c44ef,detailed route,-0.148,-0.15,0.050,1167,0,n/a
 release-1.0.1,2026-12-22,548857b,ECO GDS and sign-off,0.016,0.00,0.060,1547,0,952302
-b0-builder-corner-estimates,2026-12-22,387495c,detailed route,0.423,0.00,0.075,1,0,n/a
+b0-builder-corner-estimates,2026-12-22,387495c,detailed route,0.423,0.00,0.075,1454,0,n/a
+c1-builder-trim-pads-added-no-wire-load,2026-12-22,work tree,detailed route,0.378,0.00,0.120,1454,0,n/a
+c2-builder-trim-wire-loads-sizes,2026-12-22,work tree,detailed route,0.369,0.00,0.095,1454,0,n/a
+c3-builder-trim-planned-100-70,2026-12-22,work tree,detailed route,0.348,0.00,0.117,1454,0,n/a
+c4-builder-trim-stage,2026-12-22,d9fce04,detailed route,0.371,0.00,0.115,1454,0,n/a

@@ -26,6 +26,14 @@ The block is signed off at the specification's outline, and release 1.0.1 stands
 - every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
   ([runs/clock_tree_top.rst](runs/clock_tree_top.rst)).
 
+Since release 1.0.1 the flow trims the routed clock tree on sign-off's own parasitics of each corner (the `trim`
+stage, [runs/clock_tree_top.rst](runs/clock_tree_top.rst)), with the layout stages' estimates on sign-off's corners.
+On the layout that the flow now builds (routed, trimmed and filled at d9fce04, built at four threads) the project's
+clock check passes at both corners: related skew 172 ps and SRAM clocks +131 ps at the slow corner, 126 ps and +94
+ps at the fast, against our bounds of 200 and 150 ps; the clock-skew row is gone from `signoff/pending`. That layout
+has not yet been through a whole sign-off run, so the table below still gives release 1.0.1's figures, and release
+1.1, which is to be written from a clean `make signoff` of the trimmed layout, is not made yet.
+
 Release 1.0.1 is tagged `v1.0.1` on commit 6fe79c3, which adds the documents written from its run; its flow, scripts and
 views are those of 548857b, and the commits between change only documents and run records. It delivers the layout of
 release 1.0 unchanged (built again from clean folders, the routed DEF files are identical and no layer of either GDS
@@ -46,7 +54,7 @@ up to 0.38 ns optimistic at the slow corner. Both stay buildable from their tags
 | Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size), LVS pass on 101,920 instances | met |
 | Decap share of free row space after routing | at least 60% | 87.3% (`make check-decap`) | met |
 | Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.31%, worst 88.4 um (`make check-spares`) | met |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` as it ran at 548857b, on the layout flow's parasitics; from f900465 it reads sign-off's parasitics of each corner, on which the same layout gives related 361 and 262 ps, SRAM +241 and -168 ps) | open, in `signoff/pending` |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | release 1.0.1: insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` as it ran at 548857b, on the layout flow's parasitics; on sign-off's parasitics of each corner the same layout gives related 361 and 262 ps, SRAM +241 and -168 ps). The trimmed layout of d9fce04: insertion 1.59 to 1.98 ns (slow), 0.64 to 0.87 ns (fast), related 172 and 126 ps, SRAM +131 and +94 ps, on sign-off's parasitics | open in release 1.0.1; met on the flow's present layout, not yet through a whole sign-off run |
 | Supply rails | every Metal1 rail joined to each TopMetal1 strap over it | 394 rails, 0 without a stack (`make check-rails`) | met |
 | SRAM clocks | on the free-running clock | 20 of 20 pins (`make check-macro-clocks`) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
@@ -80,12 +88,11 @@ bench in every whole run; the VSS rail fix ([runs/vss_drop.rst](runs/vss_drop.rs
 trial's failing netlist, which was the SRAM clock balance hanging SRAMs below clock gates
 ([runs/netlist_diagnosis.rst](runs/netlist_diagnosis.rst)).
 
-Open: the clock skew against our own bounds (related 326 ps and SRAM +204 ps at the slow corner against
-200 and 150 ps on the layout flow's own parasitics, and 361 and +241 ps on sign-off's; trials of a tree top with a
-driver for each channel and spine part reach 256 and +206 ps, and the stock tree on estimates at sign-off's corners
-312 and -247 ps, both meeting the bounds at the fast corner, but none is taken yet,
+Open: release 1.1 with the trimmed clock tree (the project's clock check passes on the flow's present layout,
+related 172 ps and SRAM +131 ps at the slow corner on sign-off's parasitics, but its whole sign-off runs, the
+ECO and views on it, the release bars and the clean `make signoff` are still to run,
 [runs/clock_tree_top.rst](runs/clock_tree_top.rst)); global-route overflow against the router's reserves
-(none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map channel) and
+(1,454 tracks at the route stage on the present flow, 1,547 in release 1.0.1; none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map channel) and
 fast-corner hold (60 ps); the layout flow's route stage times on its own extraction, 0.13 to 0.24 ns above
 sign-off at the slow corner.
 
