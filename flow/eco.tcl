@@ -41,11 +41,12 @@ if {$port_buffer eq "" || [[$port_buffer findITerm A] getNet] ne $valid_net} {
 }
 lassign [[$port_buffer findITerm A] getAvgXY] found target_x target_y
 
-# The status flag is taken from the net that feeds the port buffer of m_axis_tuser[1], a buffered
-# copy of the status register beside the pins. The register's own net runs from the spine to the
-# pins, and drawn anew with the gate's pin it came out at 317 fF at the slow corner, over the limit
-# of 300. The port's own net is no tap either: internal logic on a port net breaks the timing model
-# (the stand-in top read m_axis_tdata[0] 1.2 ns late).
+# The status flag is taken from the net that feeds the port buffer of m_axis_tuser[1]: the status
+# register's own net where the register drives that buffer, else the buffered copy beside the pins.
+# On release 1.0's layout the register's net ran from the spine to the pins through a channel feed,
+# and drawn anew with the gate's pin it came out at 317 fF at the slow corner, over the limit of
+# 300; the copy behind the feed is short. The port's own net is no tap: internal logic on a port
+# net breaks the timing model (the stand-in top read m_axis_tdata[0] 1.2 ns late).
 proc buffered_from {net source} {
     for {set hop 0} {$hop < 8} {incr hop} {
         if {$net eq $source} {
@@ -70,9 +71,10 @@ foreach iterm [[[$block findBTerm {m_axis_tuser[1]}] getNet] getITerms] {
         set status_tap [[[$iterm getInst] findITerm A] getNet]
     }
 }
-if {$status_tap eq "" || $status_tap eq $status_net || ![buffered_from $status_tap $status_net]} {
-    error "eco: the port buffer of m_axis_tuser\[1\] is not fed through another buffer from the status register"
+if {$status_tap eq "" || ![buffered_from $status_tap $status_net]} {
+    error "eco: the port buffer of m_axis_tuser\[1\] is not fed from the status register through buffers"
 }
+puts "eco: status flag from [$status_tap getName][expr {$status_tap eq $status_net ? ", the register's own net" : ", a buffered copy"}]"
 
 # Nearest unused spare of a master: every input still on a tie net
 proc nearest_spare {master_name x y} {
