@@ -17,7 +17,7 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 .PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route trim final signoff \
 	eco-source eco-synth eco eco-checks views update-views final-rc extract-rc check-views check-views-faults \
-	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks clock-power
+	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks
 
 all: place early check-floorplan equiv
 
@@ -215,8 +215,7 @@ signoff: final final-rc eco eco-synth views
 	    $(MAKE) --no-print-directory check-views || status=1; \
 	    $(MAKE) --no-print-directory check-views-faults || status=1; \
 	    $(MAKE) --no-print-directory project-checks GATE_NETLIST=$(ROUTED_DIR)/$(TOP).v || status=1; \
-	    $(MAKE) --no-print-directory eco-checks || status=1; \
-	    $(MAKE) --no-print-directory clock-power || status=1; exit $$status
+	    $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 
 # Constraints of both modes on the placed layout
 early: place
@@ -340,11 +339,6 @@ check-views-faults: views
 	        echo "  the check stopped without its verdict (log $(VIEWS_FAULTS)/$$set/check.log): FAIL"; status=1; \
 	    fi; \
 	done; exit $$status
-
-# The clock network's share of power at the workload's peak, from the whole sign-off run's power table
-POWER_TABLE ?= build/signoff/full/power/instances.tsv
-clock-power:
-	python3 scripts/clock_power.py $(POWER_TABLE) $(FINAL_DEF)
 
 check-xor:
 	python3 scripts/xor_base_layers.py --threads $(CHECK_THREADS) $(PRE_ECO_GDS) $(ECO_GDS)

@@ -107,15 +107,20 @@ tester's clock and drives ``clk``, so both clocks use the same tree. Setup uncer
 50 ps, with derates of 0.95 early and 1.05 late.
 
 The insertion delay from ``clk`` to the registers comes from the project's clock check (``make check-clock-skew``) on
-the routed layout's extracted wires, without derates. The mean arrival at the 241 registers that the ports meet comes
-from the sign-off run:
+the trimmed layout's parasitics of each sign-off corner, without derates. The mean arrival at the 241 registers that
+the ports meet comes from the sign-off run of that layout (``make signoff SIGNOFF_ARGS=--record`` at d61da47, the
+work build of the trimmed layout):
 
 ======  ==================  =========  ====================================
 Corner  Insertion delay     Mean       Mean arrival at the port registers
 ======  ==================  =========  ====================================
-slow    1.51 to 1.97 ns     1.71 ns    1.814 ns
-fast    0.64 to 0.92 ns     0.73 ns    0.752 ns
+slow    1.59 to 1.98 ns     1.76 ns    1.761 ns
+fast    0.64 to 0.87 ns     0.72 ns    0.720 ns
 ======  ==================  =========  ====================================
+
+Release 1.0.1's tree, before the trim, had 1.51 to 1.97 ns (mean 1.71, port registers 1.814 ns) at the slow corner
+and 0.64 to 0.92 ns (mean 0.73, port registers 0.752 ns) at the fast one; the trim's pads delay early leaves, so the
+late end stays where it was and the mean rises by about 50 ps at the slow corner.
 
 The port budgets count from that mean arrival. The insertion delay is part of the timing models' arcs, so the chip
 does not add it again. The models' clock-to-output arcs come without the block's derates (see Hand-off views).
