@@ -28,11 +28,13 @@ The block is signed off at the specification's outline, and release 1.0.1 stands
 
 Since release 1.0.1 the flow trims the routed clock tree on sign-off's own parasitics of each corner (the `trim`
 stage, [runs/clock_tree_top.rst](runs/clock_tree_top.rst)), with the layout stages' estimates on sign-off's corners.
-On the layout that the flow now builds (routed, trimmed and filled at d9fce04, built at four threads) the project's
-clock check passes at both corners: related skew 172 ps and SRAM clocks +131 ps at the slow corner, 126 ps and +94
-ps at the fast, against our bounds of 200 and 150 ps; the clock-skew row is gone from `signoff/pending`. That layout
-has not yet been through a whole sign-off run, so the table below still gives release 1.0.1's figures, and release
-1.1, which is to be written from a clean `make signoff` of the trimmed layout, is not made yet.
+On the layout that the flow now builds, one `make signoff SIGNOFF_ARGS=--record` on the work build at d61da47 gave
+SIGNOFF PASS on the block (31 passed) and on its ECO (32 passed), and every project check passed, the clock skew
+included: related skew 172 ps and SRAM clocks +131 ps at the slow corner, 126 ps and +94 ps at the fast, against our
+bounds of 200 and 150 ps (`signoff/pending` is empty). `signoff run --release` on the block at 5f17be7 gave SIGNOFF
+PASS (32 passed). The ECO's release run and the clean `make signoff` from which release 1.1 is to be written are
+not finished, so the table below still gives release 1.0.1's figures, with the trimmed layout's beside them where
+they moved.
 
 Release 1.0.1 is tagged `v1.0.1` on commit 6fe79c3, which adds the documents written from its run; its flow, scripts and
 views are those of 548857b, and the commits between change only documents and run records. It delivers the layout of
@@ -48,19 +50,19 @@ up to 0.38 ns optimistic at the slow corner. Both stay buildable from their tags
 | Die area | at most 3,350,000 um2 (56% starting utilization, 3:2) | 2239.20 x 1493.10 um, 3,343,350 um2 | met |
 | Utilization | 56% at the start | 55.95% of the core outside the macros (`make check-utilization`; the check holds 56% +- 0.2 for rounding) | met |
 | Frame latency, full frame of 128 movers | every estimate within 900 cycles of the first sample | 712 cycles (bench `workload`) | met |
-| Setup, both modes, slow corner | closed | func +0.303 ns (`m_axis_tready` to the estimate stream), shift +0.016 ns (`rst_n` into a map channel), TNS 0 | met, by 16 ps in shift mode |
-| Hold, both modes, fast and slow corners | closed | +0.060 ns (fast, into `u_lin_1`'s address), +0.155 ns (slow) | met |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.79%, VSS 0.75% at 149.2 mW, both worst points in the spine (`make check-rails`: every rail stacked) | met |
+| Setup, both modes, slow corner | closed | func +0.303 ns (`m_axis_tready` to the estimate stream), shift +0.016 ns (`rst_n` into a map channel), TNS 0; trimmed layout: func +0.472 ns, shift +0.372 ns | met, by 16 ps in shift mode (372 ps on the trimmed layout) |
+| Hold, both modes, fast and slow corners | closed | +0.060 ns (fast, into `u_lin_1`'s address), +0.155 ns (slow); trimmed layout +0.112 ns (fast), +0.240 ns (slow) | met |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.79%, VSS 0.75% at 149.2 mW, both worst points in the spine (`make check-rails`: every rail stacked); trimmed layout VDD 0.89%, VSS 0.77% at 152.9 mW, of which the clock network 19.3 mW (16.1 mW of 149.2 before the trim) | met |
 | Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size), LVS pass on 101,920 instances | met |
 | Decap share of free row space after routing | at least 60% | 87.3% (`make check-decap`) | met |
 | Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.31%, worst 88.4 um (`make check-spares`) | met |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | release 1.0.1: insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` as it ran at 548857b, on the layout flow's parasitics; on sign-off's parasitics of each corner the same layout gives related 361 and 262 ps, SRAM +241 and -168 ps). The trimmed layout of d9fce04: insertion 1.59 to 1.98 ns (slow), 0.64 to 0.87 ns (fast), related 172 and 126 ps, SRAM +131 and +94 ps, on sign-off's parasitics | open in release 1.0.1; met on the flow's present layout, not yet through a whole sign-off run |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | release 1.0.1: insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` as it ran at 548857b, on the layout flow's parasitics; on sign-off's parasitics of each corner the same layout gives related 361 and 262 ps, SRAM +241 and -168 ps). Trimmed layout (record run at d61da47): insertion 1.59 to 1.98 ns (slow), 0.64 to 0.87 ns (fast), related 172 and 126 ps, SRAM +131 and +94 ps, on sign-off's parasitics | open in release 1.0.1; met on the trimmed layout |
 | Supply rails | every Metal1 rail joined to each TopMetal1 strap over it | 394 rails, 0 without a stack (`make check-rails`) | met |
 | SRAM clocks | on the free-running clock | 20 of 20 pins (`make check-macro-clocks`) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
 | Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | three spare cells rewired on Metal1 to Metal5, the status flag taken from its buffered copy beside the pins; 0 of 16 base layers differ (`make check-xor`); no cell added, moved or resized; SIGNOFF PASS with the release bars (`signoff/rubellite_tpe_eco.toml`, [runs/eco.rst](runs/eco.rst)) | met |
 | Hand-off views | read by a top level | LEF abstract and slow and fast models committed in `views/`, SPEF of each sign-off corner equal to sign-off's net by net; a stand-in top from the views alone reads all 156 timed ports within -9 to +4 ps of the block timed flat on the same parasitics (window -25 to +10 ps), and the check fails on release 1.0's models and on a model written with both corners loaded; the abstract's 162 pins equal the layout's (`make check-views`, [doc/integration.rst](doc/integration.rst)) | met |
-| Global route | no overflow | no gcell edge over the physical tracks; 1,070 edges over the router's reserves by 1,547 tracks at the route stage, detailed routing clean | open, [runs/outline.rst](runs/outline.rst) |
+| Global route | no overflow | no gcell edge over the physical tracks; 1,070 edges over the router's reserves by 1,547 tracks at the route stage (1,454 on the present flow; the trim adds none), detailed routing clean | open, [runs/outline.rst](runs/outline.rst) |
 | Cell count | about 33,000 standard cells | 40,049 after synthesis at `COV_WIDTH` 16 (38,600 logic cells) | 21% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
 | Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
