@@ -31,10 +31,10 @@ stage, [runs/clock_tree_top.rst](runs/clock_tree_top.rst)), with the layout stag
 On the layout that the flow now builds, one `make signoff SIGNOFF_ARGS=--record` on the work build at d61da47 gave
 SIGNOFF PASS on the block (31 passed) and on its ECO (32 passed), and every project check passed, the clock skew
 included: related skew 172 ps and SRAM clocks +131 ps at the slow corner, 126 ps and +94 ps at the fast, against our
-bounds of 200 and 150 ps (`signoff/pending` is empty). `signoff run --release` on the block at 5f17be7 gave SIGNOFF
-PASS (32 passed). The ECO's release run and the clean `make signoff` from which release 1.1 is to be written are
-not finished, so the table below still gives release 1.0.1's figures, with the trimmed layout's beside them where
-they moved.
+bounds of 200 and 150 ps (`signoff/pending` is empty). `signoff run --release` at 5f17be7 gave SIGNOFF PASS on the
+block (32 passed) and on the ECO (33 passed). The clean `make signoff` from which release 1.1 is to be written is not
+finished, so the table below still gives release 1.0.1's figures, with the trimmed layout's beside them where they
+moved.
 
 Release 1.0.1 is tagged `v1.0.1` on commit 6fe79c3, which adds the documents written from its run; its flow, scripts and
 views are those of 548857b, and the commits between change only documents and run records. It delivers the layout of
