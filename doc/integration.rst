@@ -7,11 +7,12 @@ from the north, and the scan ports sit on the south edge. This page gives what t
 and test the block. What each port does is in the Rubellite-TPE interface document (Ports), and the design of the
 block is in the Rubellite-TPE plan.
 
-The figures come from release 1.0.1, built by one ``make signoff`` at commit 548857b in a fresh clone with an empty
-build folder. It built the routed layout, its ECO revision and the hand-off views, signed off the block (SIGNOFF
-PASS, 32 checks passed) and the ECO (SIGNOFF PASS, 33 checks passed), and ran ``make check-views``, ``make
-check-views-faults``, ``make check-xor`` and the project's other checks. The layout is that of release 1.0, whose
-routed DEF files it repeats exactly; release 1.0.1 changes only the hand-off views and their check.
+The figures come from release 1.1, built by one ``make signoff`` at commit 5f17be7 in a fresh clone with an empty
+build folder. It built the routed layout with its clock tree trimmed on sign-off's parasitics, its ECO revision and
+the hand-off views, signed off the block (SIGNOFF PASS, 32 checks passed) and the ECO (SIGNOFF PASS, 33 checks
+passed), and ran ``make check-views``, ``make check-views-faults``, ``make check-xor`` and the project's other
+checks. Against release 1.0.1 the clock tree and the cells that the route stage's repair placed have changed, and
+with them the clock insertion, the port timing and the views; the outline, the pins and the power grid have not.
 
 Outline and pins
 ----------------
@@ -80,13 +81,13 @@ Drop budget
 
 The specification allows 2% static drop at 1.25 times peak power. Drop scales with current, so the limit at peak power
 is 1.6% of 1.2 V (19.2 mV). Sign-off measures the drop from the ten taps of each rail, held ideal, at the peak power
-of the workload bench, 149.2 mW. The ECO's sign-off run reads the same figures.
+of the workload bench, 152.9 mW. The ECO's sign-off run reads the same figures.
 
 ======  ===================  ==================  ===================
 Rail    Worst drop           Worst point (um)    Left for the chip
 ======  ===================  ==================  ===================
-VDD     0.79% (9.53 mV)      (986.3, 778.4)      0.81% (9.67 mV)
-VSS     0.75% (8.99 mV)      (886.7, 699.1)      0.85% (10.21 mV)
+VDD     0.89% (10.72 mV)     (793.0, 1051.3)     0.71% (8.48 mV)
+VSS     0.77% (9.29 mV)      (945.3, 760.0)      0.83% (9.91 mV)
 ======  ===================  ==================  ===================
 
 The chip's own drop from its supply to the taps adds to these figures. The last column is what the block leaves of the
@@ -108,8 +109,8 @@ tester's clock and drives ``clk``, so both clocks use the same tree. Setup uncer
 
 The insertion delay from ``clk`` to the registers comes from the project's clock check (``make check-clock-skew``) on
 the trimmed layout's parasitics of each sign-off corner, without derates. The mean arrival at the 241 registers that
-the ports meet comes from the sign-off run of that layout (``make signoff SIGNOFF_ARGS=--record`` at d61da47, the
-work build of the trimmed layout):
+the ports meet comes from the sign-off run of that layout (release 1.1's run; the record run at d61da47 on the same
+layout gave the same figures):
 
 ======  ==================  =========  ====================================
 Corner  Insertion delay     Mean       Mean arrival at the port registers
@@ -182,9 +183,9 @@ more group of ``and2``, ``nor2b``, ``nand2``, ``inv`` and ``buf_2`` stands besid
 project's spare check (``make check-spares``) reads on the routed layout:
 
 ============================  ===========================================================
-Groups                        120 (119 on the grid and in the channels, 1 at the east port)
-Spare cells                   719, 1.31% of 54,835 instances
-Farthest cell from a group    88.4 um (limit 100 um)
+Groups                        121 (120 on the grid and in the channels, 1 at the east port)
+Spare cells                   725, 1.34% of 54,021 instances
+Farthest cell from a group    87.6 um (limit 100 um)
 ============================  ===========================================================
 
 Every input of a spare logic cell is tied low, and the spare flip-flops are clocked from ``clk`` as sinks of the tree.
@@ -268,8 +269,8 @@ The model's minimum period is compared with the worst setup slack between two re
 The port budgets count from the clock's arrival at the block's reference register, the register nearest the mean
 arrival, and sign-off reads that register's late arrival in a setup check and its early arrival in a hold check, at
 inputs and outputs alike. At the top the budgets go on virtual clocks whose source latency is that register's arrival
-from the block session: at the slow corner ``u_stream_out.g_entry[8].entry_q[46]``, 1.724 ns early and 1.905 ns
-late; at the fast corner ``u_kalman_lane.g_carry[10].p11_q[6]``, 0.714 and 0.789 ns. A launch takes the late latency
+from the block session: at the slow corner ``u_kalman_lane.g_carry[6].p12_q[16]``, 1.673 ns early and 1.849 ns
+late; at the fast corner ``u_kalman_lane.d22_11[1]``, 0.684 and 0.756 ns. A launch takes the late latency
 in a setup check, so the inputs' virtual clock (``core_clk_io``, ``scan_clk_io``) has them as they are; a capture
 takes the early latency in a setup check, so the outputs' (``core_clk_out``, ``scan_clk_out``) has them the other way
 round. A chip top with real registers on the far side of the ports reads its own clock arrivals instead; the budgets
@@ -290,7 +291,8 @@ still differs between a model and flat timing on the same parasitics:
   the model, which has no reconvergence credit, loses none on them.
 - Tables: each model arc is interpolated between the slew and load points at which it was written, and the top's
   driver sees the block's input as the model's pin capacitance where flat timing sees the wire behind the pin. This
-  is the one difference left, and it can go either way. Measured: -9 to +4 ps over all 1,248 port figures.
+  is the one difference left, and it can go either way. Measured: -8 to +5 ps over all 1,248 port figures (release
+  1.0.1: -9 to +4 ps).
 
 The window is about two and a half times the measured difference on each side, and is one-sided in the sense that a
 model may be pessimistic by more than it may be optimistic. Release 1.0's check allowed 50 ps plus 15% of the longest
@@ -302,13 +304,14 @@ ranges.
 ======  ================  ================  ================  ================  ==============
 Corner  Outputs, setup    Outputs, hold     Inputs, setup     Inputs, hold      Minimum period
 ======  ================  ================  ================  ================  ==============
-slow    -0.002 to -0.000  +0.000 to +0.004  +0.001 to +0.004  -0.009 to +0.002  -0.002
-fast    -0.002 to -0.000  +0.001 to +0.002  +0.001 to +0.002  -0.003 to +0.001  -0.001
+slow    -0.003 to -0.000  +0.001 to +0.005  +0.001 to +0.004  -0.008 to +0.001  -0.000
+fast    -0.002 to -0.000  +0.001 to +0.002  +0.001 to +0.003  -0.003 to +0.000  -0.006
 ======  ================  ================  ================  ================  ==============
 
-The check fails on release 1.0's models (``make check-views-faults``): with the top and block as above, 1,036 of the
-1,252 figures lie outside the window, the first ``frame_strobe`` at the slow corner, 28 ps pessimistic in setup and
-55 ps optimistic in hold, and ``m_axis_tdata[0]`` 275 ps optimistic in setup. It also fails on a fast model written
+The check fails on release 1.0's models (``make check-views-faults``): with the top and block as above, 1,178 of the
+1,252 figures lie outside the window, the first ``frame_strobe`` at the slow corner, 19 ps optimistic in setup and
+14 ps optimistic in hold, and ``m_axis_tdata[0]`` 398 ps pessimistic in hold (release 1.0's models are of another
+layout now, as well as of other parasitics). It also fails on a fast model written
 in a session with both corners loaded, whose minimum period then comes from the slow corner (2 of 1,252 figures). Release 1.0's
 advice to keep 105 ps of extra hold margin at the block's inputs is withdrawn: the fast model now reads the inputs'
 hold within 3 ps of the block.

@@ -128,3 +128,18 @@ gate's pin), which the script checks is a buffered copy of the status register a
     check_views: pass, the models' port slacks at the top within tolerance of sign-off in both modes at both corners
 
 and the reset check and the scan shift passed on the ECO's netlist.
+
+Release 1.1
+-----------
+
+On release 1.1's layout (the clock tree trimmed on sign-off's parasitics, the layout stages' estimates on sign-off's
+corners) the route stage's repair put no channel feed between the status register and the port buffer of
+``m_axis_tuser[1]``: the register's own net (``net44536``, seven pins) drives that buffer. The script, which had
+refused the register's own net, stopped there, and now takes the flag from the net that feeds the port buffer where the
+register drives it directly, and from the buffered copy where a feed lies between them (commit ``873d793``). The
+nearest unused spares were ``spare_eco_inv`` (15.3 um), ``spare_eco_nor2b`` (19.2 um) and ``spare_26_nor2`` (55.3
+um), and nine nets were touched, six of them with wires. In release 1.1's run (``make signoff`` in a fresh clone of
+``5f17be7``) the ECO's sign-off passed (SIGNOFF PASS, 33 checks, every capacitance item among them), the base-layer
+XOR found 0 of 16 layers different, the views check passed, and the reset check and the scan shift passed on the
+ECO's netlist; its release run at ``5f17be7`` on the work tree's identical layout passed too (SIGNOFF PASS, 33
+passed).

@@ -1,3 +1,57 @@
+Release 1.1 run
+===============
+
+Release 1.1 was built by one ``make signoff`` in a fresh clone of commit ``5f17be7`` with an empty build folder, on
+eight threads. The run took 66 minutes, of which 7 were spent held at the start of its first whole sign-off run until
+the ECO's release run (below) had ended, so that one whole sign-off ran at a time: the layout, its ECO and the views
+in 24 minutes, the block's whole sign-off in 14, the ECO's in 14, and the views checks and the project's checks in 7.
+Commits after it up to the tag change only documents and run records. The run built the layout with the clock trim
+on sign-off's parasitics, its metal-only ECO and the hand-off views, ran the whole sign-off of the block and of the
+ECO, the views check and its two faulty sets, and the project's checks.
+
+Both configurations passed, each with its record check holding the figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS rubellite_tpe: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS rubellite_tpe_eco: 33 passed; not applicable: levels
+
+==================================  ==========================  ==========================
+Figure                              Block                       ECO
+==================================  ==========================  ==========================
+Setup, func, slow                   +0.472 ns                   +0.472 ns
+Setup, shift, slow                  +0.372 ns                   +0.373 ns
+Hold, fast                          +0.112 ns                   +0.112 ns
+Hold, slow                          +0.240 ns                   +0.240 ns
+Drop VDD / VSS                      0.89% / 0.77%               0.89% / 0.77%
+Power at the workload peak          152.89 mW                   152.89 mW
+Clock network's power (same)        19.28 mW                    19.28 mW
+DRC, LVS, antenna, router           clean                       clean
+==================================  ==========================  ==========================
+
+The project's checks all passed, the clock skew among them::
+
+    check_clock_skew: pass, slow insertion 1.59 to 1.98 ns (mean 1.76), skew 386 ps, related 172 ps, macro +131 ps;
+    fast insertion 0.64 to 0.87 ns (mean 0.72), skew 222 ps, related 126 ps, macro +94 ps
+
+and so did utilization (55.95%), decap (87.7%), spares (725 in 121 groups, 1.34%, worst 87.6 um), supply rails (0 of
+394 without a stack), SRAM clocks (20 of 20), the four-state reset check and the scan shift on the routed and the
+ECO's netlists, and the base-layer XOR (0 of 16 layers). The views check passed: all 156 timed ports in both modes at
+both corners lie within -8 to +5 ps of the block timed flat on the same parasitics (1,248 figures, window -25 to +10
+ps), and the abstract's 162 pins equal the layout's; it failed, as it must, on release 1.0's models (1,178 figures
+outside the window) and on a fast model written with both corners loaded (2).
+
+Against release 1.0.1 the tree's trim added 433 pad cells and the route stage's corner estimates changed the repair:
+setup rose from +0.016 to +0.372 ns in shift mode and from +0.303 to +0.472 ns in func mode, hold at the fast corner
+from +0.060 to +0.112 ns, the power at the workload peak from 149.17 to 152.89 mW, of which the clock network's
+(sign-off's power check, ``clock_power_mw``) from 16.09 mW (10.8%, release 1.0.1's layout, ``signoff run --only
+power`` at 41765c6) to 19.28 mW (12.6%). The drop rose from 0.79% to 0.89% on VDD. The overflow against the router's
+reserves at the route stage is 1,454 tracks against 1,547, none over the physical tracks, and detailed routing ends
+clean.
+
+The release bars ran in runs of their own on the same layout and views, from the work tree whose layout the clean run
+repeats byte for byte (the final and the ECO's DEF files and the views are identical): ``signoff run --release`` on the block at
+``5f17be7`` (SIGNOFF PASS, 32 passed) and on the ECO at ``5f17be7`` (SIGNOFF PASS, 33 passed). The ECO's release run was stopped for
+about a minute by a mistaken pause of its process group, and passed all the same.
+
 Release 1.0.1 run
 =================
 

@@ -74,3 +74,4 @@ c1-builder-trim-pads-added-no-wire-load,2026-12-22,work tree,detailed route,0.37
 c2-builder-trim-wire-loads-sizes,2026-12-22,work tree,detailed route,0.369,0.00,0.095,1454,0,n/a
 c3-builder-trim-planned-100-70,2026-12-22,work tree,detailed route,0.348,0.00,0.117,1454,0,n/a
 c4-builder-trim-stage,2026-12-22,d9fce04,detailed route,0.371,0.00,0.115,1454,0,n/a
+release-1.1,2026-12-22,5f17be7,ECO GDS and sign-off,0.372,0.00,0.112,1454,0,959819

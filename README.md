@@ -10,59 +10,47 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
 The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with the
-supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit 548857b with an empty
-build folder, which built the layout, its metal-only ECO and the hand-off views, ran the whole sign-off of the block
-and of the ECO, read the views as a top level would, ran the views check on two faulty sets of models, and ran the
-project's checks ([runs/release.rst](runs/release.rst)). The figures equal those recorded in `runs/signoff.csv`,
-which both runs' record checks confirmed.
+supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit 5f17be7 with an empty
+build folder, which built the layout with its clock trim, its metal-only ECO and the hand-off views, ran the whole
+sign-off of the block and of the ECO, read the views as a top level would, ran the views check on two faulty sets of
+models, and ran the project's checks ([runs/release.rst](runs/release.rst)). The figures equal those recorded in
+`runs/signoff.csv`, which both runs' record checks confirmed.
 
 ## Status
 
-The block is signed off at the specification's outline, and release 1.0.1 stands with one listed miss of our own:
+The block is signed off at the specification's outline, and release 1.1 stands with no listed miss:
 
 - **SIGNOFF PASS** on the routed, filled layout at 56% utilization on a die of 3.343 mm2 (32 checks passed), and
   with the release bars (`--release`) in a run of its own on the same layout and views;
 - **SIGNOFF PASS** on its metal-only ECO (33 checks passed), and with the release bars in a run of its own;
-- every project check passes but the clock skew against our own bounds, which stands in `signoff/pending`
-  ([runs/clock_tree_top.rst](runs/clock_tree_top.rst)).
+- every project check passes, the clock skew against our own bounds included, and `signoff/pending` is empty.
 
-Since release 1.0.1 the flow trims the routed clock tree on sign-off's own parasitics of each corner (the `trim`
-stage, [runs/clock_tree_top.rst](runs/clock_tree_top.rst)), with the layout stages' estimates on sign-off's corners.
-On the layout that the flow now builds, one `make signoff SIGNOFF_ARGS=--record` on the work build at d61da47 gave
-SIGNOFF PASS on the block (31 passed) and on its ECO (32 passed), and every project check passed, the clock skew
-included: related skew 172 ps and SRAM clocks +131 ps at the slow corner, 126 ps and +94 ps at the fast, against our
-bounds of 200 and 150 ps (`signoff/pending` is empty). `signoff run --release` at 5f17be7 gave SIGNOFF PASS on the
-block (32 passed) and on the ECO (33 passed). The clean `make signoff` from which release 1.1 is to be written is not
-finished, so the table below still gives release 1.0.1's figures, with the trimmed layout's beside them where they
-moved.
-
-Release 1.0.1 is tagged `v1.0.1` on commit 6fe79c3, which adds the documents written from its run; its flow, scripts and
-views are those of 548857b, and the commits between change only documents and run records. It delivers the layout of
-release 1.0 unchanged (built again from clean folders, the routed DEF files are identical and no layer of either GDS
-differs, [runs/release.rst](runs/release.rst)) with new hand-off
-views: parasitics of each sign-off corner, extracted as sign-off extracts them, and a timing model of each corner
-written on that corner's parasitics, checked against the block to within 25 ps pessimistic and 10 ps optimistic.
-Release 1.0 (commit 219f65a, tag `v1.0`) had models built on one RC corner of the layout flow's own extraction,
-up to 0.38 ns optimistic at the slow corner. Both stay buildable from their tags.
+Release 1.1 is tagged `v1.1`, on the commit that adds the documents written from its run; its flow, scripts and views
+are those of 5f17be7. It closes release 1.0's one listed miss, the clock tree: the routed tree is now trimmed on
+sign-off's own parasitics of each corner (the `trim` stage), and the layout stages estimate wires on sign-off's
+corners ([runs/clock_tree_top.rst](runs/clock_tree_top.rst)). Related skew is 172 ps and the SRAM clocks +131 ps from
+their registers at the slow corner (126 and +94 ps at the fast) against our bounds of 200 and 150 ps, where release
+1.0.1 had 361 and +241 ps on the same parasitics. Releases 1.0.1 (commit 6fe79c3, tag `v1.0.1`) and 1.0 (commit
+219f65a, tag `v1.0`) stay buildable from their tags.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Die area | at most 3,350,000 um2 (56% starting utilization, 3:2) | 2239.20 x 1493.10 um, 3,343,350 um2 | met |
 | Utilization | 56% at the start | 55.95% of the core outside the macros (`make check-utilization`; the check holds 56% +- 0.2 for rounding) | met |
 | Frame latency, full frame of 128 movers | every estimate within 900 cycles of the first sample | 712 cycles (bench `workload`) | met |
-| Setup, both modes, slow corner | closed | func +0.303 ns (`m_axis_tready` to the estimate stream), shift +0.016 ns (`rst_n` into a map channel), TNS 0; trimmed layout: func +0.472 ns, shift +0.372 ns | met, by 16 ps in shift mode (372 ps on the trimmed layout) |
-| Hold, both modes, fast and slow corners | closed | +0.060 ns (fast, into `u_lin_1`'s address), +0.155 ns (slow); trimmed layout +0.112 ns (fast), +0.240 ns (slow) | met |
-| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.79%, VSS 0.75% at 149.2 mW, both worst points in the spine (`make check-rails`: every rail stacked); trimmed layout VDD 0.89%, VSS 0.77% at 152.9 mW, of which the clock network 19.3 mW (16.1 mW of 149.2 before the trim) | met |
-| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size), LVS pass on 101,920 instances | met |
-| Decap share of free row space after routing | at least 60% | 87.3% (`make check-decap`) | met |
-| Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.31%, worst 88.4 um (`make check-spares`) | met |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | release 1.0.1: insertion 1.51 to 1.97 ns (slow), 0.64 to 0.92 ns (fast); related skew 326 ps (slow) and 167 ps (fast) against our 200 ps bound; SRAM clocks -97 to +204 ps from their registers against 150 ps (`make check-clock-skew` as it ran at 548857b, on the layout flow's parasitics; on sign-off's parasitics of each corner the same layout gives related 361 and 262 ps, SRAM +241 and -168 ps). Trimmed layout (record run at d61da47): insertion 1.59 to 1.98 ns (slow), 0.64 to 0.87 ns (fast), related 172 and 126 ps, SRAM +131 and +94 ps, on sign-off's parasitics | open in release 1.0.1; met on the trimmed layout |
+| Setup, both modes, slow corner | closed | func +0.472 ns (`u_noise_1`'s read data into its capture register), shift +0.372 ns (`rst_n` into `u_noise_0`'s read register), TNS 0 (release 1.0.1: +0.303 and +0.016 ns) | met |
+| Hold, both modes, fast and slow corners | closed | +0.112 ns (fast, between two atan lane stages), +0.240 ns (slow) (release 1.0.1: +0.060 and +0.155 ns) | met |
+| Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.89%, VSS 0.77% at 152.9 mW, both worst points in the spine (`make check-rails`: every rail stacked); the clock network takes 19.3 mW of it (12.6%; 16.1 mW of 149.2 mW on release 1.0.1's tree) | met |
+| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (kit deck and density; the extra rules are left out at this size), LVS pass on 99,520 instances | met |
+| Decap share of free row space after routing | at least 60% | 87.7% (`make check-decap`) | met |
+| Spare-cell groups | about 1% of instances, every cell within 100 um | 725 spares in 121 groups, 1.34%, worst 87.6 um (`make check-spares`) | met |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 1.59 to 1.98 ns (slow), 0.64 to 0.87 ns (fast); related skew 172 ps (slow) and 126 ps (fast) against our 200 ps bound; SRAM clocks +131 ps (slow) and +94 ps (fast) from their registers at worst, against 150 ps (`make check-clock-skew` on sign-off's parasitics of each corner; release 1.0.1 had 361 and 262 ps, +241 and -168 ps) | met |
 | Supply rails | every Metal1 rail joined to each TopMetal1 strap over it | 394 rails, 0 without a stack (`make check-rails`) | met |
 | SRAM clocks | on the free-running clock | 20 of 20 pins (`make check-macro-clocks`) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL and routed netlist | met |
-| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | three spare cells rewired on Metal1 to Metal5, the status flag taken from its buffered copy beside the pins; 0 of 16 base layers differ (`make check-xor`); no cell added, moved or resized; SIGNOFF PASS with the release bars (`signoff/rubellite_tpe_eco.toml`, [runs/eco.rst](runs/eco.rst)) | met |
-| Hand-off views | read by a top level | LEF abstract and slow and fast models committed in `views/`, SPEF of each sign-off corner equal to sign-off's net by net; a stand-in top from the views alone reads all 156 timed ports within -9 to +4 ps of the block timed flat on the same parasitics (window -25 to +10 ps), and the check fails on release 1.0's models and on a model written with both corners loaded; the abstract's 162 pins equal the layout's (`make check-views`, [doc/integration.rst](doc/integration.rst)) | met |
-| Global route | no overflow | no gcell edge over the physical tracks; 1,070 edges over the router's reserves by 1,547 tracks at the route stage (1,454 on the present flow; the trim adds none), detailed routing clean | open, [runs/outline.rst](runs/outline.rst) |
+| Metal-only ECO | estimate-valid gated with the frame fault flag, base layers unchanged | three spare cells rewired on Metal1 to Metal5, the status flag taken from the status register's own net, which drives the port buffer; 0 of 16 base layers differ (`make check-xor`); no cell added, moved or resized; SIGNOFF PASS with the release bars (`signoff/rubellite_tpe_eco.toml`, [runs/eco.rst](runs/eco.rst)) | met |
+| Hand-off views | read by a top level | LEF abstract and slow and fast models committed in `views/`, SPEF of each sign-off corner equal to sign-off's net by net; a stand-in top from the views alone reads all 156 timed ports within -8 to +5 ps of the block timed flat on the same parasitics (window -25 to +10 ps), and the check fails on release 1.0's models and on a model written with both corners loaded; the abstract's 162 pins equal the layout's (`make check-views`, [doc/integration.rst](doc/integration.rst)) | met |
+| Global route | no overflow | no gcell edge over the physical tracks; 1,454 tracks over the router's reserves at the route stage (1,547 in release 1.0.1; the trim adds none), detailed routing clean | open, [runs/outline.rst](runs/outline.rst) |
 | Cell count | about 33,000 standard cells | 40,049 after synthesis at `COV_WIDTH` 16 (38,600 logic cells) | 21% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
 | Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
@@ -90,13 +78,15 @@ bench in every whole run; the VSS rail fix ([runs/vss_drop.rst](runs/vss_drop.rs
 trial's failing netlist, which was the SRAM clock balance hanging SRAMs below clock gates
 ([runs/netlist_diagnosis.rst](runs/netlist_diagnosis.rst)).
 
-Open: release 1.1 with the trimmed clock tree (the project's clock check passes on the flow's present layout,
-related 172 ps and SRAM +131 ps at the slow corner on sign-off's parasitics, but its whole sign-off runs, the
-ECO and views on it, the release bars and the clean `make signoff` are still to run,
-[runs/clock_tree_top.rst](runs/clock_tree_top.rst)); global-route overflow against the router's reserves
-(1,454 tracks at the route stage on the present flow, 1,547 in release 1.0.1; none against the physical tracks); thin margins in shift-mode setup (16 ps, `rst_n` into a map channel) and
-fast-corner hold (60 ps); the layout flow's route stage times on its own extraction, 0.13 to 0.24 ns above
-sign-off at the slow corner.
+Closed in release 1.1: the clock skew against our own bounds, by the trim of the routed tree on sign-off's
+parasitics ([runs/clock_tree_top.rst](runs/clock_tree_top.rst)).
+
+Open: global-route overflow against the router's reserves (1,454 tracks at the route stage, none against the
+physical tracks; detailed routing is clean); the trim's margin is thin (28 ps on the related bound and 19 ps on the
+SRAM bound at the slow corner), since its smallest pad adds 56 ps and leaves that need less stay as they are; the
+route stage still times and repairs on the router's own extraction, which with the corner estimates read func setup
+52 ps above sign-off on the untrimmed layout (the trim stage times on sign-off's parasitics); tree structures with
+their own top (equal wire, SRAMs as leaves) were not tried, since the trimmed stock tree met the bounds.
 
 ## Running it
 
@@ -116,7 +106,7 @@ sets of models (`make check-views-faults`), then runs the project's checks (`mak
 project-checks`: utilization, clock skew, decap, spares, supply rails, SRAM clocks, the four-state reset check and
 the scan shift on the routed netlist, base-layer XOR; `make eco-checks`: the reset check and scan shift on the ECO's
 netlist). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures,
-and `SIGNOFF_ARGS=--release` applies the release bars; the command takes the two only in separate runs. It runs outside CI and takes about two hours from an empty build folder. `make update-views`
+and `SIGNOFF_ARGS=--release` applies the release bars; the command takes the two only in separate runs. It runs outside CI and took 66 minutes from an empty build folder for release 1.1. `make update-views`
 copies the abstract and timing models into `views/`, and `make picture` draws the layout picture.
 
 `build/` holds every result; make it a link to a folder outside the checkout if you like. Each flow stage runs again
