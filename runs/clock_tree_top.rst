@@ -227,7 +227,11 @@ above the check); the second round found no leaf that needed 50 ps or more for p
 trim ended. The round placed 433 pad cells and routed 1,703 nets again (the pads' and the hold repair's, and those at
 cells that the legalizer moved). Setup on the trimmed layout's parasitics is +0.484 ns in func mode and +0.371 ns in
 shift mode at the slow corner, TNS 0, and hold +0.115 ns at the fast corner. The insertion at the slow corner is
-1.59 to 1.98 ns (mean 1.76) and at the fast 0.64 to 0.87 ns (mean 0.72).
+1.59 to 1.98 ns (mean 1.76) and at the fast 0.64 to 0.87 ns (mean 0.72). The trim stage times on the parasitics that
+sign-off extracts, and its readings agree with release 1.1's sign-off run on the same layout within 12 ps: setup
++0.484 ns (func) and +0.371 ns (shift) at the slow corner against sign-off's +0.472 and +0.372 ns, hold +0.115 ns at
+the fast corner against +0.112 ns. The route stage before it times on the router's own extraction with the corner
+estimates; on b0's routed layout it read func setup 52 ps above sign-off's parasitics.
 
 Overflow, counted again. Release 1.0's 1,547 tracks over the router's reserves is the figure that the route stage
 reports when its repair on extracted wires opens an incremental session (GRT-1276), the global routes then in
