@@ -17,7 +17,8 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 .PHONY: all synth floorplan place early check-floorplan equiv route-probe picture clean \
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route trim final signoff \
 	eco-source eco-synth eco eco-checks views update-views final-rc extract-rc check-views check-views-faults \
-	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks
+	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks \
+	power-monitor power-windows power-breakdown
 
 all: place early check-floorplan equiv
 
@@ -254,6 +255,20 @@ reset-check: place
 
 scan-shift: place
 	tools/scan_shift.sh build/checks/scan_shift $(GATE_NETLIST)
+
+# Power record: macro accesses and frame times of the workload run, the power in other windows of
+# that run, and the breakdown of a sign-off run's power by unit and by kind
+power-monitor:
+	tools/power_monitor.sh build/power/monitor
+	grep '^MONITOR' build/power/monitor/monitor.log | grep -v frame_start
+
+power-windows:
+	signoff run signoff/$(TOP)_frame.toml --only power --out build/signoff/frame -j $(THREADS)
+	signoff run signoff/$(TOP)_idle.toml --only power --out build/signoff/idle -j $(THREADS)
+
+POWER_RUN ?= build/signoff/full
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
 
 # Layout targets that the sign-off command does not measure, on the final layout by default.
 # Each check prints its figure and fails when an input is missing.

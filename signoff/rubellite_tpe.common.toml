@@ -1,5 +1,5 @@
-# Sign-off settings that the block and its metal-only ECO share: modes, macros, scan, crossings,
-# power and decks.
+# Sign-off settings that the block, its metal-only ECO and the power-window runs share: modes,
+# macros, scan, crossings, power sources and decks.
 
 [[mode]]
 name = "func"
@@ -46,9 +46,6 @@ modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester controls reset"
 
 [power]
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
 # The chip feeds each rail through five taps on the north edge and five on the south edge, on the
 # TopMetal1 straps nearest to the middles of the die's five equal columns (die 2239.20 x 1493.10 um,
 # straps from y 3.56 to 1489.54 um).

@@ -1,5 +1,5 @@
 # Sign-off configuration of Rubellite-TPE (flat block). The locked limits come from the specification.
-include = ["signoff/rubellite_tpe.limits.toml", "signoff/rubellite_tpe.common.toml"]
+include = ["signoff/rubellite_tpe.limits.toml", "signoff/rubellite_tpe.common.toml", "signoff/rubellite_tpe.peak.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,6 +1,6 @@
 # Sign-off configuration of the metal-only ECO: estimate-valid gated with the frame's sensor-fault
 # flag on the routed block, with the block's limits and settings.
-include = ["signoff/rubellite_tpe.limits.toml", "signoff/rubellite_tpe.common.toml"]
+include = ["signoff/rubellite_tpe.limits.toml", "signoff/rubellite_tpe.common.toml", "signoff/rubellite_tpe.peak.toml"]
 design = "build/flow/eco-source/design.json"
 patience = 4
 
