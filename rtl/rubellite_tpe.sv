@@ -251,6 +251,7 @@ module rubellite_tpe #(
   );
 
   logic             map_read;
+  logic [3:0]       lin_read;
   logic [3:0]       lin_write;
   logic             noise_write;
   logic [1:0]       noise_write_macro;
@@ -289,6 +290,7 @@ module rubellite_tpe #(
     .slot_write_data   (slot_write_data),
     .amp_threshold     (amp_threshold),
     .map_read          (map_read),
+    .lin_read          (lin_read),
     .lin_write         (lin_write),
     .noise_write       (noise_write),
     .noise_write_macro (noise_write_macro),
@@ -346,7 +348,7 @@ module rubellite_tpe #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .read       (map_read),
+    .read       (lin_read[0]),
     .write      (lin_write[0]),
     .address    (lane_address),
     .write_data (lane_write_data),
@@ -357,7 +359,7 @@ module rubellite_tpe #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .read       (map_read),
+    .read       (lin_read[1]),
     .write      (lin_write[1]),
     .address    (lane_address),
     .write_data (lane_write_data),
@@ -368,7 +370,7 @@ module rubellite_tpe #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .read       (map_read),
+    .read       (lin_read[2]),
     .write      (lin_write[2]),
     .address    (lane_address),
     .write_data (lane_write_data),
@@ -379,7 +381,7 @@ module rubellite_tpe #(
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .read       (map_read),
+    .read       (lin_read[3]),
     .write      (lin_write[3]),
     .address    (lane_address),
     .write_data (lane_write_data),

@@ -2,8 +2,9 @@
 // Stage 0 folds the sample into the right half plane and stages 1 to 8 run the sixteen iterations. The map read
 // leaves from stage 5, so the sensor's four linearity words sit in the capture registers while stage 8 holds the
 // phase. Each channel picks its two candidate bins next to its macros, and the spine interpolates between them and
-// unwraps the corrected phase around the predicted position. Map writes ride the same stages and use the macro
-// port at stage 5, so stream order decides whether a sample sees the old or the new word.
+// unwraps the corrected phase around the predicted position. Only the macros that can hold the final bin or the
+// next one are read. Map writes ride the same stages and use the macro port at stage 5, so stream order decides
+// whether a sample sees the old or the new word.
 
 module tpe_atan_lane (
   input  logic             clk,
@@ -30,6 +31,7 @@ module tpe_atan_lane (
 
   // map port requests, linearity read data
   output logic             map_read,
+  output logic [3:0]       lin_read,
   output logic [3:0]       lin_write,
   output logic             noise_write,
   output logic [1:0]       noise_write_macro,
@@ -200,6 +202,25 @@ module tpe_atan_lane (
                             & (write_kind_q[MAP_STAGE][1:0] == 2'(macro));
   end
 
+  // The six iterations after stage 5 turn the phase by at most 320, the sum of their angles. A sample
+  // within 320 of a bin edge reads the macros of both bins that it may end in.
+  localparam logic [15:0] LATE_TURN = 16'd320;
+
+  logic [19:0] early_phase;
+  logic [3:0]  bin_first;
+  logic [3:0]  bin_last;
+  logic [3:0]  bin_after;
+
+  assign early_phase = vector_q[MAP_STAGE][19:0];
+  assign bin_first   = early_phase[19:16] - 4'(early_phase[15:0] < LATE_TURN);
+  assign bin_last    = early_phase[19:16] + 4'(early_phase[15:0] > 16'hffff - LATE_TURN);
+  assign bin_after   = bin_last + 4'd1;
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_lin_read
+    assign lin_read[macro] = map_read & (bin_first[3:2] == 2'(macro) || bin_last[3:2] == 2'(macro)
+                                         || bin_after[3:2] == 2'(macro));
+  end
+
   // Phase, amplitude and the bins around the phase
   logic [49:0]        sample_last;
   logic [15:0]        phase;
@@ -311,5 +332,14 @@ module tpe_atan_lane (
   assign lane_walk_end = walk_end_q[LAST];
   assign lane_mover    = mover11_q;
   assign lane_z        = prediction11_q + {{16{unwrap[15]}}, unwrap};
+
+  // the macros of both candidate bins were read three cycles before the selection
+  logic [3:0] bin_high;
+
+  assign bin_high = bin + 4'd1;
+
+  lin_bins_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    select_valid |-> (($past(lin_read, 3) >> bin[3:2]) & 4'd1) != 4'd0
+                     && (($past(lin_read, 3) >> bin_high[3:2]) & 4'd1) != 4'd0);
 
 endmodule
