@@ -103,6 +103,7 @@ module rubellite_tpe #(
   tpe_stream_in u_stream_in (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tvalid    (s_axis_tvalid),

@@ -294,35 +294,55 @@ module tpe_atan_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (measure_q[STAGES-1]) begin
-      low9_q        <= corr_low;
-      high9_q       <= corr_high;
-      phase9_q      <= phase;
-      mover9_q      <= sample_last[MOVER+6:MOVER];
-      prediction9_q <= sample_last[PREDICTION+31:PREDICTION];
-    end
+  // Stages 9 to 11 load only with a sample in the stage before
+  logic stage9_clk;
+  logic stage10_clk;
+  logic stage11_clk;
+
+  tpe_clock_gate u_gate9 (
+    .clk       (clk),
+    .enable    (measure_q[STAGES-1]),
+    .scan_en   (scan_en),
+    .gated_clk (stage9_clk)
+  );
+
+  tpe_clock_gate u_gate10 (
+    .clk       (clk),
+    .enable    (measure9_q),
+    .scan_en   (scan_en),
+    .gated_clk (stage10_clk)
+  );
+
+  tpe_clock_gate u_gate11 (
+    .clk       (clk),
+    .enable    (measure10_q),
+    .scan_en   (scan_en),
+    .gated_clk (stage11_clk)
+  );
+
+  always_ff @(posedge stage9_clk) begin
+    low9_q        <= corr_low;
+    high9_q       <= corr_high;
+    phase9_q      <= phase;
+    mover9_q      <= sample_last[MOVER+6:MOVER];
+    prediction9_q <= sample_last[PREDICTION+31:PREDICTION];
   end
 
-  always_ff @(posedge clk) begin
-    if (measure9_q) begin
-      slope10_q      <= $signed({high9_q[15], high9_q}) - $signed({low9_q[15], low9_q});
-      low10_q        <= low9_q;
-      phase10_q      <= phase9_q;
-      mover10_q      <= mover9_q;
-      prediction10_q <= prediction9_q;
-    end
+  always_ff @(posedge stage10_clk) begin
+    slope10_q      <= $signed({high9_q[15], high9_q}) - $signed({low9_q[15], low9_q});
+    low10_q        <= low9_q;
+    phase10_q      <= phase9_q;
+    mover10_q      <= mover9_q;
+    prediction10_q <= prediction9_q;
   end
 
   assign product = slope10_q * $signed({1'b0, phase10_q[11:0]});
 
-  always_ff @(posedge clk) begin
-    if (measure10_q) begin
-      step11_q       <= 16'(product >>> 12);
-      base11_q       <= phase10_q + low10_q - prediction10_q[15:0];
-      mover11_q      <= mover10_q;
-      prediction11_q <= prediction10_q;
-    end
+  always_ff @(posedge stage11_clk) begin
+    step11_q       <= 16'(product >>> 12);
+    base11_q       <= phase10_q + low10_q - prediction10_q[15:0];
+    mover11_q      <= mover10_q;
+    prediction11_q <= prediction10_q;
   end
 
   assign unwrap = base11_q + step11_q;

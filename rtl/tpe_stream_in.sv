@@ -5,6 +5,7 @@
 module tpe_stream_in (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // sample and configuration stream
   input  logic [63:0] s_axis_tdata,
@@ -85,14 +86,35 @@ module tpe_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      entry0_q <= valid1_q ? entry1_q : incoming;
-    end else if (push && !valid0_q) begin
-      entry0_q <= incoming;
-    end else if (push) begin
-      entry1_q <= incoming;
-    end
+  // Each entry loads only when a beat moves into it
+  logic entry0_load;
+  logic entry1_load;
+  logic entry0_clk;
+  logic entry1_clk;
+
+  assign entry0_load = pop || (push && !valid0_q);
+  assign entry1_load = !pop && push && valid0_q;
+
+  tpe_clock_gate u_entry0_gate (
+    .clk       (clk),
+    .enable    (entry0_load),
+    .scan_en   (scan_en),
+    .gated_clk (entry0_clk)
+  );
+
+  tpe_clock_gate u_entry1_gate (
+    .clk       (clk),
+    .enable    (entry1_load),
+    .scan_en   (scan_en),
+    .gated_clk (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    entry0_q <= valid1_q ? entry1_q : incoming;
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    entry1_q <= incoming;
   end
 
   // Ready register
