@@ -78,7 +78,7 @@ cts: place
 
 # Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells
 route: cts
-	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/corner_rc.tcl flow/route.tcl flow/reserves.tcl flow/route_repair.tcl flow/route_finish.tcl flow/route_timing.tcl \
+	$(call stage,route,$(BUILD)/cts/cts.def tools/route.tcl flow/setup.tcl flow/corner_rc.tcl flow/route.tcl flow/reserves.tcl flow/route_repair.tcl flow/supply_gaps.tcl flow/route_finish.tcl flow/route_timing.tcl \
 	    constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,route,$(BUILD)/route,FLOW_DB=$(BUILD)/cts/cts.odb FLOW_SHIFT_SDC=constraints/shift.sdc),\
 	    $(BUILD)/route/route.odb $(BUILD)/route/route.def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP).spef)
@@ -87,7 +87,7 @@ route: cts
 # (flow/extract.tcl), pads planned against the related sinks' and the SRAMs' skew (flow/clock_trim.py), placed and
 # routed incrementally, and extracted again, for a few rounds. CLOCK_TRIM=0 takes the route stage's layout as it is.
 CLOCK_TRIM ?= 1
-TRIM_INPUTS = tools/trim.tcl flow/setup.tcl flow/corner_rc.tcl flow/trim.tcl flow/clock_trim.tcl flow/clock_trim.py \
+TRIM_INPUTS = tools/trim.tcl flow/setup.tcl flow/corner_rc.tcl flow/trim.tcl flow/clock_trim.tcl flow/clock_trim.py flow/supply_gaps.tcl \
 	flow/clock_balance.tcl flow/extract.tcl flow/reserves.tcl flow/route_timing.tcl $(EXTRACT_LEFS) $(EXTRACT_RULES) \
 	constraints/func.sdc constraints/shift.sdc
 trim: route

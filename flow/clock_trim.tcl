@@ -4,6 +4,7 @@
 # their driver; the pads are placed, routed and extracted again, and the figures read anew.
 
 source flow/clock_balance.tcl
+source flow/supply_gaps.tcl
 
 set trim_c_scale [dict create slow $::env(FLOW_C_SCALE_SLOW) fast $::env(FLOW_C_SCALE_FAST)]
 
@@ -548,6 +549,9 @@ proc trim_clock_tree {} {
         filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         detailed_route -output_drc $out/route_drc.rpt
+        if {[fill_supply_gaps $out/route_drc.rpt]} {
+            detailed_route -output_drc $out/route_drc.rpt
+        }
         set next [expr {$round + 1}]
         trim_parasitics extracted_$next
         set new_score [trim_plan round_$next 1]

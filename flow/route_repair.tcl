@@ -37,3 +37,7 @@ global_route -end_incremental
 filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $out/route_drc.rpt
+source flow/supply_gaps.tcl
+if {[fill_supply_gaps $out/route_drc.rpt]} {
+    detailed_route -output_drc $out/route_drc.rpt
+}
