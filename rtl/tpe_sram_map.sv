@@ -37,16 +37,30 @@ module tpe_sram_map (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read | write) begin
-      address_q <= address;
-    end
+  // The address loads on a read or a write and the data on a write, each bank behind its own gate
+  logic address_clk;
+  logic data_clk;
+
+  tpe_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (read | write),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_q <= address;
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      data_q <= write_data;
-    end
+  tpe_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= write_data;
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (

@@ -36,11 +36,32 @@ module tpe_sram_state (
     end
   end
 
-  // address and data load every cycle, as the macro ignores them while its enables are low
-  always_ff @(posedge clk) begin
+  // The macro ignores address and data while its enables are low, so the read address loads only on a read and the
+  // write address and data only on a write, each bank behind its own gate
+  logic read_clk;
+  logic write_clk;
+
+  tpe_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_address_q <= read_address;
+  end
+
+  tpe_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address_q <= write_address;
-    write_data_q <= write_data;
+    write_data_q    <= write_data;
   end
 
   // port A reads, port B writes
