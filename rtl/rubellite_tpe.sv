@@ -333,6 +333,7 @@ module rubellite_tpe #(
     .lane_walk_end      (lane_walk_end),
     .lane_mover         (lane_mover),
     .lane_z             (lane_z),
+    .scan_en            (scan_en),
     .meas_valid         (meas_valid),
     .meas_mover         (meas_mover),
     .meas_z             (meas_z),
@@ -492,6 +493,7 @@ module rubellite_tpe #(
   ) u_meas_queue (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .frame_start         (frame_start),
     .meas_valid          (meas_valid),
     .meas_mover          (meas_mover),

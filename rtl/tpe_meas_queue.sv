@@ -10,6 +10,7 @@ module tpe_meas_queue #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic                  reset_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                  scan_en,
 
   // frame control
   input  logic                  frame_start,
@@ -67,30 +68,77 @@ module tpe_meas_queue #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       running_count <= '0;
-      closing_count <= '0;
-      drop_count <= '0;
-    end else if (frame_start) begin
-      closing_count <= '0;
-      drop_count <= '0;
-    end else begin
+    end else if (!frame_start) begin
       if (meas_valid) begin
         running_count <= base + 3'(!full);
       end else if (meas_close) begin
         running_count <= '0;
       end
-      if (meas_close) begin
-        closing_count <= closing_count + 8'd1;
-      end
-      if (meas_valid && full && drop_count != 8'hff) begin
-        drop_count <= drop_count + 8'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (meas_close) begin
-      queue_counts[closing_count[6:0]] <= running_count;
+  // The closing and drop counts load behind gates on their own load conditions
+  logic closing_load;
+  logic drop_load;
+  logic closing_clk;
+  logic drop_clk;
+
+  assign closing_load = frame_start || meas_close;
+  assign drop_load    = frame_start || (meas_valid && full && drop_count != 8'hff);
+
+  tpe_clock_gate u_closing_gate (
+    .clk       (clk),
+    .enable    (closing_load),
+    .scan_en   (scan_en),
+    .gated_clk (closing_clk)
+  );
+
+  always_ff @(posedge closing_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      closing_count <= '0;
+    end else if (frame_start) begin
+      closing_count <= '0;
+    end else begin
+      closing_count <= closing_count + 8'd1;
     end
+  end
+
+  tpe_clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (drop_load),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drop_count <= '0;
+    end else if (frame_start) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 8'd1;
+    end
+  end
+
+  // A close records the count of mover closing_count; one gate per group of 16 movers opens on a close in its group
+  localparam int GROUP = 16;
+
+  for (genvar group = 0; group < 128 / GROUP; group++) begin : g_counts
+    logic                  counts_clk;
+    logic [GROUP-1:0][2:0] counts;
+
+    tpe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (meas_close && closing_count[6:4] == 3'(group)),
+      .scan_en   (scan_en),
+      .gated_clk (counts_clk)
+    );
+
+    always_ff @(posedge counts_clk) begin
+      counts[closing_count[3:0]] <= running_count;
+    end
+
+    assign queue_counts[GROUP * group +: GROUP] = counts;
   end
 
   measurements_in_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

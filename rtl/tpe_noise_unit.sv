@@ -8,6 +8,7 @@ module tpe_noise_unit #(
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 scan_en,
 
   // map port requests from the lane
   input  logic                 map_read,
@@ -91,19 +92,35 @@ module tpe_noise_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      variance9_q <= bin_word[15:0];
-      slope9_q    <= bin_word[31:16];
-      fraction9_q <= select_fraction;
-    end
+  // Each stage's bank loads behind a gate on the valid bit that precedes it
+  logic stage9_clk;
+  logic stage10_clk;
+  logic stage11_clk;
+  logic output_clk;
+
+  tpe_clock_gate u_stage9_gate (
+    .clk       (clk),
+    .enable    (select_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage9_clk)
+  );
+
+  always_ff @(posedge stage9_clk) begin
+    variance9_q <= bin_word[15:0];
+    slope9_q    <= bin_word[31:16];
+    fraction9_q <= select_fraction;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid9_q) begin
-      variance10_q <= variance9_q;
-      product10_q  <= slope9_q * $signed({1'b0, fraction9_q});
-    end
+  tpe_clock_gate u_stage10_gate (
+    .clk       (clk),
+    .enable    (valid9_q),
+    .scan_en   (scan_en),
+    .gated_clk (stage10_clk)
+  );
+
+  always_ff @(posedge stage10_clk) begin
+    variance10_q <= variance9_q;
+    product10_q  <= slope9_q * $signed({1'b0, fraction9_q});
   end
 
   assign variance_wide = (C+2)'(variance10_q) << (C - 16);
@@ -119,10 +136,15 @@ module tpe_noise_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid10_q) begin
-      variance11_q <= variance;
-    end
+  tpe_clock_gate u_stage11_gate (
+    .clk       (clk),
+    .enable    (valid10_q),
+    .scan_en   (scan_en),
+    .gated_clk (stage11_clk)
+  );
+
+  always_ff @(posedge stage11_clk) begin
+    variance11_q <= variance;
   end
 
   // Measurement output
@@ -138,12 +160,17 @@ module tpe_noise_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_measure) begin
-      meas_mover <= lane_mover;
-      meas_z     <= lane_z;
-      meas_r     <= variance11_q;
-    end
+  tpe_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (lane_measure),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    meas_mover <= lane_mover;
+    meas_z     <= lane_z;
+    meas_r     <= variance11_q;
   end
 
   lane_in_step: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lane_measure |-> valid11_q);
