@@ -136,6 +136,7 @@ module rubellite_tpe #(
   tpe_frame_ctrl u_frame_ctrl (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .frame_strobe  (frame_strobe),
     .head_valid    (head_valid),
     .head_config   (head_config),

@@ -7,6 +7,7 @@
 module tpe_frame_ctrl (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        frame_strobe,
 
   // head beat of the stream input
@@ -98,17 +99,34 @@ module tpe_frame_ctrl (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state_q <= IDLE;
-      index_q <= '0;
     end else if (start_sample) begin
       state_q <= WALK;
-      index_q <= '0;
     end else if (beat_done) begin
       state_q <= (last_beat && !head_last) ? DROP : (last_beat || head_last) ? IDLE : WALK;
-      index_q <= index_q + 8'd1;
     end else if (drop_beat) begin
       state_q <= head_last ? IDLE : DROP;
     end else if (timeout) begin
       state_q <= IDLE;
+    end
+  end
+
+  // The walk index loads at a start and at each walked sensor
+  logic index_clk;
+
+  tpe_clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    (start_sample || beat_done),
+    .scan_en   (scan_en),
+    .gated_clk (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      index_q <= '0;
+    end else if (start_sample) begin
+      index_q <= '0;
+    end else begin
+      index_q <= index_q + 8'd1;
     end
   end
 
@@ -140,7 +158,17 @@ module tpe_frame_ctrl (
 
   assign strobe_taken = strobe_edge && (!pending_q || frame_start);
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // These registers change only on a strobe edge or a frame start, and share one gate
+  logic strobe_clk;
+
+  tpe_clock_gate u_strobe_gate (
+    .clk       (clk),
+    .enable    (strobe_edge || frame_start),
+    .scan_en   (scan_en),
+    .gated_clk (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge reset_n) begin
     if (!reset_n) begin
       pending_q         <= 1'b0;
       overrun_pending_q <= 1'b0;
@@ -197,35 +225,69 @@ module tpe_frame_ctrl (
   assign fault_sum = {1'b0, fault_count_q} + {8'd0, head_fault[0]} + {8'd0, head_fault[1]};
   assign error_sum = {1'b0, error_count_q} + {7'd0, config_errors};
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Each count that loads under a condition sits behind a gate of its own
+  logic fault_clk;
+  logic weak_clk;
+  logic outside_clk;
+
+  tpe_clock_gate u_fault_gate (
+    .clk       (clk),
+    .enable    (frame_start || beat_done),
+    .scan_en   (scan_en),
+    .gated_clk (fault_clk)
+  );
+
+  always_ff @(posedge fault_clk or negedge reset_n) begin
     if (!reset_n) begin
       fault_count_q <= '0;
-      weak_count_q  <= '0;
     end else if (frame_start) begin
       fault_count_q <= '0;
-      weak_count_q  <= '0;
     end else begin
-      if (beat_done) begin
-        fault_count_q <= fault_sum[8] ? 8'd255 : fault_sum[7:0];
-      end
-      if (weak_sample && weak_count_q != 8'd255) begin
-        weak_count_q <= weak_count_q + 8'd1;
-      end
+      fault_count_q <= fault_sum[8] ? 8'd255 : fault_sum[7:0];
+    end
+  end
+
+  tpe_clock_gate u_weak_gate (
+    .clk       (clk),
+    .enable    (frame_start || (weak_sample && weak_count_q != 8'd255)),
+    .scan_en   (scan_en),
+    .gated_clk (weak_clk)
+  );
+
+  always_ff @(posedge weak_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      weak_count_q <= '0;
+    end else if (frame_start) begin
+      weak_count_q <= '0;
+    end else begin
+      weak_count_q <= weak_count_q + 8'd1;
     end
   end
 
   // Dropped beats and configuration errors count from one frame start to the next
-  always_ff @(posedge clk or negedge reset_n) begin
+  tpe_clock_gate u_outside_gate (
+    .clk       (clk),
+    .enable    (frame_start || (drop_beat && outside_count_q != 8'd255)),
+    .scan_en   (scan_en),
+    .gated_clk (outside_clk)
+  );
+
+  always_ff @(posedge outside_clk or negedge reset_n) begin
     if (!reset_n) begin
       outside_count_q <= '0;
-      error_count_q   <= '0;
     end else if (frame_start) begin
       outside_count_q <= '0;
-      error_count_q   <= {6'd0, config_errors};
     end else begin
-      if (drop_beat && outside_count_q != 8'd255) begin
-        outside_count_q <= outside_count_q + 8'd1;
-      end
+      outside_count_q <= outside_count_q + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      error_count_q <= '0;
+    end else if (frame_start) begin
+      error_count_q <= {6'd0, config_errors};
+    end else begin
       error_count_q <= error_sum[8] ? 8'd255 : error_sum[7:0];
     end
   end
@@ -240,8 +302,17 @@ module tpe_frame_ctrl (
   logic       overrun_q;
   logic [7:0] outside_q;
   logic [7:0] errors_q;
+  logic       status_clk;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The frame's status fields load only at a frame start
+  tpe_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (frame_start),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge reset_n) begin
     if (!reset_n) begin
       frame_count_q <= '0;
       number_q      <= '0;
@@ -249,7 +320,7 @@ module tpe_frame_ctrl (
       overrun_q     <= 1'b0;
       outside_q     <= '0;
       errors_q      <= '0;
-    end else if (frame_start) begin
+    end else begin
       frame_count_q <= frame_count_q + 8'd1;
       number_q      <= frame_count_q;
       coasts_q      <= coasts_pending_q;
