@@ -166,6 +166,7 @@ module rubellite_tpe #(
   tpe_config u_config (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_config     (head_config),
     .head_header     (head_header),

@@ -6,6 +6,7 @@
 module tpe_config (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // head beat of the stream input
   input  logic             head_valid,
@@ -100,7 +101,17 @@ module tpe_config (
   assign map_write_macro = beat_q;
   assign map_address     = entry_q[8:0];
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The packet registers load on a header or a step, behind one gate
+  logic packet_clk;
+
+  tpe_clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (header || advance),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge reset_n) begin
     if (!reset_n) begin
       table_q     <= TABLE_REGISTERS;
       entry_q     <= '0;
@@ -115,7 +126,7 @@ module tpe_config (
       entry_q     <= entry_q + 11'd1;
       remaining_q <= remaining_q - 10'd1;
       beat_q      <= '0;
-    end else if (advance) begin
+    end else begin
       beat_q      <= beat_q + 2'd1;
     end
   end
@@ -137,42 +148,145 @@ module tpe_config (
 
   assign segment_value = head_data[3:0] == 4'd0 ? 4'd1 : head_data[3:0] > 4'd8 ? 4'd8 : head_data[3:0];
 
+  // One gated bank per register word, loaded when a register write names it; the segment entries 16 to 23 take the
+  // words that no other case names
+  logic       mover_count_load;
+  logic       segment_count_load;
+  logic [9:2] word_load;
+  logic [7:0] segment_load;
+  logic [9:2] word_clk;
+  logic       mover_count_clk;
+  logic [7:0] segment_clk;
+
+  assign mover_count_load   = register_write && entry_q[4:0] == 5'd0 && !mover_count_bad;
+  assign segment_count_load = register_write && entry_q[4:0] == 5'd1;
+
+  for (genvar word = 2; word <= 9; word++) begin : g_word_load
+    assign word_load[word] = register_write && entry_q[4:0] == 5'(word);
+  end
+
+  for (genvar segment = 0; segment < 8; segment++) begin : g_segment_load
+    assign segment_load[segment] = register_write && entry_q[4:0] > 5'd9 && entry_q[2:0] == 3'(segment);
+  end
+
+  tpe_clock_gate u_mover_count_gate (
+    .clk       (clk),
+    .enable    (mover_count_load),
+    .scan_en   (scan_en),
+    .gated_clk (mover_count_clk)
+  );
+
+  always_ff @(posedge mover_count_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      mover_count <= '0;
+    end else begin
+      mover_count <= head_data[7:0];
+    end
+  end
+
+  // Four bits: too few to pay for a gate of their own
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      mover_count   <= '0;
       segment_count <= 4'd1;
-      q11           <= '0;
-      q12           <= '0;
-      q22           <= '0;
-      p11_ceiling   <= '1;
-      p22_ceiling   <= '1;
-      p12_limit     <= '1;
+    end else if (segment_count_load) begin
+      segment_count <= segment_value;
+    end
+  end
+
+  // The words that reset to ones (5 to 8) also open their gates during reset: a reset that holds from the start
+  // gives no falling edge, so the registers take their reset value at a clock edge
+  localparam logic [9:2] ONES_AT_RESET = 8'b0111_1000;
+
+  for (genvar word = 2; word <= 9; word++) begin : g_word_gate
+    tpe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (word_load[word] || (ONES_AT_RESET[word] && !reset_n)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk[word])
+    );
+  end
+
+  always_ff @(posedge word_clk[2] or negedge reset_n) begin
+    if (!reset_n) begin
+      q11 <= '0;
+    end else begin
+      q11 <= head_data[19:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[3] or negedge reset_n) begin
+    if (!reset_n) begin
+      q12 <= '0;
+    end else begin
+      q12 <= head_data[19:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[4] or negedge reset_n) begin
+    if (!reset_n) begin
+      q22 <= '0;
+    end else begin
+      q22 <= head_data[19:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[5] or negedge reset_n) begin
+    if (!reset_n) begin
+      p11_ceiling <= '1;
+    end else begin
+      p11_ceiling <= head_data[19:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[6] or negedge reset_n) begin
+    if (!reset_n) begin
+      p22_ceiling <= '1;
+    end else begin
+      p22_ceiling <= head_data[19:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[7] or negedge reset_n) begin
+    if (!reset_n) begin
+      p12_limit <= '1;
+    end else begin
+      p12_limit <= head_data[19:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[8] or negedge reset_n) begin
+    if (!reset_n) begin
       valid_ceiling <= '1;
+    end else begin
+      valid_ceiling <= head_data[19:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[9] or negedge reset_n) begin
+    if (!reset_n) begin
       amp_threshold <= '0;
-      segment_first <= '0;
-      segment_base  <= '0;
-    end else if (register_write) begin
-      case (entry_q[4:0])
-        5'd0: begin
-          if (!mover_count_bad) begin
-            mover_count <= head_data[7:0];
-          end
-        end
-        5'd1: segment_count <= segment_value;
-        5'd2: q11 <= head_data[19:0];
-        5'd3: q12 <= head_data[19:0];
-        5'd4: q22 <= head_data[19:0];
-        5'd5: p11_ceiling <= head_data[19:0];
-        5'd6: p22_ceiling <= head_data[19:0];
-        5'd7: p12_limit <= head_data[19:0];
-        5'd8: valid_ceiling <= head_data[19:0];
-        5'd9: amp_threshold <= head_data[15:0];
-        default: begin
-          // The router adds the sensor to position - first, so we keep that difference
-          segment_first[entry_q[2:0]] <= head_data[8:0];
-          segment_base[entry_q[2:0]]  <= head_data[31:16] - {7'd0, head_data[8:0]};
-        end
-      endcase
+    end else begin
+      amp_threshold <= head_data[15:0];
+    end
+  end
+
+  for (genvar segment = 0; segment < 8; segment++) begin : g_segment
+    tpe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (segment_load[segment]),
+      .scan_en   (scan_en),
+      .gated_clk (segment_clk[segment])
+    );
+
+    // The router adds the sensor to position - first, so we keep that difference
+    always_ff @(posedge segment_clk[segment] or negedge reset_n) begin
+      if (!reset_n) begin
+        segment_first[segment] <= '0;
+        segment_base[segment]  <= '0;
+      end else begin
+        segment_first[segment] <= head_data[8:0];
+        segment_base[segment]  <= head_data[31:16] - {7'd0, head_data[8:0]};
+      end
     end
   end
 
@@ -185,12 +299,19 @@ module tpe_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_write) begin
-      cfg_state_mover <= entry_q[6:0];
-      cfg_state_beat  <= beat_q[0];
-      cfg_state_data  <= head_data;
-    end
+  logic state_clk;
+
+  tpe_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_write),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    cfg_state_mover <= entry_q[6:0];
+    cfg_state_beat  <= beat_q[0];
+    cfg_state_data  <= head_data;
   end
 
 endmodule
