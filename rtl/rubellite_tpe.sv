@@ -220,6 +220,7 @@ module rubellite_tpe #(
   tpe_router u_router (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .item_valid       (item_valid),
     .item_kind        (item_kind),
     .item_index       (item_index),

@@ -7,6 +7,7 @@
 module tpe_router (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
 
   // items from the stream input
   input  logic            item_valid,
@@ -111,14 +112,35 @@ module tpe_router (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_valid_q && !take) begin
-      if (!spare_valid_q) begin
-        spare_q <= incoming;
-      end
-    end else begin
-      main_q <= spare_valid_q ? spare_q : incoming;
-    end
+  // The spare loads when the main item stays and the spare is free, the main item whenever it does not stay
+  logic spare_load;
+  logic main_load;
+  logic spare_clk;
+  logic main_clk;
+
+  assign spare_load = main_valid_q && !take && !spare_valid_q;
+  assign main_load  = !(main_valid_q && !take);
+
+  tpe_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= incoming;
+  end
+
+  tpe_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_q <= spare_valid_q ? spare_q : incoming;
   end
 
   // Window of predicted positions, head mover at entry 0
@@ -143,12 +165,26 @@ module tpe_router (
     end
   end
 
+  // An entry loads on a push to it or, below the last entry, on a pop; one gate per entry, and the if inside picks the
+  // push over the pop
   for (genvar entry = 0; entry < WINDOW; entry++) begin : g_window
-    always_ff @(posedge clk) begin
-      if (pred_valid && push_index == 4'(entry)) begin
+    logic push;
+    logic entry_clk;
+
+    assign push = pred_valid && push_index == 4'(entry);
+
+    tpe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push || (window_pop && entry < WINDOW - 1)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push) begin
         window_position_q[entry] <= pred_position;
         window_excluded_q[entry] <= pred_excluded;
-      end else if (window_pop && entry < WINDOW - 1) begin
+      end else begin
         window_position_q[entry] <= window_position_q[(entry + 1) % WINDOW];
         window_excluded_q[entry] <= window_excluded_q[(entry + 1) % WINDOW];
       end
