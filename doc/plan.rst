@@ -348,6 +348,12 @@ shift    ``scan_clk``   port ``clk``   40 ns       0.25 ns setup, 0.05 ns hold
 
 There is one clock domain. Clock gates are ``sg13g2_slgcp_1`` behind ``tpe_clock_gate``, with the scan enable on
 ``scan_en``. The CORDIC stages, the map capture registers and the Kalman lane stages are gated by their valid bits.
+Other banks of about 8 bits or more that load under a condition are gated on exactly that condition: the wrappers'
+address and write-data registers on their read and write requests (the macro ignores them otherwise), each
+configuration word and the packet registers, the frame counters and status fields, the router's skid buffer and
+window entries, the noise unit's stages and output, and the queue's counts, one gate per 16 movers. The
+configuration words that reset to ones also open their gates during reset. The scheduler's rotation entries are
+not gated, because their enable, the admission through the count of the admitted mover, arrives late.
 Full scan uses eight chains of 972 flip-flops each, swapped after the floorplan and stitched by location after global
 placement. No chain ends on the reset synchronizer's first stage.
 
