@@ -137,6 +137,7 @@ module rubellite_tpe #(
   tpe_frame_ctrl u_frame_ctrl (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .frame_strobe  (frame_strobe),
     .head_valid    (head_valid),
     .head_config   (head_config),
@@ -166,6 +167,7 @@ module rubellite_tpe #(
   tpe_config u_config (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_config     (head_config),
     .head_header     (head_header),
@@ -219,6 +221,7 @@ module rubellite_tpe #(
   tpe_router u_router (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .item_valid       (item_valid),
     .item_kind        (item_kind),
     .item_index       (item_index),
@@ -336,6 +339,7 @@ module rubellite_tpe #(
     .lane_walk_end      (lane_walk_end),
     .lane_mover         (lane_mover),
     .lane_z             (lane_z),
+    .scan_en            (scan_en),
     .meas_valid         (meas_valid),
     .meas_mover         (meas_mover),
     .meas_z             (meas_z),
@@ -495,6 +499,7 @@ module rubellite_tpe #(
   ) u_meas_queue (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .frame_start         (frame_start),
     .meas_valid          (meas_valid),
     .meas_mover          (meas_mover),
