@@ -48,7 +48,7 @@ synth:
 	    $(call run_synth,$(BUILD)/synth),$(BUILD)/synth/$(TOP).v)
 
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/synth/$(TOP).v tools/floorplan.tcl flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl \
+	$(call stage,floorplan,$(BUILD)/synth/$(TOP).v tools/floorplan.tcl flow/setup.tcl flow/corner_rc.tcl flow/floorplan.tcl flow/pins.tcl \
 	    flow/scan.tcl flow/pdn.tcl constraints/func.sdc,$(LAYOUT_SETTINGS),\
 	    $(call run_layout,floorplan,$(BUILD)/floorplan,FLOW_NETLIST=$(BUILD)/synth/$(TOP).v),\
 	    $(BUILD)/floorplan/floorplan.odb $(BUILD)/floorplan/floorplan.def)

@@ -30,18 +30,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Core from the utilization target, outline 3:2 with the long side east-west. The margin
-# between die and core leaves room for the pins' vias.
-set utilization 0.56
-set aspect 1.5
+# The outline is fixed at RTL freeze: the frozen RTL's 797,251 um2 of cells (every register a scan
+# flop) at the starting utilization of 56%, plus the macros, rounded to rows and sites, in a 3:2 die
+# with the long side east-west. The margin between die and core leaves room for the pins' vias. A
+# later RTL change keeps this outline, so the utilization then reads what that RTL gives.
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
-set core_needed [expr {$macro_area + $cell_area / $utilization}]
-set linear [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * (4 * $margin_x * $margin_y - $core_needed))) \
-    / (2 * $aspect)}]
-set core_width [snap [expr {$aspect * $die_height - 2 * $margin_x}] $site_width]
-set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
+set core_width 2229.60
+set core_height 1485.54
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_left $margin_x
@@ -50,8 +46,9 @@ set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # Tracks on the cells' grid: 0.48 um across vertical layers, 0.42 um across horizontal ones
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -261,27 +258,11 @@ foreach port {m_axis_tdata[0] m_axis_tuser[0]} {
     puts "floorplan: [$register getName] drives $port next to its pin"
 }
 
-# Pins: samples through the west opening, estimates through the east one, frame strobe,
-# clock and reset on the north edge over the spine, scan ports on the south edge
-set spine_left $core_left
-set spine_right $core_right
-foreach wrapper $west_wall {
-    set spine_left [expr {max($spine_left, [microns [[[find_macro $wrapper] getBBox] xMax]])}]
-}
-foreach wrapper $east_wall {
-    set spine_right [expr {min($spine_right, [microns [[[find_macro $wrapper] getBBox] xMin]])}]
-}
-set stream_pins [list s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast s_axis_tready]
-set estimate_pins [list m_axis_tdata* m_axis_tuser* m_axis_tvalid m_axis_tlast m_axis_tready]
-set north_pins [list frame_strobe clk rst_n]
-set south_pins [list scan_en test_mode scan_in* scan_out*]
-set_io_pin_constraint -pin_names [get_ports $stream_pins] \
-    -region left:[expr {[lindex $west_opening 0] + 1}]-[expr {[lindex $west_opening 1] - 1}]
-set_io_pin_constraint -pin_names [get_ports $estimate_pins] \
-    -region right:[expr {[lindex $east_opening 0] + 1}]-[expr {[lindex $east_opening 1] - 1}]
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$spine_left-$spine_right
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$spine_left-$spine_right
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# Pins: samples through the west opening, estimates through the east one, frame strobe, clock and
+# reset on the north edge over the spine, scan ports on the south edge. They stay where release
+# 1.1's abstract has them (flow/pins.tcl, written from it by scripts/pins_from_lef.py), because
+# the chip's floorplan relies on them.
+source flow/pins.tcl
 
 # Synthesis buffered for estimated wires; placement buffers for real ones.
 remove_buffers
