@@ -78,15 +78,17 @@ foreach inst $macros {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 
-# The core is sized for 56% exactly, then rounded to rows and sites. Half a row (1.89 um) across the
-# core's width moves the figure by about 0.17 points, half a site across its height by 0.01.
-result utilization [expr {abs($utilization - 56.0) <= 0.2 && [llength $unknown] == 0}] \
-    [format "%.2f%% of the core outside the macros (56 +- 0.2 for rounding)%s" $utilization \
+# The core was sized for 56% exactly at RTL freeze, then rounded to rows and sites. Half a row
+# (1.89 um) across the core's width moves the figure by about 0.17 points, half a site across its
+# height by 0.01. A later RTL change keeps the outline, so its cells may fill it less but never more.
+result utilization [expr {$utilization <= 56.2 && [llength $unknown] == 0}] \
+    [format "%.2f%% of the core outside the macros (at most 56 + 0.2 in the frozen outline)%s" $utilization \
         [expr {[llength $unknown] ? ", cells without a view: [lsort -unique $unknown]" : ""}]]
 
-# Outline 3:2, long side east-west
+# Outline 3:2, long side east-west, as fixed at RTL freeze
 set ratio [expr {double([$die dx]) / [$die dy]}]
-result outline [expr {abs($ratio - 1.5) < 0.01}] [format "%.1f x %.1f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+result outline [expr {abs($ratio - 1.5) < 0.01 && abs([um [$die dx]] - 2239.20) < 0.001 && abs([um [$die dy]] - 1493.10) < 0.001}] \
+    [format "%.2f x %.2f um, ratio %.3f (frozen 2239.20 x 1493.10 um)" [um [$die dx]] [um [$die dy]] $ratio]
 
 # Walls, orientations and channels. In R0 and MY a macro's pins face south, in MX and R180 north.
 # Pins must face a channel of at least 20 um (the next macro's pin side, or the core edge),

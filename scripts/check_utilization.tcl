@@ -5,9 +5,12 @@ source [file join [file dirname [info script]] layout_views.tcl]
 # The netlist is read without timing views, so its cells have no Liberty
 suppress_message ORD 2011
 
-# Starting utilization, with half a row and half a site of rounding as tolerance
+# Starting utilization, with half a row and half a site of rounding as tolerance. The outline is fixed
+# at RTL freeze (core 2229.60 x 1485.54 um), and a later RTL change keeps it, so its cells may fill
+# the core less than the frozen RTL's did but never more.
 set target 56.0
 set tolerance 0.2
+set frozen_core {2229.60 1485.54}
 
 # Synthesized netlist, each flip-flop at the size of the scan flop that replaces it
 foreach lef [lef_files] {
@@ -77,12 +80,16 @@ if {$free_core <= 0} {
 
 set synth_pct [expr {100.0 * $synth_area / $free_core}]
 set layout_pct [expr {100.0 * $layout_area / $free_core}]
-set ok [expr {abs($synth_pct - $target) <= $tolerance}]
+set core_size [list [microns [$core dx]] [microns [$core dy]]]
+set outline_ok [expr {abs([lindex $core_size 0] - [lindex $frozen_core 0]) < 0.005
+                      && abs([lindex $core_size 1] - [lindex $frozen_core 1]) < 0.005}]
+set ok [expr {$outline_ok && $synth_pct <= $target + $tolerance}]
 
 puts [format "synthesized   %6d cells (%d flops at scan size) %10.0f um2" $synth_cells $swapped $synth_area]
 puts [format "layout        %6d cells (%d physical or spare left out) %10.0f um2" $layout_cells $left_out $layout_area]
 puts [format "core outside the macros %.0f um2" $free_core]
-puts [format "check_utilization: %s, synthesized %.2f%% (%.1f +- %.1f), layout %.2f%%" \
+puts [format "core %.2f x %.2f um, frozen %.2f x %.2f um" {*}$core_size {*}$frozen_core]
+puts [format "check_utilization: %s, synthesized %.2f%% (at most %.1f + %.1f in the frozen outline), layout %.2f%%" \
     [expr {$ok ? "pass" : "FAIL"}] $synth_pct $target $tolerance $layout_pct]
 if {!$ok} {
     exit 1
