@@ -49,13 +49,18 @@ source flow/clock_balance.tcl
 set macro_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc first_tap {macro} {
-    foreach register [macro_registers $macro] {
-        set clock_net [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]
-        set input [[[net_driver $clock_net] getInst] findITerm A]
-        if {$input eq "NULL"} continue
-        set parent [$input getNet]
-        if {$parent ne "NULL" && [llength [$parent getITerms]] <= 8 && [free_running $parent]} {
-            return $parent
+    # Most of an SRAM's input registers sit behind clock gates, and the parents of the few free-running
+    # ones can be full, so a tap further up the same branch serves where the parent has no room.
+    for {set up 1} {$up <= 4} {incr up} {
+        foreach register [macro_registers $macro] {
+            set net [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]
+            for {set hop 0} {$hop < $up && $net ne "NULL"} {incr hop} {
+                set input [[[net_driver $net] getInst] findITerm A]
+                set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            }
+            if {$net ne "NULL" && [llength [$net getITerms]] <= 8 && [free_running $net]} {
+                return $net
+            }
         }
     }
     error "cts: no tap for the clock of [$macro getName]"
