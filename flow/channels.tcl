@@ -124,7 +124,7 @@ proc feed_channels {prefix} {
 }
 
 # The tree builder clusters sinks by distance and knows no macros, so a tree buffer in one channel
-# may drive a sink in another, around the wall. Each such sink moves to the net of another tree
+# may drive a sink in another, around the wall, and one in the spine may drive sinks in two channels. Each such sink moves to the net of another tree
 # buffer that stands in the sink's channel, or in the spine within 60 um of its mouth, has room
 # under the fanout limit of eight, carries the same clock (the port's or the same gate's), and
 # whose output the clock reaches at about the same time.
@@ -168,16 +168,39 @@ proc clock_channels {} {
     }
     set moved 0
     set stranded 0
+    set stranded_sinks [dict create]
     foreach entry $drivers {
         lassign $entry net arrival x y channel root
-        if {$channel < 0 || $root eq ""} continue
+        if {$root eq ""} continue
+
+        # A driver in the spine keeps the sinks of the channel nearest to it, and only where its
+        # sinks lie in two channels or more, since the wire between two channels of a wall runs
+        # behind the macros as well.
+        set home $channel
+        if {$channel < 0} {
+            set sink_channels {}
+            set nearest_distance -1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                set sink_channel [channel_of $boxes $sink_x $sink_y]
+                if {$sink_channel < 0} continue
+                lappend sink_channels $sink_channel
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                    set nearest_distance $distance
+                    set home $sink_channel
+                }
+            }
+            if {[llength [lsort -unique $sink_channels]] < 2} continue
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock]} continue
             lassign [$inst getLocation] sink_x sink_y
             set sink_channel [channel_of $boxes $sink_x $sink_y]
-            if {$sink_channel < 0 || $sink_channel == $channel} continue
+            if {$sink_channel < 0 || $sink_channel == $home} continue
             lassign [lindex $boxes $sink_channel] x1 y1 x2 y2 mouth
             set best ""
             set best_cost 0
@@ -196,8 +219,7 @@ proc clock_channels {} {
                 }
             }
             if {$best eq ""} {
-                incr stranded
-                puts "channels: no tree net within 40 ps for [$inst getName] in its channel"
+                dict lappend stranded_sinks [list $net $sink_channel] $iterm
                 continue
             }
             $iterm disconnect
@@ -205,5 +227,45 @@ proc clock_channels {} {
             incr moved
         }
     }
-    puts "channels: $moved clock sinks moved onto a tree net of their own channel, $stranded left"
+
+    # Sinks with no such net get a sibling of their driver at their channel's mouth: a copy of the
+    # driver on the same parent net, so that the clock reaches them at about the same time.
+    set feeds 0
+    dict for {key iterms} $stranded_sinks {
+        lassign $key net sink_channel
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set driver [$output getInst]
+        set input [$driver findITerm A]
+        set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        if {$parent eq "NULL" || [llength [$parent getITerms]] >= 8} {
+            foreach iterm $iterms {
+                puts "channels: no tree net within 40 ps for [[$iterm getInst] getName] in its channel"
+            }
+            incr stranded [llength $iterms]
+            continue
+        }
+        set name "clock_feed_$feeds"
+        set feed [odb::dbInst_create $block [$driver getMaster] $name]
+        set branch [odb::dbNet_create $block "${name}_net"]
+        $branch setSigType CLOCK
+        [$feed findITerm A] connect $parent
+        [$feed findITerm [[$output getMTerm] getName]] connect $branch
+        set load_y 0
+        foreach iterm $iterms {
+            set load_y [expr {$load_y + [lindex [[$iterm getInst] getLocation] 1]}]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lassign [lindex $boxes $sink_channel] x1 y1 x2 y2 mouth
+        $feed setLocation $mouth [expr {$load_y / [llength $iterms]}]
+        $feed setPlacementStatus PLACED
+        incr feeds
+        incr moved [llength $iterms]
+    }
+    global_connect
+    puts "channels: $moved clock sinks moved onto a tree net of their own channel ($feeds new feeds at mouths), $stranded left"
 }
