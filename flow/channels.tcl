@@ -149,6 +149,10 @@ proc clock_root {net} {
     return ""
 }
 
+proc is_clock_gate {inst} {
+    string match sg13g2_slgcp* [[$inst getMaster] getName]
+}
+
 proc clock_channels {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -173,15 +177,15 @@ proc clock_channels {} {
         lassign $entry net arrival x y channel root
         if {$root eq ""} continue
 
-        # A driver in the spine keeps the sinks of the channel nearest to it, and only where its
-        # sinks lie in two channels or more, since the wire between two channels of a wall runs
-        # behind the macros as well.
+        # A driver in the spine keeps the clock gates of the channel nearest to it, and only where
+        # its gates lie in two channels or more, since the wire between two channels of a wall runs
+        # behind the macros as well. The tree's own buffers and registers there stay as built.
         set home $channel
         if {$channel < 0} {
             set sink_channels {}
             set nearest_distance -1
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+                if {[$iterm isOutputSignal] || ![is_clock_gate [$iterm getInst]]} continue
                 lassign [[$iterm getInst] getLocation] sink_x sink_y
                 set sink_channel [channel_of $boxes $sink_x $sink_y]
                 if {$sink_channel < 0} continue
@@ -197,7 +201,7 @@ proc clock_channels {} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
+            if {[[$inst getMaster] isBlock] || ($channel < 0 && ![is_clock_gate $inst])} continue
             lassign [$inst getLocation] sink_x sink_y
             set sink_channel [channel_of $boxes $sink_x $sink_y]
             if {$sink_channel < 0 || $sink_channel == $home} continue
@@ -229,7 +233,8 @@ proc clock_channels {} {
     }
 
     # Sinks with no such net get a sibling of their driver at their channel's mouth: a copy of the
-    # driver on the same parent net, so that the clock reaches them at about the same time.
+    # driver on the same parent net, so that the clock reaches them at about the same time. The
+    # parent's driver must stand in the spine, or the copy's input wire would cross the wall too.
     set feeds 0
     dict for {key iterms} $stranded_sinks {
         lassign $key net sink_channel
@@ -241,7 +246,16 @@ proc clock_channels {} {
         set driver [$output getInst]
         set input [$driver findITerm A]
         set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        if {$parent eq "NULL" || [llength [$parent getITerms]] >= 8} {
+        set parent_x 0
+        set parent_y 0
+        if {$parent ne "NULL"} {
+            foreach iterm [$parent getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] parent_x parent_y
+                }
+            }
+        }
+        if {$parent eq "NULL" || [llength [$parent getITerms]] >= 8 || [channel_of $boxes $parent_x $parent_y] >= 0} {
             foreach iterm $iterms {
                 puts "channels: no tree net within 40 ps for [[$iterm getInst] getName] in its channel"
             }
@@ -266,6 +280,27 @@ proc clock_channels {} {
         incr feeds
         incr moved [llength $iterms]
     }
+
+    # A tree buffer whose sinks have all moved drives nothing and goes
+    set removed 0
+    foreach entry $drivers {
+        set net [lindex $entry 0]
+        set loads 0
+        set output ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads == 0 && $output ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$output getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$output getInst]
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
     global_connect
-    puts "channels: $moved clock sinks moved onto a tree net of their own channel ($feeds new feeds at mouths), $stranded left"
+    puts "channels: $moved clock sinks moved onto a tree net of their own channel ($feeds new feeds at mouths,\
+        $removed buffers left without loads removed), $stranded left"
 }
