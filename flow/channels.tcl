@@ -281,21 +281,30 @@ proc clock_channels {} {
         incr moved [llength $iterms]
     }
 
-    # A tree buffer whose sinks have all moved drives nothing and goes
+    # A tree buffer whose sinks have all moved drives nothing and goes, and so may its parent then
     set removed 0
-    foreach entry $drivers {
-        set net [lindex $entry 0]
-        set loads 0
-        set output ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output $iterm
-            } else {
-                incr loads
+    for {set pass 0} {$pass < 16} {incr pass} {
+        set empty {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set loads 0
+            set output ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output $iterm
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads == 0 && $output ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$output getInst] getMaster] getName]]} {
+                lappend empty $net
             }
         }
-        if {$loads == 0 && $output ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$output getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$output getInst]
+        if {![llength $empty]} break
+        foreach net $empty {
+            foreach iterm [$net getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
             odb::dbNet_destroy $net
             incr removed
         }
