@@ -116,13 +116,21 @@ module tpe_kalman_lane #(
 
   assign read_parity = issue_pass ? parity_q : frame_parity_q;
 
-  // loaded flags
+  // loaded flags, behind a gate that opens on a host's second state beat
   logic [127:0] loaded_q;
+  logic         loaded_clk;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  tpe_clock_gate u_loaded_gate (
+    .clk       (clk),
+    .enable    (cfg_state_valid && cfg_state_beat),
+    .scan_en   (scan_en),
+    .gated_clk (loaded_clk)
+  );
+
+  always_ff @(posedge loaded_clk or negedge reset_n) begin
     if (!reset_n) begin
       loaded_q <= '0;
-    end else if (cfg_state_valid && cfg_state_beat) begin
+    end else begin
       loaded_q[cfg_state_mover] <= 1'b1;
     end
   end
