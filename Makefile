@@ -69,11 +69,14 @@ route-probe: place
 # Spare cells, clock tree and repair in both modes. CLOCK_TREE=regions builds the trial tree with our own
 # top (flow/clock_top.tcl) in place of the builder's tree from clk.
 CLOCK_TREE ?= builder
+# Buffer of the tree's inner levels, or none to let the tree builder size each level by its load
+# (sg13g2_buf_8 up to release 1.1)
+CLOCK_TREE_BUF ?= none
 cts: place
 	$(call stage,cts,$(BUILD)/place/place.def tools/cts.tcl flow/setup.tcl flow/corner_rc.tcl flow/spares.tcl flow/channels.tcl flow/clock_balance.tcl \
-	    flow/clock_top.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS) clock_tree=$(CLOCK_TREE),\
+	    flow/clock_top.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_SETTINGS) clock_tree=$(CLOCK_TREE) tree_buf=$(CLOCK_TREE_BUF),\
 	    $(call run_layout,cts,$(BUILD)/cts,FLOW_DB=$(BUILD)/place/place.odb FLOW_SHIFT_SDC=constraints/shift.sdc \
-	    FLOW_CLOCK_TREE=$(CLOCK_TREE)),\
+	    FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_CLOCK_TREE_BUF=$(CLOCK_TREE_BUF)),\
 	    $(BUILD)/cts/cts.odb $(BUILD)/cts/cts.def)
 
 # Global route (which stops at any overflow), antenna repair, decap, detailed route and fill cells

@@ -23,8 +23,12 @@ foreach iterm [$clock_net getITerms] {
 # Tree from clk. The library's fanout limit of eight holds for the tree too, and skew is bounded
 # so that the registers on port paths stay near the mean arrival.
 source flow/channels.tcl
+set tree_options {}
+if {$::env(FLOW_CLOCK_TREE_BUF) ne "none"} {
+    set tree_options [list -tree_buf $::env(FLOW_CLOCK_TREE_BUF)]
+}
 if {$::env(FLOW_CLOCK_TREE) eq "builder"} {
-    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -tree_buf sg13g2_buf_8
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 {*}$tree_options
 
     # A leaf that held the capture gates of N0/N1 and N2 ran 3.9 mm of wire around the wall.
     clock_channels
