@@ -29,15 +29,26 @@ set valid_net [register_net {u_stream_out.valid_flag_q*}]
 set fault_net [register_net {u_stream_out.fault_flag_q*}]
 set status_net [register_net {u_stream_out.status_q*}]
 
-# The buffer that drives the port must read the valid register itself
+# The port must be driven from the valid register through buffers (the port buffer, and a hold
+# buffer where the repair put one in front of the port); the gate goes in front of the first
 set port_buffer ""
-foreach iterm [[[$block findBTerm {m_axis_tdata[0]}] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set port_buffer [$iterm getInst]
+set net [[$block findBTerm {m_axis_tdata[0]}] getNet]
+for {set hop 0} {$hop < 8} {incr hop} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    if {$net eq $valid_net} {
+        set port_buffer $driver
+        break
     }
 }
-if {$port_buffer eq "" || [[$port_buffer findITerm A] getNet] ne $valid_net} {
-    error "eco: m_axis_tdata\[0\] is not driven by a buffer on the valid register's output"
+if {$port_buffer eq ""} {
+    error "eco: m_axis_tdata\[0\] is not driven from the valid register through buffers"
 }
 lassign [[$port_buffer findITerm A] getAvgXY] found target_x target_y
 
