@@ -18,7 +18,7 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 	ci model-tests bench check-macro-inputs reset-check scan-shift cts route trim final signoff \
 	eco-source eco-synth eco eco-checks views update-views final-rc extract-rc check-views check-views-faults \
 	check-utilization check-clock-skew check-decap check-spares check-rails check-macro-clocks check-xor project-checks \
-	power-monitor power-windows power-breakdown
+	power-monitor power-windows power-breakdown drc-extra
 
 all: place early check-floorplan equiv
 
@@ -268,6 +268,10 @@ power-monitor:
 power-windows:
 	signoff run signoff/$(TOP)_frame.toml --only power --out build/signoff/frame -j $(THREADS)
 	signoff run signoff/$(TOP)_idle.toml --only power --out build/signoff/idle -j $(THREADS)
+
+# The kit's extra DRC rules on the final GDS, in a run of its own
+drc-extra:
+	signoff run signoff/$(TOP)_drc.toml --only drc --out build/signoff/drc-extra -j $(THREADS)
 
 POWER_RUN ?= build/signoff/full
 power-breakdown:

@@ -1,5 +1,5 @@
 # Sign-off settings that the block, its metal-only ECO and the power-window runs share: modes,
-# macros, scan, crossings, power sources and decks.
+# macros, scan, crossings and power sources.
 
 [[mode]]
 name = "func"
@@ -61,8 +61,3 @@ sources.VSS = [
     ["TopMetal1", 204.8, 6.0], ["TopMetal1", 684.8, 6.0], ["TopMetal1", 1104.8, 6.0],
     ["TopMetal1", 1584.8, 6.0], ["TopMetal1", 2004.8, 6.0],
 ]
-
-# The block holds some 100,000 instances with its fill cells. At this size a release run leaves the
-# kit's extra rules out, and on one core they take longer than all other checks together.
-[decks]
-extra_rules = false

@@ -3,6 +3,11 @@ include = ["signoff/rubellite_tpe.limits.toml", "signoff/rubellite_tpe.common.to
 design = "design.json"
 patience = 4
 
+# The block holds some 100,000 instances with its fill cells. At this size a release run leaves the
+# kit's extra rules out, and on one core they take longer than all other checks together.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/synth/rubellite_tpe.v"
 def = "build/flow/final/rubellite_tpe.def"

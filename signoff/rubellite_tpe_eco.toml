@@ -5,6 +5,11 @@ design = "build/flow/eco-source/design.json"
 patience = 4
 
 # The RTL with the ECO's patch, synthesized again, is the reference for equivalence
+# The block holds some 100,000 instances with its fill cells. At this size a release run leaves the
+# kit's extra rules out, and on one core they take longer than all other checks together.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/eco-synth/rubellite_tpe.v"
 def = "build/flow/eco/rubellite_tpe.def"
