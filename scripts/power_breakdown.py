@@ -4,7 +4,8 @@
 Reads the power folder of a sign-off run (its per-instance table and its clock and sequential groups), the
 activity that the power was computed with, and the routed netlist, and prints tables in reStructuredText.
 Register power is split into a clock-pin share and a data share: a register whose Q does not move in the
-window spends only clock-pin power, so the median of those registers of each cell gives the clock-pin share.
+window spends only clock-pin power, so the median of those registers of each cell, scaled to a clock in every
+cycle, gives the clock-pin share.
 """
 
 import argparse
@@ -14,7 +15,7 @@ import statistics
 import sys
 from pathlib import Path
 
-CLOCK_RATE_TOLERANCE = 0.01
+MIN_CLOCK_SHARE = 0.1
 
 
 def fail(message):
@@ -167,8 +168,8 @@ def main():
         if clock is None or output is None:
             fail(f"{instance}: no activity on CLK or Q")
         registers[instance] = (cell, watts, clock[0], output[0])
-        if output[0] == 0 and abs(clock[0] - clock_toggles) < CLOCK_RATE_TOLERANCE * clock_toggles:
-            still[cell].append(watts)
+        if output[0] == 0 and clock[0] >= MIN_CLOCK_SHARE * clock_toggles:
+            still[cell].append(watts * clock_toggles / clock[0])
     clock_pin = {cell: statistics.median(values) for cell, values in still.items() if len(values) >= 10}
 
     by_kind = collections.Counter()
