@@ -110,8 +110,8 @@ The CORDIC works in 20-bit signed ``X`` and ``Y`` and a 20-bit angle ``Z`` in un
 
 A sample with ``amp < amp_threshold`` is rejected as weak: it makes no measurement and is counted.
 
-Linearity correction reads the sensor's 16 bins (one word from each of the four linearity macros, addressed by sensor)
-and interpolates linearly between bin ``b`` and the next one, wrapping from 15 to 0:
+Linearity correction takes the sensor's 16 bins (four in each linearity macro, addressed by sensor) and interpolates
+linearly between bin ``b`` and the next one, wrapping from 15 to 0:
 
 - ``b = phi[15:12]``, ``f = phi[11:0]``, ``c0 = bin[b]``, ``c1 = bin[(b + 1) mod 16]`` (signed 16 bits)
 - ``corr = c0 + (((c1 - c0) * f) >> 12)``
@@ -119,6 +119,13 @@ and interpolates linearly between bin ``b`` and the next one, wrapping from 15 t
 
 Bins 0 to 7 come from the macros of the L0/L1 channel and bins 8 to 15 from the L2/L3 channel. Each channel selects
 its candidates for ``c0`` and ``c1`` next to its macros, so only two 16-bit values per channel cross to the spine.
+
+The read leaves at stage 5, three cycles before the final phase. The last six iterations turn the phase by at most
+320 (in units of 2^-20 of a turn), so only the macros that hold the bins from ``(z5 - 320) >> 16`` to
+``((z5 + 320) >> 16) + 1`` are read, where ``z5`` is the angle after stage 5: one macro for most samples, two where
+``b`` is the last bin of a macro or the phase lies within 320 of a bin edge. For example ``z5 = 0x47F20`` gives bins 4
+and 5, both in L1, ``z5 = 0x4FF00`` gives bins 4 to 6, all in L1, and ``z5 = 0x73000`` (bin 7) reads L1 and L2. A macro that is not read keeps its capture
+registers, which the selection does not use.
 
 The unwrap picks the whole pitch that puts the measurement nearest the prediction:
 ``d = (phic - x_pred[15:0]) mod 2^16`` read as a signed 16-bit value, and ``z = x_pred + d`` (modulo 2^32).
@@ -484,6 +491,22 @@ scales with current, so the limit at peak power is 2% / 1.25 = 1.6%. Peak power 
 both lanes run, from the first measurement written to the queue to the end of the walk, because the average from the
 first sample to the last estimate is about a sixth lower.
 
+A macro is enabled only in the cycles in which the function reads or writes it, and every register bank that loads
+under a condition sits behind a clock gate that opens on that condition (see Clocks, modes and resets), so that
+between frames only the free-running registers and the tree that reaches them toggle. Release 1.2's figures, from
+sign-off's power analysis of the workload run:
+
+=======================================  ============  ============
+Window                                   Release 1.1   Release 1.2
+=======================================  ============  ============
+Peak (fourth frame's sample packet)      152.89 mW     112.16 mW
+Clock network at the peak                19.28 mW      13.58 mW
+Frame average (20 us, idle included)     45.38 mW      25.81 mW
+Idle between frames                      29.11 mW      IDLE_NEW
+=======================================  ============  ============
+
+The power record in ``runs/`` breaks these down by unit and kind and gives the macro accesses.
+
 RTL freeze
 ----------
 
@@ -493,3 +516,10 @@ routed layouts used a die of 2272.32 x 1515.78 um at 54.5%, with routing alleys 
 to the specification's 56% without any RTL change. From here an RTL change needs a reason from a report, a review
 finding or a failing test. The metal-only ECO leaves the frozen RTL and scripts as they are, so that ``make`` still
 rebuilds the pre-ECO database, and carries its own change as a patch.
+
+Release 1.2 changes the frozen RTL for power, each change answering a row of the power record: linearity reads only
+to the macros that can hold the sample's bins, and clock gates on the register banks that load under a condition.
+The function is unchanged beat for beat (the locked bench, its cases and the model pass as they are, 712 frame
+cycles), and the outline, pins, grid, walls and channels stay as frozen: the floorplan takes the frozen core and
+places the pins from release 1.1's abstract. The RTL is frozen again as of commit ``a1421c0``; the gated RTL fills
+53.4% of the frozen core (floorplan stage).
