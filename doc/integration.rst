@@ -7,12 +7,12 @@ from the north, and the scan ports sit on the south edge. This page gives what t
 and test the block. What each port does is in the Rubellite-TPE interface document (Ports), and the design of the
 block is in the Rubellite-TPE plan.
 
-The figures come from release 1.1, built by one ``make signoff`` at commit 5f17be7 in a fresh clone with an empty
-build folder. It built the routed layout with its clock tree trimmed on sign-off's parasitics, its ECO revision and
-the hand-off views, signed off the block (SIGNOFF PASS, 32 checks passed) and the ECO (SIGNOFF PASS, 33 checks
-passed), and ran ``make check-views``, ``make check-views-faults``, ``make check-xor`` and the project's other
-checks. Against release 1.0.1 the clock tree and the cells that the route stage's repair placed have changed, and
-with them the clock insertion, the port timing and the views; the outline, the pins and the power grid have not.
+The figures come from release 1.2, whose layout was signed off with its record renewed (``make signoff
+SIGNOFF_ARGS=--record``: SIGNOFF PASS on the block, 31 checks passed, and on the ECO, 32 passed) and built again by one
+``make signoff`` at commit fb64cf9 in a fresh clone with an empty build folder (see the release record). Release 1.2
+lowers the power: linearity reads only where the sample's bins lie, clock gates on every bank that loads under a
+condition, and a clock tree sized by load. Against release 1.1 the cells, the clock tree and with them the clock
+insertion, the port timing, the drop and the views have changed; the outline, the pins and the power grid have not.
 
 Outline and pins
 ----------------
@@ -81,13 +81,13 @@ Drop budget
 
 The specification allows 2% static drop at 1.25 times peak power. Drop scales with current, so the limit at peak power
 is 1.6% of 1.2 V (19.2 mV). Sign-off measures the drop from the ten taps of each rail, held ideal, at the peak power
-of the workload bench, 152.9 mW. The ECO's sign-off run reads the same figures.
+of the workload bench, 112.2 mW (release 1.1: 152.9 mW). The ECO's sign-off run reads the same figures.
 
 ======  ===================  ==================  ===================
 Rail    Worst drop           Worst point (um)    Left for the chip
 ======  ===================  ==================  ===================
-VDD     0.89% (10.72 mV)     (793.0, 1051.3)     0.71% (8.48 mV)
-VSS     0.77% (9.29 mV)      (945.3, 760.0)      0.83% (9.91 mV)
+VDD     0.64% (7.65 mV)      (809.7, 650.3)      0.96% (11.55 mV)
+VSS     0.59% (7.08 mV)      (966.2, 571.1)      1.01% (12.12 mV)
 ======  ===================  ==================  ===================
 
 The chip's own drop from its supply to the taps adds to these figures. The last column is what the block leaves of the
@@ -108,20 +108,19 @@ tester's clock and drives ``clk``, so both clocks use the same tree. Setup uncer
 50 ps, with derates of 0.95 early and 1.05 late.
 
 The insertion delay from ``clk`` to the registers comes from the project's clock check (``make check-clock-skew``) on
-the trimmed layout's parasitics of each sign-off corner, without derates. The mean arrival at the 241 registers that
-the ports meet comes from the sign-off run of that layout (release 1.1's run; the record run at d61da47 on the same
-layout gave the same figures):
+the trimmed layout's parasitics of each sign-off corner, without derates. The mean arrival at the registers that the
+ports meet comes from the sign-off run of that layout:
 
 ======  ==================  =========  ====================================
 Corner  Insertion delay     Mean       Mean arrival at the port registers
 ======  ==================  =========  ====================================
-slow    1.59 to 1.98 ns     1.76 ns    1.761 ns
-fast    0.64 to 0.87 ns     0.72 ns    0.720 ns
+slow    2.01 to 2.39 ns     2.15 ns    2.146 ns
+fast    0.85 to 1.08 ns     0.94 ns    0.940 ns
 ======  ==================  =========  ====================================
 
-Release 1.0.1's tree, before the trim, had 1.51 to 1.97 ns (mean 1.71, port registers 1.814 ns) at the slow corner
-and 0.64 to 0.92 ns (mean 0.73, port registers 0.752 ns) at the fast one; the trim's pads delay early leaves, so the
-late end stays where it was and the mean rises by about 50 ps at the slow corner.
+Release 1.1's tree had 1.59 to 1.98 ns (mean 1.76 ns) at the slow corner and 0.64 to 0.87 ns (mean 0.72 ns) at the
+fast one. The clock gates of release 1.2 add a level in front of most registers, so the tree is about 0.4 ns longer
+at the slow corner.
 
 The port budgets count from that mean arrival. The insertion delay is part of the timing models' arcs, so the chip
 does not add it again. The models' clock-to-output arcs come without the block's derates (see Hand-off views).
@@ -183,9 +182,9 @@ more group of ``and2``, ``nor2b``, ``nand2``, ``inv`` and ``buf_2`` stands besid
 project's spare check (``make check-spares``) reads on the routed layout:
 
 ============================  ===========================================================
-Groups                        121 (120 on the grid and in the channels, 1 at the east port)
-Spare cells                   725, 1.34% of 54,021 instances
-Farthest cell from a group    87.6 um (limit 100 um)
+Groups                        120 (119 on the grid and in the channels, 1 at the east port)
+Spare cells                   719, 1.36% of 52,675 instances
+Farthest cell from a group    88.9 um (limit 100 um)
 ============================  ===========================================================
 
 Every input of a spare logic cell is tied low, and the spare flip-flops are clocked from ``clk`` as sinks of the tree.
@@ -291,8 +290,8 @@ still differs between a model and flat timing on the same parasitics:
   the model, which has no reconvergence credit, loses none on them.
 - Tables: each model arc is interpolated between the slew and load points at which it was written, and the top's
   driver sees the block's input as the model's pin capacitance where flat timing sees the wire behind the pin. This
-  is the one difference left, and it can go either way. Measured: -8 to +5 ps over all 1,248 port figures (release
-  1.0.1: -9 to +4 ps).
+  is the one difference left, and it can go either way. Measured: -10 to +5 ps over all 1,248 port figures (release
+  1.1: -8 to +5 ps).
 
 The window is about two and a half times the measured difference on each side, and is one-sided in the sense that a
 model may be pessimistic by more than it may be optimistic. Release 1.0's check allowed 50 ps plus 15% of the longest
