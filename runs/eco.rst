@@ -143,3 +143,18 @@ um), and nine nets were touched, six of them with wires. In release 1.1's run (`
 XOR found 0 of 16 layers different, the views check passed, and the reset check and the scan shift passed on the
 ECO's netlist; its release run at ``5f17be7`` on the work tree's identical layout passed too (SIGNOFF PASS, 33
 passed).
+
+Release 1.2
+-----------
+
+On release 1.2's layout the trim's hold repair put a buffer (``hold57997``) between the port buffer of
+``m_axis_tdata[0]`` and the port, so the script found no buffer on the valid register's output at the port and
+stopped. It now follows the buffers back from the port to the one that reads the valid register and rewires that
+buffer's input, which keeps the hold buffer in the path. The status flag came from a buffered copy behind a channel
+feed (``channel_refeed_net_24``), and the nearest unused spares were ``spare_eco_inv`` (14.3 um), ``spare_eco_nor2b``
+(15.8 um) and ``spare_26_nor2`` (45.3 um); nine nets were touched, six of them with wires. The patch in ``eco/``
+applies to the release 1.2 RTL unchanged, since ``tpe_stream_out`` was not touched. In the record run the ECO's
+sign-off passed (SIGNOFF PASS, 32 checks and the record renewed), the base-layer XOR found 0 of 16 layers different,
+and the reset check and the scan shift passed on the ECO's netlist. The equivalence check noted that 190 of 27,525
+compare points (the arctangent lane's ``step11_q`` bits, now behind the stage-11 gate) rest on 20,000 random cycles
+rather than a proof; the check passed with that note.
