@@ -215,7 +215,8 @@ Release 1.2 at the peak
 -----------------------
 
 Run: ``make signoff SIGNOFF_ARGS=--record`` on the work build of commit 00b9762's flow (SIGNOFF PASS on the block,
-31 passed, and on the ECO, 32 passed), and ``make power-windows`` on the same layout. The monitor's frame times and
+31 passed, and on the ECO, 32 passed), and ``make power-windows`` on the same layout. The clean ``make signoff`` of
+release 1.2 at fb64cf9 built byte-identical final and ECO DEF files and read the same figures. The monitor's frame times and
 macro counts are the same as for release 1.1 apart from the linearity reads, since the function is unchanged beat for
 beat.
 

@@ -1,3 +1,72 @@
+Release 1.2 run
+===============
+
+Release 1.2 was built by one ``make signoff`` in a fresh clone of commit ``fb64cf9`` with an empty build folder, on
+eight threads, in 67 minutes: the layout, its ECO and the views in 27 (while the ECO's release run below shared the
+machine), the block's whole sign-off in 17, the ECO's in 15, and the views checks and the project's checks in 8. Commits after it change only documents and run records. A first such run, started
+with ``HOME`` unset, ended with the block's LVS check in error: Magic, which the check runs, crashed on start
+(signal 11), and does so without ``HOME`` on this machine (a one-line script reproduces it). Every other check of that
+run passed with the same figures; it was stopped, and the run below was started anew in a fresh clone with ``HOME``
+set.
+
+Both configurations passed, each with its record check holding the figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS rubellite_tpe: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS rubellite_tpe_eco: 33 passed; not applicable: levels
+
+==================================  ==========================  ==========================
+Figure                              Block                       ECO
+==================================  ==========================  ==========================
+Setup, func, slow                   +0.284 ns                   +0.284 ns
+Setup, shift, slow                  +0.413 ns                   +0.413 ns
+Hold, fast                          +0.117 ns                   +0.117 ns
+Hold, slow                          +0.294 ns                   +0.294 ns
+Drop VDD / VSS                      0.64% / 0.59%               0.64% / 0.59%
+Power at the workload peak          112.16 mW                   112.16 mW
+Clock network's power (same)        13.58 mW                    13.58 mW
+DRC, LVS, antenna, router           clean                       clean
+==================================  ==========================  ==========================
+
+The project's checks all passed, the clock skew among them::
+
+    check_clock_skew: pass, slow insertion 2.01 to 2.39 ns (mean 2.15), skew 379 ps, related 193 ps, macro +99 ps;
+    fast insertion 0.85 to 1.08 ns (mean 0.94), skew 227 ps, related 122 ps, macro +54 ps
+
+and so did utilization (53.38% of the frozen core; at most 56.2%), decap (88.4%), spares (719 in 120 groups, 1.36%,
+worst 88.9 um), supply rails (0 of 394 without a stack), SRAM clocks (20 of 20), the four-state reset check and the
+scan shift on the routed and the ECO's netlists, and the base-layer XOR (0 of 16 layers). The views check passed:
+every timed port in both modes at both corners lies within -10 to +5 ps of the block timed flat on the same
+parasitics (1,248 figures, window -25 to +10 ps), and the abstract's 162 pins equal the layout's; it failed, as it
+must, on release 1.0's models (1,233 figures outside the window) and on a fast model written with both corners loaded
+(2). The clean run's final and ECO DEF files and its abstract are byte-identical to the work build's.
+
+Release bars. ``signoff run --release`` in runs of their own on the work build of the same commit's flow, whose final
+DEF is byte-identical to the clean run's: the block passed (SIGNOFF PASS, 32 passed, record 18 of 18) and the ECO
+passed (SIGNOFF PASS, 33 passed).
+
+Extra DRC rules. ``make drc-extra`` (the kit's extra rules, ``signoff/rubellite_tpe_drc.toml``, a run of its own)
+on the same final GDS found markers of six fill rules and none of any other rule::
+
+    M2Fil.a1  196,636  Min. Metal2 filler width = 1.00
+    M2Fil.b     3,682  Min. Metal2 filler space = 0.42
+    M3Fil.a1  104,540  Min. Metal3 filler width = 1.00
+    M3Fil.b     1,058  Min. Metal3 filler space = 0.42
+    M4Fil.a1   26,914  Min. Metal4 filler width = 1.00
+    M5Fil.a1   88,357  Min. Metal5 filler width = 1.00
+
+Their cause is our density fill (``flow/gds.py``): to lift Metal2 to Metal5 into the density bounds it draws strips
+0.4 and 0.6 um wide and, where a layer stays near its minimum, the free space itself cut into pieces down to 0.4 um
+wide and 0.2 um2, some of them closer than 0.42 um. The kit's filler rules ask for 1.0 um and 0.42 um. The same fill
+has stood since release 1.0, so earlier releases carry the same kinds of markers. They are listed here and not fixed:
+a fill of wider shapes has to be shown to keep every layer inside the density bounds (Metal2 is at 37.0% against
+35%), which needs a new GDS and a new sign-off of every configuration.
+
+Against release 1.1, peak power fell from 152.89 to 112.16 mW (26.6%) and the clock network's from 19.28 to 13.58
+mW; the frame average from 45.38 to 25.81 mW and the idle power from 29.11 to 9.87 mW (``make power-windows``). Setup
+fell from +0.472 to +0.284 ns in func mode and rose from +0.372 to +0.413 ns in shift mode, hold at the fast corner
+rose from +0.112 to +0.117 ns, and the drop fell from 0.89% to 0.64% with the power. The related skew rose from
+172 to 193 ps at the slow corner, 7 ps inside our bound, where release 1.1 kept 28 ps; the power record says why.
+
 Release 1.1 run
 ===============
 

@@ -75,3 +75,6 @@ c2-builder-trim-wire-loads-sizes,2026-12-22,work tree,detailed route,0.369,0.00,
 c3-builder-trim-planned-100-70,2026-12-22,work tree,detailed route,0.348,0.00,0.117,1454,0,n/a
 c4-builder-trim-stage,2026-12-22,d9fce04,detailed route,0.371,0.00,0.115,1454,0,n/a
 release-1.1,2026-12-22,5f17be7,ECO GDS and sign-off,0.372,0.00,0.112,1454,0,959819
+p1-linearity-reads,2026-12-23,92d6e4f,final GDS (trim stage figures),0.175,0.00,0.092,1728,0,n/a
+p2-all-gates,2026-12-23,3cf3d37,final GDS and block sign-off,0.051,0.00,0.119,1866,0,944930
+p3-tree-by-load,2026-12-23,00b9762,ECO GDS and sign-off (record run),0.284,0.00,0.117,196,0,945360

@@ -10,17 +10,19 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
 The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with the
-supply nets hidden. The figures below are release 1.2's, from `make signoff SIGNOFF_ARGS=--record` on the work build
-of commit fb64cf9's flow (runs/signoff.csv), with the power in other windows from `make power-windows` on the same
-layout; the release record ([runs/release.rst](runs/release.rst)) gives the clean run at that commit.
+supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit fb64cf9 with an empty
+build folder, which built the layout, its metal-only ECO and the hand-off views, ran the whole sign-off of the block
+and of the ECO with their record checks, the views checks and the project's checks
+([runs/release.rst](runs/release.rst)); the power in other windows comes from `make power-windows` on the same layout.
 
 ## Status
 
 Release 1.2 cuts the power at the workload peak by 26.6%, with the function, timing bounds and outline of release
 1.1 ([runs/power.rst](runs/power.rst)):
 
-- **SIGNOFF PASS** on the routed, filled layout (31 checks passed) and on its metal-only ECO (32 passed), with the
-  record checks renewed, and every project check passes; `signoff/pending` is empty;
+- **SIGNOFF PASS** on the routed, filled layout (32 checks passed) and on its metal-only ECO (33 passed), each also
+  with the release bars (`--release`) in a run of its own, and every project check passes; `signoff/pending` is
+  empty;
 - the linearity maps are read only where the sample's bins lie, and every register bank that loads under a condition
   sits behind a clock gate on that condition (the scheduler's excepted), so peak power falls from 152.89 to
   112.16 mW, the clock network from 19.28 to 13.58 mW, the frame average from 45.38 to 25.81 mW and the idle power
@@ -44,7 +46,7 @@ Release 1.2 cuts the power at the workload peak by 26.6%, with the function, tim
 | Setup, both modes, slow corner | closed, at least +0.1 ns | func +0.284 ns (atan stage 8 into the noise unit's stage 9), shift +0.413 ns (`rst_n` into the stream output), TNS 0 | met |
 | Hold, both modes, fast and slow corners | closed, at least +60 ps at the fast corner | +0.117 ns (fast, between two atan lane stages), +0.294 ns (slow) | met |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.64%, VSS 0.59% at 112.2 mW (`make check-rails`: every rail stacked) | met |
-| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (590 rules and density; the kit's extra rules in a run of their own, see the release record), LVS pass on 98,877 instances | met |
+| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (590 rules and density), LVS pass on 98,877 instances; the kit's extra rules, run once on their own (`make drc-extra`), mark our fill shapes under the filler's 1.0 um width and 0.42 um space (six fill rules, listed with their cause in the release record) | met; extra fill rules open |
 | Decap share of free row space after routing | at least 60% | 88.4% (`make check-decap`) | met |
 | Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.36%, worst 88.9 um (`make check-spares`) | met |
 | Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 2.01 to 2.39 ns (slow), 0.85 to 1.08 ns (fast); related skew 193 ps (slow) and 122 ps (fast) against our 200 ps bound; SRAM clocks +99 ps (slow) and +54 ps (fast) from their registers, against 150 ps (`make check-clock-skew` on sign-off's parasitics) | met, 7 ps inside the related bound |
@@ -77,7 +79,8 @@ modes at both corners, routing, decap, fill and the GDS, built by `make` from th
 faults (`tests/faults/`), each caught by the bench. Release 1.1 closed the clock skew against our bounds; release
 1.2 the power at the workload peak and the clock network's share ([runs/power.rst](runs/power.rst)).
 
-Open: the trim's margin on the related bound is 7 ps at the slow corner by the project's clock check (24 ps by the
+Open: the kit's extra DRC rules mark the density fill's narrow strips and pieces on Metal2 to Metal5 (filler width
+1.0 um and space 0.42 um; `flow/gds.py` draws down to 0.4 um), listed in the release record; the trim's margin on the related bound is 7 ps at the slow corner by the project's clock check (24 ps by the
 trim stage's own measure, which reads the leaf nets' arrivals), narrower than release 1.1's 28 ps; global-route
 overflow against the router's reserves (196 tracks, none against the physical tracks); the scheduler's registers
 stay on the free-running clock, since their enable arrives late; the Kalman lane is gated only by stage; three
