@@ -253,8 +253,8 @@ Trials
 ------
 
 Timing and skew from each trial's whole sign-off run where there was one, else from the trim stage's extraction at
-sign-off's corners (which matched sign-off within 3 ps on p2). Skew is the worst related pair and the worst SRAM pair
-at the slow and the fast corner, in ps, against our bounds of 200 and 150 ps. Overflow is the global route before
+sign-off's corners (which matched sign-off within 3 ps on p2); p3's skew is the project's clock check on the final
+layout. Skew is the worst related pair and the worst SRAM pair at the slow and the fast corner, in ps, against our bounds of 200 and 150 ps. Overflow is the global route before
 detailed routing, in tracks over the router's reserves; none exceeds the physical tracks. ``runs/power.csv`` holds the
 same rows with the shares and the frame average where it was measured.
 
@@ -265,7 +265,7 @@ Trial                  Peak    Clock  Macro  Setup   Setup   Hold    Related   S
 Release 1.1            152.89  19.28  76.34  +0.472  +0.372  +0.112  172/126   131/94   1,454
 p1 linearity reads     124.76  17.03  52.90  +0.175  +0.855  +0.092  162/75    122/80   1,728
 p2 all gates           115.99  16.67  52.89  +0.288  +0.051  +0.119  195/120   135/91   1,866
-p3 tree sized by load  112.16  13.58  52.89  +0.284  +0.413  +0.117  SKEWP3    SRAMP3   196
+p3 tree sized by load  112.16  13.58  52.89  +0.284  +0.413  +0.117  193/122   99/54    196
 =====================  ======  =====  =====  ======  ======  ======  ========  =======  ========
 
 p1 carries the linearity reads and the gates on the lane's stages 9 to 11 and the stream input, on the outline
@@ -278,8 +278,9 @@ What was not done
 
 The scheduler's 404 registers stay on the free-running clock (late enable), and the Kalman lane was not gated more
 finely than by stage. The lanes' operands were not isolated. Whole units were not gated between frames. The trim's
-margin on the related bound (24 ps at the slow corner) is 4 ps narrower than release 1.1's 28 ps; on the SRAM bound
-it is 31 ps against 19. Two survivors of the mutant draw sit in the new configuration gates (segment entries 3 and
-7, which no bench case loads), and one in the linearity read margin (bit 2 of the 320 margin, which only widens
+margin on the related bound is 7 ps at the slow corner by the project's clock check on the final layout (193 ps),
+against release 1.1's 28 ps; the trim stage's own extraction of its last kept round read the same pair at 177 ps,
+and the cause of that 16 ps difference is not yet found. On the SRAM bound the margin is 51 ps against 19. Two
+survivors of the mutant draw sit in the new configuration gates (segment entries 3 and 7, which no bench case loads), and one in the linearity read margin (bit 2 of the 320 margin, which only widens
 it); the locked bench has no case for them, so they stand, and the mutants are 26 of 30 and 18 of 20 against bars
 of 26 and 14.

@@ -80,8 +80,10 @@ faults (`tests/faults/`), each caught by the bench. Release 1.1 closed the clock
 1.2 the power at the workload peak and the clock network's share ([runs/power.rst](runs/power.rst)).
 
 Open: the kit's extra DRC rules mark the density fill's narrow strips and pieces on Metal2 to Metal5 (filler width
-1.0 um and space 0.42 um; `flow/gds.py` draws down to 0.4 um), listed in the release record; the trim's margin on the related bound is 7 ps at the slow corner by the project's clock check (24 ps by the
-trim stage's own measure, which reads the leaf nets' arrivals), narrower than release 1.1's 28 ps; global-route
+1.0 um and space 0.42 um; `flow/gds.py` draws down to 0.4 um), listed in the release record; the trim's margin on
+the related bound is 7 ps at the slow corner by the project's clock check, narrower than release 1.1's 28 ps (the
+trim stage's extraction of its last kept round reads the same worst pair, `u_stream_in.entry0_q` to
+`u_config.segment_base`, 16 ps shorter, and the cause of that difference is not yet found); global-route
 overflow against the router's reserves (196 tracks, none against the physical tracks); the scheduler's registers
 stay on the free-running clock, since their enable arrives late; the Kalman lane is gated only by stage; three
 mutant survivors sit in new logic that the locked bench does not reach (configuration segment entries 3 and 7, and
