@@ -59,7 +59,9 @@ Their cause is our density fill (``flow/gds.py``): to lift Metal2 to Metal5 into
 wide and 0.2 um2, some of them closer than 0.42 um. The kit's filler rules ask for 1.0 um and 0.42 um. The same fill
 has stood since release 1.0, so earlier releases carry the same kinds of markers. They are listed here and not fixed:
 a fill of wider shapes has to be shown to keep every layer inside the density bounds (Metal2 is at 37.0% against
-35%), which needs a new GDS and a new sign-off of every configuration.
+35%), which needs a new GDS and a new sign-off of every configuration. A first try on release 1.2's final DEF, with the
+strips 1.0 um wide and the pieces at least 1.0 um wide and 1 um2 (a scratch copy of ``flow/gds.py``, not committed),
+left Metal2 at 34.3%, under the 35% bound, so the fill needs another way to reach density with wider shapes.
 
 Against release 1.1, peak power fell from 152.89 to 112.16 mW (26.6%) and the clock network's from 19.28 to 13.58
 mW; the frame average from 45.38 to 25.81 mW and the idle power from 29.11 to 9.87 mW (``make power-windows``). Setup
