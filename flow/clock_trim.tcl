@@ -190,20 +190,65 @@ proc trim_pad {inst master} {
 
 # Until a new net is routed and extracted, the timer sees the wire that it will have as a load:
 # 0.3 fF a micron, the figure of the pads' short routed nets (a pad about 14 um from the buffer it
-# drives gave 4.9 fF), over the length given
+# drives gave 4.9 fF), over the length given. The timer gives a net's set_load precedence over its
+# extracted parasitics, and has no command that takes a load back: a load set to zero left every
+# pad's net timed with no wire at all once the layout was extracted (release 1.2's trim read its
+# worst pair 16 ps shorter than the clock check on the same layout). So a pad that is kept is laid
+# anew before the round's routing, its cell and net created again under their names, which leaves
+# them without a load; the timer forgets a load with the net and cell that it was set on.
 proc trim_wire {net microns} {
     set_load [expr {0.0003 * $microns}] [get_nets [$net getName]]
     dict set ::trim_loads [$net getName] 1
 }
 
-# The loads go once the layout is extracted again
+# Each pad whose net still holds an estimated load, created again: a new cell of the same master
+# in the same place and a new net, the loads moved over, the old ones removed, the names taken over
+proc trim_settle {} {
+    if {![info exists ::trim_loads]} return
+    set block [ord::get_db_block]
+    set settled 0
+    foreach name [dict keys $::trim_loads] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set pad [[net_driver $net] getInst]
+        if {![trim_is_pad $pad]} {
+            error "clock trim: the estimated net $name is driven by [$pad getName], not a pad"
+        }
+        set pad_name [$pad getName]
+        set fresh [odb::dbInst_create $block [$pad getMaster] ${pad_name}_settled]
+        set fresh_net [odb::dbNet_create $block ${name}_settled]
+        $fresh_net setSigType CLOCK
+        [$fresh findITerm A] connect [[$pad findITerm A] getNet]
+        [output_iterm $fresh] connect $fresh_net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            $iterm disconnect
+            $iterm connect $fresh_net
+        }
+        $fresh setOrient [$pad getOrient]
+        $fresh setLocation {*}[$pad getLocation]
+        $fresh setPlacementStatus [$pad getPlacementStatus]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        $fresh rename $pad_name
+        $fresh_net rename $name
+        incr settled
+    }
+    set ::trim_loads {}
+    puts "clock trim: $settled pads laid anew without their estimated loads"
+}
+
+# No estimated load may remain once the layout is routed and extracted
 proc trim_unload {} {
     if {![info exists ::trim_loads]} return
+    set left {}
     foreach name [dict keys $::trim_loads] {
-        set found [get_nets -quiet $name]
-        if {$found ne ""} {
-            set_load 0 $found
+        if {[get_nets -quiet $name] ne ""} {
+            lappend left $name
         }
+    }
+    if {[llength $left]} {
+        error "clock trim: [llength $left] nets still hold an estimated load at extraction, first [lindex $left 0]"
     }
     set ::trim_loads {}
 }
@@ -527,6 +572,7 @@ proc trim_clock_tree {} {
         puts "clock trim: round $round, [trim_apply $out/plan_round_$round.txt [expr {$round > 0}]] pads"
         repair_timing -hold -hold_margin $trim_hold_margin
         detailed_placement
+        trim_settle
         set touched {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
