@@ -690,6 +690,38 @@ def clamps(run):
         t = next_strobe(t, 256, 5)
 
 
+def segments(run):
+    # eight strips of sensors along the track, with gaps of 5 to 15 pitches between them
+    firsts = (0, 61, 127, 186, 250, 317, 379, 446)
+    gaps = (7, 12, 5, 9, 15, 6, 11)
+    positions = [40]
+    for index, gap in enumerate(gaps):
+        positions.append(positions[-1] + firsts[index + 1] - firsts[index] + gap)
+    strips = list(zip(firsts, positions))
+
+    # two movers over every strip, well inside its ends
+    starts = []
+    for index, (first, position) in enumerate(strips):
+        starts += [position + 12.3 + 1.5 * index, position + 44.6 - index]
+    run.truth = lambda mover, k: (starts[mover] + 0.05 * k, 0.05)
+    run.physical = len(starts)
+
+    # The register packet after the segment entries and the maps after it would overwrite a segment bank whose
+    # gate stays open.
+    run.setup_registers(len(starts), strips)
+    run.registers({tm.VALID_CEILING: 1 << 18, tm.AMP_THRESHOLD: 1500})
+    run.maps()
+    run.load_movers(range(len(starts)), -1)
+
+    t = 5000
+    for k in range(4):
+        if k == 2:
+            run.registers({tm.Q22: 96, tm.MOVER_COUNT: len(starts)}, not_before=t - 200)
+        run.strobe(t, k)
+        run.packet(k, t + 300)
+        t = next_strobe(t, 256, len(starts))
+
+
 RUNS = {
     "workload": workload,
     "fault_last": fault_last,
@@ -702,6 +734,7 @@ RUNS = {
     "gap": gap,
     "mixed": mixed,
     "clamps": clamps,
+    "segments": segments,
 }
 
 
