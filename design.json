@@ -38,7 +38,8 @@
       "+test=reset",
       "+test=gap",
       "+test=mixed",
-      "+test=clamps"
+      "+test=clamps",
+      "+test=segments"
     ],
     "timescale": "1ns/1ps"
   },
