@@ -156,33 +156,35 @@ for name, number, width, height, spacing, gap, off_macros, (least, most) in fill
 
     # Boxes at the densest pitch show how much room there is; the pitch then grows until the
     # boxes give what the layer lacks of the middle of its bounds. Where the large boxes fall
-    # short, smaller ones and strips along the layer's wires go into the gaps that are left
-    # (Metal1 to Metal5).
+    # short, smaller ones go into the gaps that are left (Metal1 to Metal5). No box is narrower
+    # than the filler's minimum width of 1.0 um, nor nearer another than 0.42 um.
     target = (least + most) / 2.0
     after = before
     placed = pya.Region()
-    across = [(3.0, 0.6, 0.45), (2.0, 0.4, 0.45)]
-    if number in (10, 50):
-        across = [(strip_height, strip_width, strip_gap) for strip_width, strip_height, strip_gap in across]
-    passes = [(width, height, gap)] + ([(2.0, 2.0, 0.6), (1.0, 1.0, 0.45)] + across if number < 100 else [])
+    passes = [(width, height, gap)] + ([(2.0, 2.0, 0.6), (1.0, 1.0, 0.45)] if number < 100 else [])
+    boxed = keepout.dup()
     for box_width, box_height, box_gap in passes:
         wanted = target - after
         if wanted <= 0.5:
             break
         # A box that the keep-out clips loses area, which is quicker to find than an interaction.
         whole = on_grid(box_width / dbu) * on_grid(box_height / dbu)
-        boxes = (box_array(box_width, box_height, box_width + box_gap, box_height + box_gap) - keepout) \
+        boxes = (box_array(box_width, box_height, box_width + box_gap, box_height + box_gap) - boxed) \
             .with_area(whole, whole + 1, False)
         dense = 100.0 * boxes.area() * dbu * dbu / die_area
         if dense > wanted:
             stretch = (dense / wanted) ** 0.5
             boxes = (box_array(box_width, box_height, (box_width + box_gap) * stretch,
-                               (box_height + box_gap) * stretch) - keepout).with_area(whole, whole + 1, False)
+                               (box_height + box_gap) * stretch) - boxed).with_area(whole, whole + 1, False)
         placed += boxes
-        keepout += boxes.sized(int(box_gap / dbu))
+        boxed += boxes.sized(int(box_gap / dbu))
         after += 100.0 * boxes.area() * dbu * dbu / die_area
-    # A layer still near its minimum gets the free space itself as fill: cut every 4.5 um to stay
-    # under the filler's 5 um width limit, without parts under 0.4 um wide or 0.2 um2.
+
+    # A layer that the boxes leave near its minimum (Metal2 between the macros' channels) is filled
+    # from its free space instead, boxes dropped: the space is cut every 4.5 um to stay under the
+    # filler's 5 um width limit, and opened by 1.0 um so that no part is narrower than the
+    # filler's minimum width. Pieces that keep a neck under 1.0 um or a notch under 0.42 um where
+    # the keep-out meets a cut are dropped.
     if number < 100 and after < least + 1.0:
         cuts = pya.Region()
         cut = int(0.45 / dbu)
@@ -191,9 +193,10 @@ for name, number, width, height, spacing, gap, off_macros, (least, most) in fill
         for y in range(die_box.bottom, die_box.top, int(4.5 / dbu)):
             cuts.insert(pya.Box(die_box.left, y, die_box.right, y + cut))
         pieces = die.sized(-int(2.0 / dbu)) - keepout - cuts
-        pieces = pieces.sized(-int(0.2 / dbu)).sized(int(0.2 / dbu)).with_area(int(0.2 / dbu / dbu), None, False)
-        placed += pieces
-        after += 100.0 * pieces.area() * dbu * dbu / die_area
+        pieces = pieces.sized(-int(0.5 / dbu)).sized(int(0.5 / dbu)).with_area(int(1.0 / dbu / dbu), None, False)
+        faults = pieces.width_check(int(1.0 / dbu)).polygons() + pieces.space_check(int(0.42 / dbu)).polygons()
+        placed = pieces.not_interacting(faults)
+        after = before + 100.0 * placed.area() * dbu * dbu / die_area
     top.shapes(top_layout.layer(number, 22)).insert(placed)
     print(f"gds: {name} {before:.1f}% drawn, {after:.1f}% with fill", flush=True)
     if not least <= after <= most:
