@@ -144,6 +144,14 @@ XOR found 0 of 16 layers different, the views check passed, and the reset check 
 ECO's netlist; its release run at ``5f17be7`` on the work tree's identical layout passed too (SIGNOFF PASS, 33
 passed).
 
+Release 1.2.1
+-------------
+
+Release 1.2.1's layout differs from release 1.2's by twelve more trim pads and the nets routed again around them,
+so the script took the same path: the status flag from ``channel_refeed_net_24``, and ``spare_eco_inv`` (14.3 um),
+``spare_eco_nor2b`` (15.8 um) and ``spare_26_nor2`` (45.3 um), nine nets touched, six of them with wires. The bench
+case folder of the patched model now holds twelve runs, ``segments`` among them, and all pass.
+
 Release 1.2
 -----------
 

@@ -266,21 +266,57 @@ Release 1.1            152.89  19.28  76.34  +0.472  +0.372  +0.112  172/126   1
 p1 linearity reads     124.76  17.03  52.90  +0.175  +0.855  +0.092  162/75    122/80   1,728
 p2 all gates           115.99  16.67  52.89  +0.288  +0.051  +0.119  195/120   135/91   1,866
 p3 tree sized by load  112.16  13.58  52.89  +0.284  +0.413  +0.117  193/122   99/54    196
+p4 trim on pad wires   112.20  13.62  52.89  +0.277  +0.413  +0.117  165/122   100/54   196
 =====================  ======  =====  =====  ======  ======  ======  ========  =======  ========
 
 p1 carries the linearity reads and the gates on the lane's stages 9 to 11 and the stream input, on the outline
 that the old floorplan sized from its smaller netlist; its power was taken on the trimmed DEF with ``--only
 power``. p2 adds every other gate and the layout fixes above. p3 adds the loaded flags' gate and lets the tree
-builder size each level, and is release 1.2's layout.
+builder size each level, and is release 1.2's layout. p4 times the trim's pads on their wires (Trim margin, below)
+and is release 1.2.1's layout; its frame average is 25.83 mW and its idle power 9.89 mW.
+
+Trim margin
+-----------
+
+Release 1.2's trim ended with its worst related pair at 177 ps by its own reading, while the project's clock check
+read 193 ps on the same layout and parasitics. The cause was in the trim's timing session. While a round places
+pads, it gives each new pad's net the wire it will have as a load (``set_load``), and after routing it set those loads
+to zero. The timer gives a net's load precedence over the net's extracted parasitics and has no command that takes a
+load back, so from the first round on every pad's net was timed with no wire at all. On release 1.2's final layout a
+probe session read the clock at ``u_config.segment_base[50]`` at 2.3876 ns on the extracted parasitics and at 2.3616 ns
+once the 402 pad nets had a zero load, where the trim's own table had 2.3622 ns (slow corner, with the constraints'
+derates). The pads in front of that register's leaf made it about 25 ps later than the trim saw. The same loads were
+set in release 1.1's trim.
+
+A pad that is kept is now created anew before the round's routing, cell and net under their old names, which leaves
+it without a load, since the timer drops a load with the net and cell it was set on (a probe also showed that a new
+pad in the slot of a removed one takes none of its load). An estimated load still held at extraction stops the stage;
+that check was seen to fail on a net left with its load.
+
+Timed on their wires, the pads of the first round leave the worst related pair at 195 ps (the trim's reading, slow
+corner, derated). Aimed at 140 ps, the later rounds delayed two leaves and ended at 188 ps, since the rest of the
+pairs over 140 ps needed less than the smallest pad (56 ps). Aimed at 120 ps they placed 16 pads and ended at 168 ps,
+and the project's clock check reads 165 ps on the final layout.
+
+======================================  =======  ========  ========  =====  =======  =======
+Trim                                    Reading  Related   SRAM      Pads   Setup    Hold
+                                        slow     slow/fst  slow/fst         func     fast
+======================================  =======  ========  ========  =====  =======  =======
+Release 1.2, zero loads, later at 140   177      193/122   99/54     402    +0.284   +0.117
+t1 pads on their wires, later at 140    188      n/a       n/a       402    +0.276   +0.117
+t2 pads on their wires, later at 120    168      165/122   100/54    414    +0.277   +0.117
+======================================  =======  ========  ========  =====  =======  =======
+
+The reading is the trim's worst related pair on its last extraction, in ps. Related and SRAM are the project's clock
+check on the final layout's parasitics (t1 was not taken to the final layout); setup and hold are sign-off's for
+release 1.2 and t2 and the trim's extraction for t1. On t2 the margin to our bounds at the slow corner is 35 ps on
+the related pairs and 50 ps on the SRAMs, where release 1.1 kept 28 and 19 ps. t2 is release 1.2.1's layout.
 
 What was not done
 -----------------
 
 The scheduler's 404 registers stay on the free-running clock (late enable), and the Kalman lane was not gated more
-finely than by stage. The lanes' operands were not isolated. Whole units were not gated between frames. The trim's
-margin on the related bound is 7 ps at the slow corner by the project's clock check on the final layout (193 ps),
-against release 1.1's 28 ps; the trim stage's own extraction of its last kept round read the same pair at 177 ps,
-and the cause of that 16 ps difference is not yet found. On the SRAM bound the margin is 51 ps against 19. Two
-survivors of the mutant draw sit in the new configuration gates (segment entries 3 and 7, which no bench case loads), and one in the linearity read margin (bit 2 of the 320 margin, which only widens
-it); the locked bench has no case for them, so they stand, and the mutants are 26 of 30 and 18 of 20 against bars
-of 26 and 14.
+finely than by stage. The lanes' operands were not isolated. Whole units were not gated between frames. The mutant
+draw's survivors in the new logic are the linearity read margin (bit 2 of the 320 margin, which only widens it, so
+the function is unchanged), besides three older ones that the release record lists; the configuration gates of
+segment entries 3 and 7 are now caught by the bench run ``segments``.

@@ -78,3 +78,5 @@ release-1.1,2026-12-22,5f17be7,ECO GDS and sign-off,0.372,0.00,0.112,1454,0,9598
 p1-linearity-reads,2026-12-23,92d6e4f,final GDS (trim stage figures),0.175,0.00,0.092,1728,0,n/a
 p2-all-gates,2026-12-23,3cf3d37,final GDS and block sign-off,0.051,0.00,0.119,1866,0,944930
 p3-tree-by-load,2026-12-23,00b9762,ECO GDS and sign-off (record run),0.284,0.00,0.117,196,0,945360
+t1-trim-pad-wires-140,2026-12-23,2889186,trim stage (figures from its extraction),0.276,0.00,0.117,196,0,n/a
+p4-trim-pad-wires-120,2026-12-23,c004be2,ECO GDS and sign-off (record run),0.277,0.00,0.117,196,0,945636
