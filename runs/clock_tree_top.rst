@@ -245,3 +245,9 @@ routing ends clean.
 What limits the trim is its step: the smallest pad is 56 ps at the slow corner, so leaves that need less stay as
 they are, and the margin left is 28 ps on the related bound and 19 ps on the SRAM bound at the slow corner. The
 clock network's share of power at the workload peak is in the release record.
+
+Correction, release 1.2.1. The trim's own readings above (the planner's 185 and 136 ps after c4's first round) were
+taken with every pad's net timed without wire: the trim set the pads' estimated loads to zero after routing, and the
+timer gives a net's load precedence over its extracted parasitics. The project's clock check, which gives every
+figure in the table, was not affected. The trim now creates each kept pad anew before routing, which drops the load,
+and its readings on release 1.2.1's layout are within 5 ps of the check (the power record, Trim margin).
