@@ -7,12 +7,14 @@ from the north, and the scan ports sit on the south edge. This page gives what t
 and test the block. What each port does is in the Rubellite-TPE interface document (Ports), and the design of the
 block is in the Rubellite-TPE plan.
 
-The figures come from release 1.2, whose layout was signed off with its record renewed (``make signoff
+The figures come from release 1.2.1, whose layout was signed off with its record renewed (``make signoff
 SIGNOFF_ARGS=--record``: SIGNOFF PASS on the block, 31 checks passed, and on the ECO, 32 passed) and built again by one
-``make signoff`` at commit fb64cf9 in a fresh clone with an empty build folder (see the release record). Release 1.2
-lowers the power: linearity reads only where the sample's bins lie, clock gates on every bank that loads under a
-condition, and a clock tree sized by load. Against release 1.1 the cells, the clock tree and with them the clock
-insertion, the port timing, the drop and the views have changed; the outline, the pins and the power grid have not.
+``make signoff`` in a fresh clone with an empty build folder (see the release record). Release 1.2 lowered the power:
+linearity reads only where the sample's bins lie, clock gates on every bank that loads under a condition, and a clock
+tree sized by load. Release 1.2.1 keeps that RTL, times the clock trim on its pads' wires (twelve more pads, the
+related skew 165 ps at the slow corner against 193) and draws the density fill no narrower than the kit's filler
+width. Against release 1.1 the cells, the clock tree and with them the clock insertion, the port timing, the drop and
+the views have changed; the outline, the pins and the power grid have not.
 
 Outline and pins
 ----------------
@@ -86,7 +88,7 @@ of the workload bench, 112.2 mW (release 1.1: 152.9 mW). The ECO's sign-off run 
 ======  ===================  ==================  ===================
 Rail    Worst drop           Worst point (um)    Left for the chip
 ======  ===================  ==================  ===================
-VDD     0.64% (7.65 mV)      (809.7, 650.3)      0.96% (11.55 mV)
+VDD     0.64% (7.66 mV)      (809.7, 650.3)      0.96% (11.54 mV)
 VSS     0.59% (7.08 mV)      (966.2, 571.1)      1.01% (12.12 mV)
 ======  ===================  ==================  ===================
 
@@ -114,7 +116,7 @@ ports meet comes from the sign-off run of that layout:
 ======  ==================  =========  ====================================
 Corner  Insertion delay     Mean       Mean arrival at the port registers
 ======  ==================  =========  ====================================
-slow    2.01 to 2.39 ns     2.15 ns    2.146 ns
+slow    2.01 to 2.39 ns     2.15 ns    2.147 ns
 fast    0.85 to 1.08 ns     0.94 ns    0.940 ns
 ======  ==================  =========  ====================================
 
