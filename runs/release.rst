@@ -1,3 +1,78 @@
+Release 1.2.1 run
+=================
+
+Release 1.2.1 keeps release 1.2's RTL and changes the layout in two places: the clock trim times its pads on their
+extracted wires, and the density fill draws no shape under the kit's filler width. It adds a twelfth bench run
+(``segments``). It was built by one ``make signoff`` in a fresh clone of commit ``c1ee579`` with an empty build
+folder, on eight threads, with ``HOME`` set, in 55 minutes: the layout, its ECO and the views in 20, the block's
+whole sign-off in 14, the ECO's in 15, and the views checks and the project's checks in 7. Commits after it change
+only documents and run records.
+
+Both configurations passed, each with its record check holding the figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS rubellite_tpe: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS rubellite_tpe_eco: 33 passed; not applicable: levels
+
+==================================  ==========================  ==========================
+Figure                              Block                       ECO
+==================================  ==========================  ==========================
+Setup, func, slow                   +0.277 ns                   +0.277 ns
+Setup, shift, slow                  +0.413 ns                   +0.413 ns
+Hold, fast                          +0.117 ns                   +0.117 ns
+Hold, slow                          +0.294 ns                   +0.294 ns
+Drop VDD / VSS                      0.64% / 0.59%               0.64% / 0.59%
+Power at the workload peak          112.20 mW                   112.20 mW
+Clock network's power (same)        13.62 mW                    13.62 mW
+DRC, LVS, antenna, router           clean                       clean
+==================================  ==========================  ==========================
+
+The project's checks all passed, the clock skew among them::
+
+    check_clock_skew: pass, slow insertion 2.01 to 2.39 ns (mean 2.15), skew 379 ps, related 165 ps, macro +100 ps;
+    fast insertion 0.85 to 1.08 ns (mean 0.94), skew 227 ps, related 122 ps, macro +54 ps
+
+and so did utilization (53.38% of the frozen core; at most 56.2%), decap (88.4%), spares (719 in 120 groups, 1.36%,
+worst 88.9 um), supply rails (0 of 394 without a stack), SRAM clocks (20 of 20), the four-state reset check and the
+scan shift on the routed and the ECO's netlists, and the base-layer XOR (0 of 16 layers). The views check passed:
+every timed port in both modes at both corners lies within -10 to +5 ps of the block timed flat on the same
+parasitics (1,248 figures, window -25 to +10 ps), and the abstract's 162 pins equal the layout's; it failed, as it
+must, on release 1.0's models (1,234 figures outside the window) and on a fast model written with both corners loaded
+(2). The clean run's final and ECO DEF files and its abstract are
+byte-identical to the work build's.
+
+Release bars. ``signoff run --release`` in runs of their own on the work build of the same flow, whose final DEF is
+byte-identical to the clean run's: the block passed (SIGNOFF PASS, 32 passed) and the ECO passed (SIGNOFF PASS, 33 passed).
+
+Extra DRC rules. ``make drc-extra`` (the kit's extra rules, ``signoff/rubellite_tpe_drc.toml``, a run of its own, 32
+minutes on three threads) on the work build's final GDS passed: 862 rules and density, no marker. Release 1.2's fill
+had drawn strips 0.4 and 0.6 um wide and, where a layer stayed near its minimum, free-space pieces down to 0.4 um,
+which the kit's filler rules (1.0 um width, 0.42 um space) marked on Metal2 to Metal5. ``flow/gds.py`` now keeps the
+boxes (4, 2 and 1 um) and, where they leave a layer within 1% of its minimum (Metal2 and Metal3 here), fills that
+layer from its free space instead: cut every 4.5 um, opened by 1.0 um, pieces of at least 1 um2, and any piece
+that keeps a neck under 1.0 um or a notch under 0.42 um dropped. Metal2 now reads 39.6% against 37.0% before, Metal3
+40.2%, Metal4 43.3% and Metal5 41.9%, all inside the bounds of 35 to 60%. Before the flow took it, the same fill on
+release 1.2's final DEF passed the extra rules in a scratch run (862 rules, no marker).
+
+Trim. Release 1.2's trim read its worst related pair 16 ps shorter than the project's clock check, because it timed
+every pad's net without wire after setting the pads' estimated loads to zero (the timer gives a net's load precedence
+over its parasitics). Kept pads are now created anew before each round's routing, and the later rounds aim at
+120 ps. The trim placed 414 pads (402 in release 1.2) and the related skew at the slow corner fell from 193 to
+165 ps, 35 ps inside our bound; the power record gives the trials (Trim margin).
+
+Bench. The new run ``segments`` configures all eight track segments with their own first sensors and positions,
+writes further configuration after them, and tracks two movers over each segment for four frames (5,177 input beats,
+68 expected, 9,745 cycles). It catches the two mutants that had survived in the configuration gates (segment
+entry 7's load held high, segment 3's gate held open), so the mutants stand at 28 of 30 and 18 of 20, on the same
+draw. It fails, as it must, on the RTL with either of those two faults put in by hand. The bench now holds twelve
+runs, the most that sign-off's bench takes. Four mutants survive: the linearity read margin's bit 2 (320 becomes
+324, which only widens the reads and leaves the function as it is), the noise unit's ``walk_end`` without a reset,
+the read capture of ``u_queue_0`` held high and the frame control's strobe edge with its previous value held high
+(control draw).
+
+Against release 1.2, peak power rose from 112.16 to 112.20 mW and the clock network's from 13.58 to 13.62 mW with
+the twelve pads; the frame average is 25.83 mW and the idle power 9.89 mW (``make power-windows``). Setup fell from
++0.284 to +0.277 ns in func mode; shift-mode setup, hold and the drop are unchanged.
+
 Release 1.2 run
 ===============
 

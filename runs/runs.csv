@@ -80,3 +80,5 @@ p2-all-gates,2026-12-23,3cf3d37,final GDS and block sign-off,0.051,0.00,0.119,18
 p3-tree-by-load,2026-12-23,00b9762,ECO GDS and sign-off (record run),0.284,0.00,0.117,196,0,945360
 t1-trim-pad-wires-140,2026-12-23,2889186,trim stage (figures from its extraction),0.276,0.00,0.117,196,0,n/a
 p4-trim-pad-wires-120,2026-12-23,c004be2,ECO GDS and sign-off (record run),0.277,0.00,0.117,196,0,945636
+release-1.2,2026-12-23,fb64cf9,ECO GDS and sign-off,0.284,0.00,0.117,196,0,945360
+release-1.2.1,2026-12-23,c1ee579,ECO GDS and sign-off,0.277,0.00,0.117,196,0,945636

@@ -10,25 +10,30 @@ block in IHP SG13G2 at 120 MHz with 14 SRAM macros, specified in [doc/plan.rst](
 ![Routed layout without the supply straps: linearity maps, x and v state and Q0 in the west wall, noise maps, covariance state and Q1 in the east wall, lanes in the spine](doc/figures/layout.png)
 
 The picture is the routed, filled layout that `make picture` draws from `build/flow/final/rubellite_tpe.def`, with the
-supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit fb64cf9 with an empty
+supply nets hidden. Every figure below comes from one `make signoff` in a fresh clone of commit c1ee579 with an empty
 build folder, which built the layout, its metal-only ECO and the hand-off views, ran the whole sign-off of the block
 and of the ECO with their record checks, the views checks and the project's checks
 ([runs/release.rst](runs/release.rst)); the power in other windows comes from `make power-windows` on the same layout.
 
 ## Status
 
-Release 1.2 cuts the power at the workload peak by 26.6%, with the function, timing bounds and outline of release
-1.1 ([runs/power.rst](runs/power.rst)):
+Release 1.2.1 is release 1.2's RTL with two layout fixes. Release 1.2 cut the power at the workload peak by 26.6%,
+with the function, timing bounds and outline of release 1.1 ([runs/power.rst](runs/power.rst)):
 
 - **SIGNOFF PASS** on the routed, filled layout (32 checks passed) and on its metal-only ECO (33 passed), each also
   with the release bars (`--release`) in a run of its own, and every project check passes; `signoff/pending` is
   empty;
 - the linearity maps are read only where the sample's bins lie, and every register bank that loads under a condition
   sits behind a clock gate on that condition (the scheduler's excepted), so peak power falls from 152.89 to
-  112.16 mW, the clock network from 19.28 to 13.58 mW, the frame average from 45.38 to 25.81 mW and the idle power
-  between frames from 29.11 to 9.87 mW;
-- the clock tree is sized by load, the outline and pins are fixed as release 1.1 has them, and the flow's clock
-  channel pass and supply-gap patch handle the new gates ([runs/power.rst](runs/power.rst), Layout).
+  112.20 mW, the clock network from 19.28 to 13.62 mW, the frame average from 45.38 to 25.83 mW and the idle power
+  between frames from 29.11 to 9.89 mW;
+- the clock trim now times its pads on their extracted wires (in release 1.2 a zero load left every pad net timed
+  without wire), so the related skew at the slow corner is 165 ps against our 200 ps bound, where release 1.2 had
+  193 ps ([runs/power.rst](runs/power.rst), Trim margin);
+- the density fill draws no shape narrower than the kit's filler width of 1.0 um, and the kit's extra DRC rules,
+  run on their own, find no marker ([runs/release.rst](runs/release.rst));
+- a twelfth bench run (`segments`) loads and uses all eight track segments, and catches two mutants that survived
+  in the configuration gates.
 
 | Release | Commit | Built by |
 |---|---|---|
@@ -36,20 +41,21 @@ Release 1.2 cuts the power at the workload peak by 26.6%, with the function, tim
 | 1.0.1 | 548857b (its documents at 6fe79c3) | `git checkout 548857b && make signoff` |
 | 1.1 | 5f17be7 (its documents at ae37e0a) | `git checkout 5f17be7 && make signoff` |
 | 1.2 | fb64cf9 (its documents after it) | `git checkout fb64cf9 && make signoff` |
+| 1.2.1 | c1ee579 (its documents after it) | `git checkout c1ee579 && make signoff` |
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Die area | at most 3,350,000 um2 (56% starting utilization, 3:2) | 2239.20 x 1493.10 um, 3,343,350 um2, fixed at RTL freeze | met |
 | Utilization | 56% at the start | 56% with the frozen RTL; the gated RTL of release 1.2 fills 53.38% of the same core (`make check-utilization`: frozen outline, at most 56.2%) | met |
 | Frame latency, full frame of 128 movers | every estimate within 900 cycles of the first sample | 712 cycles (bench `workload`), as in release 1.1 | met |
-| Power at the workload peak | at most 130 mW (15% below release 1.1), clock network at most 16.09 mW | 112.16 mW, clock network 13.58 mW (sign-off's `power_mw` and `clock_power_mw`); frame average 25.81 mW, idle 9.87 mW | met |
-| Setup, both modes, slow corner | closed, at least +0.1 ns | func +0.284 ns (atan stage 8 into the noise unit's stage 9), shift +0.413 ns (`rst_n` into the stream output), TNS 0 | met |
+| Power at the workload peak | at most 130 mW (15% below release 1.1), clock network at most 16.09 mW | 112.20 mW, clock network 13.62 mW (sign-off's `power_mw` and `clock_power_mw`); frame average 25.83 mW, idle 9.89 mW | met |
+| Setup, both modes, slow corner | closed, at least +0.1 ns | func +0.277 ns (atan stage 8 into the noise unit's stage 9), shift +0.413 ns (`rst_n` into the stream output), TNS 0 | met |
 | Hold, both modes, fast and slow corners | closed, at least +60 ps at the fast corner | +0.117 ns (fast, between two atan lane stages), +0.294 ns (slow) | met |
 | Static IR drop at peak power | 1.6% per rail (2% at 1.25 times peak) | VDD 0.64%, VSS 0.59% at 112.2 mW (`make check-rails`: every rail stacked) | met |
-| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (590 rules and density), LVS pass on 98,877 instances; the kit's extra rules, run once on their own (`make drc-extra`), mark our fill shapes under the filler's 1.0 um width and 0.42 um space (six fill rules, listed with their cause in the release record) | met; extra fill rules open |
+| Antenna, DRC with density after fill, LVS | clean | 0 antenna, 0 DRC markers (590 rules and density), LVS pass on 98,892 instances; the kit's extra rules, run once on their own (`make drc-extra`), find no marker | met |
 | Decap share of free row space after routing | at least 60% | 88.4% (`make check-decap`) | met |
 | Spare-cell groups | about 1% of instances, every cell within 100 um | 719 spares in 120 groups, 1.36%, worst 88.9 um (`make check-spares`) | met |
-| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 2.01 to 2.39 ns (slow), 0.85 to 1.08 ns (fast); related skew 193 ps (slow) and 122 ps (fast) against our 200 ps bound; SRAM clocks +99 ps (slow) and +54 ps (fast) from their registers, against 150 ps (`make check-clock-skew` on sign-off's parasitics) | met, 7 ps inside the related bound |
+| Clock skew and insertion delay | SRAM clocks balanced against their registers | insertion 2.01 to 2.39 ns (slow), 0.85 to 1.08 ns (fast); related skew 165 ps (slow) and 122 ps (fast) against our 200 ps bound; SRAM clocks +100 ps (slow) and +54 ps (fast) from their registers, against 150 ps (`make check-clock-skew` on sign-off's parasitics) | met, 35 ps inside the related bound |
 | Supply rails | every Metal1 rail joined to each TopMetal1 strap over it | 394 rails, 0 without a stack | met |
 | SRAM clocks | on the free-running clock | 20 of 20 pins (`make check-macro-clocks`) | met |
 | Scan shift, four-state reset | every chain shifts, no control output unknown after reset | 8 chains of 972 flip-flops shift 3,029 bits unchanged; reset check passes on RTL, routed and ECO netlists | met |
@@ -59,7 +65,7 @@ Release 1.2 cuts the power at the workload peak by 26.6%, with the function, tim
 | Cell count | about 33,000 standard cells | 35,621 after synthesis at `COV_WIDTH` 16 (34,894 logic cells; the frozen RTL had 40,049) | 8% over the estimate, [runs/cov_width.rst](runs/cov_width.rst) |
 | Update loop | at most 16 cycles | 14 cycles (RTL assertion) | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | met, at the bar |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | met |
 
 ## RTL freeze
 
@@ -71,25 +77,22 @@ unchanged beat for beat on the locked bench and cases. A change that the metal-o
 ## Closed and open
 
 Closed: the specification with every review finding folded in ([doc/design_review.rst](doc/design_review.rst)); a
-bit-accurate model with its case generator; the RTL at `COV_WIDTH` 16, whose eleven bench runs match the model beat
+bit-accurate model with its case generator; the RTL at `COV_WIDTH` 16, whose twelve bench runs match the model beat
 for beat on RTL and on the synthesized and final netlists; constraints for both modes; the walled floorplan, scan
 stitching into eight chains, spare groups, the clock tree with its trim on sign-off's parasitics, repair in both
 modes at both corners, routing, decap, fill and the GDS, built by `make` from the checkout; the metal-only ECO
 ([eco/README.rst](eco/README.rst)); the hand-off views ([doc/integration.rst](doc/integration.rst)); the planted
 faults (`tests/faults/`), each caught by the bench. Release 1.1 closed the clock skew against our bounds; release
-1.2 the power at the workload peak and the clock network's share ([runs/power.rst](runs/power.rst)).
+1.2 the power at the workload peak and the clock network's share ([runs/power.rst](runs/power.rst)); release 1.2.1
+the trim's margin on the related bound and the kit's extra fill rules.
 
-Open: the kit's extra DRC rules mark the density fill's narrow strips and pieces on Metal2 to Metal5 (filler width
-1.0 um and space 0.42 um; `flow/gds.py` draws down to 0.4 um), listed in the release record; the trim's margin on
-the related bound is 7 ps at the slow corner by the project's clock check, narrower than release 1.1's 28 ps (the
-trim stage's extraction of its last kept round reads the same worst pair, `u_stream_in.entry0_q` to
-`u_config.segment_base`, 16 ps shorter, and the cause of that difference is not yet found); global-route
-overflow against the router's reserves (196 tracks, none against the physical tracks); the scheduler's registers
-stay on the free-running clock, since their enable arrives late; the Kalman lane is gated only by stage; three
-mutant survivors sit in new logic that the locked bench does not reach (configuration segment entries 3 and 7, and
-the linearity read margin, whose mutant only widens it), and the mutants stand at the bar of 26 of 30; sign-off's
-power counts a macro enabled in a share d of the cycles at d squared of its access energy (the power record gives
-both figures).
+Open: global-route overflow against the router's reserves (196 tracks, none against the physical tracks); the
+scheduler's registers stay on the free-running clock, since their enable arrives late; the Kalman lane is gated only
+by stage; four mutants survive the draw (the linearity read margin, whose mutant only widens it and leaves the
+function as it is, the noise unit's `walk_end` without reset, a queue's read capture held high and the frame
+control's strobe edge), and the bench holds twelve runs, the most that sign-off's bench takes; sign-off's power
+counts a macro enabled in a share d of the cycles at d squared of its access energy (the power record gives both
+figures).
 
 ## Running it
 
@@ -109,7 +112,7 @@ sets of models (`make check-views-faults`), then runs the project's checks (`mak
 project-checks`: utilization, clock skew, decap, spares, supply rails, SRAM clocks, the four-state reset check and
 the scan shift on the routed netlist, base-layer XOR; `make eco-checks`: the reset check and scan shift on the ECO's
 netlist). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the figures,
-and `SIGNOFF_ARGS=--release` applies the release bars; the command takes the two only in separate runs. It runs outside CI and took 66 minutes from an empty build folder for release 1.1. `make power-monitor`,
+and `SIGNOFF_ARGS=--release` applies the release bars; the command takes the two only in separate runs. It runs outside CI and took 55 minutes from an empty build folder for release 1.2.1. `make power-monitor`,
 `make power-windows` and `make power-breakdown` give the power record's figures, and `make drc-extra` runs the kit's
 extra DRC rules. `make update-views`
 copies the abstract and timing models into `views/`, and `make picture` draws the layout picture.
