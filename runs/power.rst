@@ -303,14 +303,24 @@ Trim                                    Reading  Related   SRAM      Pads   Setu
                                         slow     slow/fst  slow/fst         func     fast
 ======================================  =======  ========  ========  =====  =======  =======
 Release 1.2, zero loads, later at 140   177      193/122   99/54     402    +0.284   +0.117
-t1 pads on their wires, later at 140    188      n/a       n/a       402    +0.276   +0.117
+t1 pads on their wires, later at 140    188      193/122   100/54    402    +0.276   +0.117
 t2 pads on their wires, later at 120    168      165/122   100/54    414    +0.277   +0.117
 ======================================  =======  ========  ========  =====  =======  =======
 
-The reading is the trim's worst related pair on its last extraction, in ps. Related and SRAM are the project's clock
-check on the final layout's parasitics (t1 was not taken to the final layout); setup and hold are sign-off's for
-release 1.2 and t2 and the trim's extraction for t1. On t2 the margin to our bounds at the slow corner is 35 ps on
-the related pairs and 50 ps on the SRAMs, where release 1.1 kept 28 and 19 ps. t2 is release 1.2.1's layout.
+The reading is the trim's worst related pair on its last extraction, in ps, with the constraints' late derate of
+1.05. Related and SRAM are the project's clock check on the layout's parasitics (for t1 on its trimmed DEF, ``make
+extract-rc``); setup and hold are sign-off's for release 1.2 and t2 and the trim's extraction for t1. On t2 the
+margin to our bounds at the slow corner is 35 ps on the related pairs and 50 ps on the SRAMs, where release 1.1 kept
+28 and 19 ps. t2 is release 1.2.1's layout.
+
+The trim's reading still falls short of the check, by 5 ps on t2 (168 ps derated is 160 ps) and by 14 ps on t1 (188
+ps derated is 179 ps, against 193 ps), on the same pair as in release 1.2. A fresh session of the router on t1's
+trimmed database and its extracted parasitics reads the clock at ``u_config.segment_base[50]`` at 2.3883 ns, as a
+fresh OpenROAD session does on its DEF (2.3878 ns), where the trim's table had 2.3738 ns; the two pads of round 0 in
+front of that register's gate time about 11 ps faster in the trim's own session. So part of the trim's state after
+a round still differs from a fresh read of the same layout. Laying a pad anew and reading the parasitics again in a
+fresh session gives the fresh figures, so the difference comes from elsewhere in the round (the router's trial, the
+hold repair or the incremental routes), and its cause is not yet found. The margins above are the check's.
 
 What was not done
 -----------------
