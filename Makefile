@@ -90,13 +90,18 @@ route: cts
 # (flow/extract.tcl), pads planned against the related sinks' and the SRAMs' skew (flow/clock_trim.py), placed and
 # routed incrementally, and extracted again, for a few rounds. CLOCK_TRIM=0 takes the route stage's layout as it is.
 CLOCK_TRIM ?= 1
+# A pad that the trim keeps is laid anew before routing, to drop the load that stood for its wire. The router's
+# timer keeps a load by the net's name, so TRIM_PAD_NAMES=fresh gives the new cell and net names of their own (a
+# trial, off until a release is signed off with it); kept names are release 1.2.1's.
+TRIM_PAD_NAMES ?= kept
 TRIM_INPUTS = tools/trim.tcl flow/setup.tcl flow/corner_rc.tcl flow/trim.tcl flow/clock_trim.tcl flow/clock_trim.py flow/supply_gaps.tcl \
 	flow/clock_balance.tcl flow/extract.tcl flow/reserves.tcl flow/route_timing.tcl $(EXTRACT_LEFS) $(EXTRACT_RULES) \
 	constraints/func.sdc constraints/shift.sdc
 trim: route
 	$(call stage,trim,$(BUILD)/route/route.def $(TRIM_INPUTS),$(LAYOUT_SETTINGS) $(OPENROAD_VERSION) \
-	    slow=$(C_SCALE_slow) fast=$(C_SCALE_fast),\
+	    slow=$(C_SCALE_slow) fast=$(C_SCALE_fast) $(if $(filter fresh,$(TRIM_PAD_NAMES)),pad_names=fresh),\
 	    $(call run_layout,trim,$(BUILD)/trim,FLOW_DB=$(BUILD)/route/route.odb FLOW_SHIFT_SDC=constraints/shift.sdc \
+	    TRIM_PAD_NAMES=$(TRIM_PAD_NAMES) \
 	    EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_RULES=$(EXTRACT_RULES) FLOW_C_SCALE_SLOW=$(C_SCALE_slow) \
 	    FLOW_C_SCALE_FAST=$(C_SCALE_fast)),\
 	    $(BUILD)/trim/trim.odb $(BUILD)/trim/trim.def $(BUILD)/trim/$(TOP).v $(BUILD)/trim/$(TOP).spef)

@@ -194,8 +194,9 @@ proc trim_pad {inst master} {
 # extracted parasitics, and has no command that takes a load back: a load set to zero left every
 # pad's net timed with no wire at all once the layout was extracted (release 1.2's trim read its
 # worst pair 16 ps shorter than the clock check on the same layout). So a pad that is kept is laid
-# anew before the round's routing, its cell and net created again under their names, which leaves
-# them without a load; the timer forgets a load with the net and cell that it was set on.
+# anew before the round's routing, its cell and net created again, which leaves them without a load in
+# OpenROAD's timer. The router's timer keeps a load by the net's name, so under the old names the
+# estimate stays there; TRIM_PAD_NAMES=fresh keeps the new names.
 proc trim_wire {net microns} {
     set_load [expr {0.0003 * $microns}] [get_nets [$net getName]]
     dict set ::trim_loads [$net getName] 1
@@ -205,6 +206,9 @@ proc trim_wire {net microns} {
 # in the same place and a new net, the loads moved over, the old ones removed, the names taken over
 proc trim_settle {} {
     if {![info exists ::trim_loads]} return
+    if {$::env(TRIM_PAD_NAMES) ni {kept fresh}} {
+        error "clock trim: TRIM_PAD_NAMES is $::env(TRIM_PAD_NAMES), not kept or fresh"
+    }
     set block [ord::get_db_block]
     set settled 0
     foreach name [dict keys $::trim_loads] {
@@ -230,8 +234,10 @@ proc trim_settle {} {
         $fresh setPlacementStatus [$pad getPlacementStatus]
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $net
-        $fresh rename $pad_name
-        $fresh_net rename $name
+        if {$::env(TRIM_PAD_NAMES) eq "kept"} {
+            $fresh rename $pad_name
+            $fresh_net rename $name
+        }
         incr settled
     }
     set ::trim_loads {}
