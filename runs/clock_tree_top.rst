@@ -250,5 +250,5 @@ Correction, release 1.2.1. The trim's own readings above (the planner's 185 and 
 taken with every pad's net timed without wire: the trim set the pads' estimated loads to zero after routing, and the
 timer gives a net's load precedence over its extracted parasitics. The project's clock check, which gives every
 figure in the table, was not affected. The trim now creates each kept pad anew before routing, which drops the load,
-and its reading on release 1.2.1's layout is 5 ps below the check; on a trial of the same flow it was 14 ps below,
-for a cause in the trim's session that is not yet found (the power record, Trim margin).
+and its reading on release 1.2.1's layout is 5 ps below the check, because the router's timer keeps the load by
+the net's name; with new names the reading is 2 ps above it (the power record, Trim margin).

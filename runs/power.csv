@@ -5,3 +5,4 @@ p2-all-gates,2026-12-23,3cf3d37,all enabled banks behind gates; tree on sg13g2_b
 p3-tree-by-load,2026-12-23,00b9762,p2 plus the loaded flags gated; tree sized by load (sign-off record run; skew from the project's clock check; frame and idle from make power-windows),112.16,13.58,12.1,52.89,47.2,25.81,9.87,0.284,0.413,0.117,193,99,122,54,196,0
 p4-trim-pad-wires-120,2026-12-23,c004be2,p3 with the trim timed on its pads' extracted wires and later rounds aimed at 120 ps; filler-wide fill (sign-off record run; skew from the project's clock check; frame and idle from make power-windows),112.20,13.62,12.1,52.89,47.1,25.83,9.89,0.277,0.413,0.117,165,100,122,54,196,0
 t1-trim-pad-wires-140,2026-12-23,2889186,p3 with the trim timed on its pads' extracted wires and later rounds aimed at 140 ps (trim stage only; skew from the project's clock check on its DEF; timing from the trim's extraction; power not run),n/a,n/a,n/a,n/a,n/a,n/a,n/a,0.276,0.413,0.117,193,100,122,54,196,0
+t3-trim-fresh-pad-names,2026-12-23,191df57,t2 with the settled pads under new names (TRIM_PAD_NAMES=fresh; trim stage and final layout only; skew from the project's clock check; timing from the trim's extraction; power not run),n/a,n/a,n/a,n/a,n/a,n/a,n/a,0.274,0.413,0.117,161,100,122,54,196,0

@@ -316,11 +316,30 @@ margin to our bounds at the slow corner is 35 ps on the related pairs and 50 ps 
 The trim's reading still falls short of the check, by 5 ps on t2 (168 ps derated is 160 ps) and by 14 ps on t1 (188
 ps derated is 179 ps, against 193 ps), on the same pair as in release 1.2. A fresh session of the router on t1's
 trimmed database and its extracted parasitics reads the clock at ``u_config.segment_base[50]`` at 2.3883 ns, as a
-fresh OpenROAD session does on its DEF (2.3878 ns), where the trim's table had 2.3738 ns; the two pads of round 0 in
-front of that register's gate time about 11 ps faster in the trim's own session. So part of the trim's state after
-a round still differs from a fresh read of the same layout. Laying a pad anew and reading the parasitics again in a
-fresh session gives the fresh figures, so the difference comes from elsewhere in the round (the router's trial, the
-hold repair or the incremental routes), and its cause is not yet found. The margins above are the check's.
+fresh OpenROAD session does on its DEF (2.3878 ns), where the trim's table had 2.3738 ns: the two pads of round 0 in
+front of that register's gate time about 11 ps faster in the trim's own session. The cause is the same load in
+another form. The router's timer, which runs the trim, keeps a net's load by the net's name, so a pad laid anew
+under its old name takes the 5 um estimate back, and the estimate then stands for the routed wire (about 18 um for
+``clock_trim_4450_net``). In a session of the router, a load of 1.5 fF on that net gives 1.7921 ns at the next
+pad's input against 1.7966 ns on the extracted wire, the same after the pad is laid anew under its name and the
+parasitics are read again, and 1.7967 ns once the new net keeps a name of its own. OpenROAD's timer drops the load
+with the net, which is what the probes on release 1.2's layout had shown.
+
+``TRIM_PAD_NAMES=fresh`` keeps the new names (trial t3, off by default, since the release is signed off with the old
+names; t3 ran with the renaming taken out, which is what ``make trim TRIM_PAD_NAMES=fresh`` at 191df57 does). On t3
+the trim's last reading is 171 ps derated (163 ps), 2 ps above the check's 161 ps, as expected from the planner
+taking each leaf's latest sink. The rounds placed 420 pads; setup at the slow corner is +0.274 ns in func mode (the
+trim's extraction) and hold +0.117 ns at the fast corner.
+
+======================================  =======  ========  ========  =====  =======  =======
+Trim                                    Reading  Related   SRAM      Pads   Setup    Hold
+                                        slow     slow/fst  slow/fst         func     fast
+======================================  =======  ========  ========  =====  =======  =======
+t3 as t2, pads under new names          171      161/122   100/54    420    +0.274   +0.117
+======================================  =======  ========  ========  =====  =======  =======
+
+The margins of release 1.2.1 are the check's. t3 was taken to the final layout and its parasitics for the check
+only; it had no sign-off run.
 
 What was not done
 -----------------

@@ -87,8 +87,9 @@ faults (`tests/faults/`), each caught by the bench. Release 1.1 closed the clock
 the trim's margin on the related bound and the kit's extra fill rules.
 
 Open: global-route overflow against the router's reserves (196 tracks, none against the physical tracks); the
-trim's own reading of the worst related pair still falls 5 to 14 ps short of the project's clock check, for a cause
-in its timing session that is not yet found (the margin of 35 ps is the check's); the
+trim's own reading of the worst related pair falls 5 ps short of the project's clock check (the margin of 35 ps is
+the check's), since the router's timer keeps a pad's estimated load by its net's name; `TRIM_PAD_NAMES=fresh` cures
+it (161 ps by the check on a trial) but waits for a release signed off with it; the
 scheduler's registers stay on the free-running clock, since their enable arrives late; the Kalman lane is gated only
 by stage; four mutants survive the draw (the linearity read margin, whose mutant only widens it and leaves the
 function as it is, the noise unit's `walk_end` without reset, a queue's read capture held high and the frame
