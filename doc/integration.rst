@@ -11,8 +11,8 @@ The figures come from release 1.2.1, whose layout was signed off with its record
 SIGNOFF_ARGS=--record``: SIGNOFF PASS on the block, 31 checks passed, and on the ECO, 32 passed) and built again by one
 ``make signoff`` in a fresh clone with an empty build folder (see the release record). Release 1.2 lowered the power:
 linearity reads only where the sample's bins lie, clock gates on every bank that loads under a condition, and a clock
-tree sized by load. Release 1.2.1 keeps that RTL, times the clock trim on its pads' wires (twelve more pads, the
-related skew 165 ps at the slow corner against 193) and draws the density fill no narrower than the kit's filler
+tree sized by load. Release 1.2.1 keeps that RTL, no longer zeroes the clock trim's pad loads
+(twelve more pads, the related skew 165 ps at the slow corner against 193) and draws the density fill no narrower than the kit's filler
 width. Against release 1.1 the cells, the clock tree and with them the clock insertion, the port timing, the drop and
 the views have changed; the outline, the pins and the power grid have not.
 

@@ -266,13 +266,13 @@ Release 1.1            152.89  19.28  76.34  +0.472  +0.372  +0.112  172/126   1
 p1 linearity reads     124.76  17.03  52.90  +0.175  +0.855  +0.092  162/75    122/80   1,728
 p2 all gates           115.99  16.67  52.89  +0.288  +0.051  +0.119  195/120   135/91   1,866
 p3 tree sized by load  112.16  13.58  52.89  +0.284  +0.413  +0.117  193/122   99/54    196
-p4 trim on pad wires   112.20  13.62  52.89  +0.277  +0.413  +0.117  165/122   100/54   196
+p4 trim, no zero loads 112.20  13.62  52.89  +0.277  +0.413  +0.117  165/122   100/54   196
 =====================  ======  =====  =====  ======  ======  ======  ========  =======  ========
 
 p1 carries the linearity reads and the gates on the lane's stages 9 to 11 and the stream input, on the outline
 that the old floorplan sized from its smaller netlist; its power was taken on the trimmed DEF with ``--only
 power``. p2 adds every other gate and the layout fixes above. p3 adds the loaded flags' gate and lets the tree
-builder size each level, and is release 1.2's layout. p4 times the trim's pads on their wires (Trim margin, below)
+builder size each level, and is release 1.2's layout. p4 lays the trim's kept pads anew instead of zeroing their loads (Trim margin, below)
 and is release 1.2.1's layout; its frame average is 25.83 mW and its idle power 9.89 mW.
 
 Trim margin
@@ -288,13 +288,14 @@ once the 402 pad nets had a zero load, where the trim's own table had 2.3622 ns 
 derates). The pads in front of that register's leaf made it about 25 ps later than the trim saw. The same loads were
 set in release 1.1's trim.
 
-A pad that is kept is now created anew before the round's routing, cell and net under their old names, which leaves
-it without a load, since the timer drops a load with the net and cell it was set on (a probe also showed that a new
-pad in the slot of a removed one takes none of its load). An estimated load still held at extraction stops the stage;
+A pad that is kept is now created anew before the round's routing, cell and net under their old names. In OpenROAD's
+timer that leaves it without a load, since the timer drops a load with the net and cell it was set on (a probe also
+showed that a new pad in the slot of a removed one takes none of its load); the router's timer, which runs the trim,
+behaves otherwise, as found later (below). An estimated load still held at extraction stops the stage;
 that check was seen to fail on a net left with its load.
 
-Timed on their wires, the pads of the first round leave the worst related pair at 195 ps (the trim's reading, slow
-corner, derated). Aimed at 140 ps, the later rounds delayed two leaves and ended at 188 ps, since the rest of the
+With the loads no longer zero, the pads of the first round leave the worst related pair at 195 ps (the trim's
+reading, slow corner, derated). Aimed at 140 ps, the later rounds delayed two leaves and ended at 188 ps, since the rest of the
 pairs over 140 ps needed less than the smallest pad (56 ps). Aimed at 120 ps they placed 16 pads and ended at 168 ps,
 and the project's clock check reads 165 ps on the final layout.
 
@@ -303,8 +304,8 @@ Trim                                    Reading  Related   SRAM      Pads   Setu
                                         slow     slow/fst  slow/fst         func     fast
 ======================================  =======  ========  ========  =====  =======  =======
 Release 1.2, zero loads, later at 140   177      193/122   99/54     402    +0.284   +0.117
-t1 pads on their wires, later at 140    188      193/122   100/54    402    +0.276   +0.117
-t2 pads on their wires, later at 120    168      165/122   100/54    414    +0.277   +0.117
+t1 pads laid anew, later at 140         188      193/122   100/54    402    +0.276   +0.117
+t2 pads laid anew, later at 120         168      165/122   100/54    414    +0.277   +0.117
 ======================================  =======  ========  ========  =====  =======  =======
 
 The reading is the trim's worst related pair on its last extraction, in ps, with the constraints' late derate of

@@ -1,8 +1,8 @@
 Release 1.2.1 run
 =================
 
-Release 1.2.1 keeps release 1.2's RTL and changes the layout in two places: the clock trim times its pads on their
-extracted wires, and the density fill draws no shape under the kit's filler width. It adds a twelfth bench run
+Release 1.2.1 keeps release 1.2's RTL and changes the layout in two places: the clock trim no longer zeroes its pads'
+loads after routing, and the density fill draws no shape under the kit's filler width. It adds a twelfth bench run
 (``segments``). It was built by one ``make signoff`` in a fresh clone of commit ``c1ee579`` with an empty build
 folder, on eight threads, with ``HOME`` set, in 55 minutes: the layout, its ECO and the views in 20, the block's
 whole sign-off in 14, the ECO's in 15, and the views checks and the project's checks in 7. Commits after it change
@@ -57,7 +57,10 @@ Trim. Release 1.2's trim read its worst related pair 16 ps shorter than the proj
 every pad's net without wire after setting the pads' estimated loads to zero (the timer gives a net's load precedence
 over its parasitics). Kept pads are now created anew before each round's routing, and the later rounds aim at
 120 ps. The trim placed 414 pads (402 in release 1.2) and the related skew at the slow corner fell from 193 to
-165 ps, 35 ps inside our bound; the power record gives the trials (Trim margin).
+165 ps, 35 ps inside our bound. The router's timer keeps a load by the net's name, so the pads laid anew under
+their old names are still timed in the trim's session with the 5 um estimate for their wire, and the trim reads the
+worst pair 5 ps below the check; ``TRIM_PAD_NAMES=fresh`` (off by default) cures that on a trial. The power record
+gives the trials (Trim margin).
 
 Bench. The new run ``segments`` configures all eight track segments with their own first sensors and positions,
 writes further configuration after them, and tracks two movers over each segment for four frames (5,177 input beats,

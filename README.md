@@ -27,9 +27,9 @@ with the function, timing bounds and outline of release 1.1 ([runs/power.rst](ru
   sits behind a clock gate on that condition (the scheduler's excepted), so peak power falls from 152.89 to
   112.20 mW, the clock network from 19.28 to 13.62 mW, the frame average from 45.38 to 25.83 mW and the idle power
   between frames from 29.11 to 9.89 mW;
-- the clock trim now times its pads on their extracted wires (in release 1.2 a zero load left every pad net timed
-  without wire), so the related skew at the slow corner is 165 ps against our 200 ps bound, where release 1.2 had
-  193 ps ([runs/power.rst](runs/power.rst), Trim margin);
+- the clock trim no longer leaves a zero load on its pads' nets (in release 1.2 every pad net was timed without
+  wire after routing; now a kept pad is laid anew), so the related skew at the slow corner is 165 ps against our
+  200 ps bound, where release 1.2 had 193 ps ([runs/power.rst](runs/power.rst), Trim margin);
 - the density fill draws no shape narrower than the kit's filler width of 1.0 um, and the kit's extra DRC rules,
   run on their own, find no marker ([runs/release.rst](runs/release.rst));
 - a twelfth bench run (`segments`) loads and uses all eight track segments, and catches two mutants that survived
