@@ -327,10 +327,10 @@ parasitics are read again, and 1.7967 ns once the new net keeps a name of its ow
 with the net, which is what the probes on release 1.2's layout had shown.
 
 ``TRIM_PAD_NAMES=fresh`` keeps the new names (trial t3, off by default, since the release is signed off with the old
-names; t3 ran with the renaming taken out, which is what ``make trim TRIM_PAD_NAMES=fresh`` at 191df57 does). On t3
-the trim's last reading is 171 ps derated (163 ps), 2 ps above the check's 161 ps, as expected from the planner
-taking each leaf's latest sink. The rounds placed 420 pads; setup at the slow corner is +0.274 ns in func mode (the
-trim's extraction) and hold +0.117 ns at the fast corner.
+names; t3 ran with the renaming taken out, and ``make trim TRIM_PAD_NAMES=fresh`` at 191df57 gives the same trimmed
+DEF byte for byte). On t3 the trim's last reading is 171 ps derated (163 ps), 2 ps above the check's 161 ps, as
+expected from the planner taking each leaf's latest sink. The rounds placed 420 pads; setup at the slow corner is
++0.274 ns in func mode (the trim's extraction) and hold +0.117 ns at the fast corner.
 
 ======================================  =======  ========  ========  =====  =======  =======
 Trim                                    Reading  Related   SRAM      Pads   Setup    Hold
