@@ -53,6 +53,7 @@ module rubellite_tpe #(
   logic [1:0]       head_fault;
   logic             head_high;
   logic [63:0]      head_data;
+  logic             stream_sample;
   logic             walk_item;
   logic             drop_beat;
   logic             config_pop;
@@ -116,6 +117,7 @@ module rubellite_tpe #(
     .head_fault       (head_fault),
     .head_high        (head_high),
     .head_data        (head_data),
+    .stream_sample    (stream_sample),
     .walk_item        (walk_item),
     .drop_beat        (drop_beat),
     .config_pop       (config_pop),
@@ -144,6 +146,7 @@ module rubellite_tpe #(
     .head_last     (head_last),
     .head_fault    (head_fault),
     .head_high     (head_high),
+    .stream_sample (stream_sample),
     .router_ready  (item_ready),
     .walk_item     (walk_item),
     .drop_beat     (drop_beat),

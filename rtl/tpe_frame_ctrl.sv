@@ -1,6 +1,9 @@
 // Frame control: strobes, the frame sequence at the head of the stream input, and the frame's status fields.
 // A strobe becomes pending, and its frame starts at the first sample beat once no frame is in progress. The walk
-// state decides for every sample beat at the head whether it is walked, dropped or held, and a walk-end item
+// state decides for every sample beat at the head whether it is walked, dropped or held. Two counters time it:
+// the gap counter ends a walk or a dropping after 512 cycles without a sample beat in the stream, and the wait
+// counter starts a pending frame empty 512 cycles after the later of its strobe, the previous frame's end and the
+// last sample beat at the head. A walk-end item
 // follows the walk's last sensor down the lanes. The walk counts as done when that item leaves the lanes, so the
 // fault and weak-sample counts are complete by then and the status fields hold until the status beat moves.
 
@@ -16,6 +19,7 @@ module tpe_frame_ctrl (
   input  logic        head_last,
   input  logic [1:0]  head_fault,
   input  logic        head_high,
+  input  logic        stream_sample,
   input  logic        router_ready,
   output logic        walk_item,
   output logic        drop_beat,
@@ -46,15 +50,15 @@ module tpe_frame_ctrl (
   localparam logic [1:0] WALK = 2'd1;
   localparam logic [1:0] DROP = 2'd2;
 
-  // Strobe edge
+  // Strobe edge. Both registers reset high, so a pin that is already high when reset ends makes no strobe.
   logic strobe_q;
   logic strobe_prev_q;
   logic strobe_edge;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      strobe_q      <= 1'b0;
-      strobe_prev_q <= 1'b0;
+      strobe_q      <= 1'b1;
+      strobe_prev_q <= 1'b1;
     end else begin
       strobe_q      <= frame_strobe;
       strobe_prev_q <= strobe_q;
@@ -63,15 +67,17 @@ module tpe_frame_ctrl (
 
   assign strobe_edge = strobe_q && !strobe_prev_q;
 
-  // Walk state and timeout
+  // Walk state and timeouts
   logic [1:0] state_q;
   logic [7:0] index_q;
   logic       end_pending_q;
-  logic [8:0] timer_q;
+  logic [8:0] gap_q;
+  logic [8:0] wait_q;
   logic       pending_q;
   logic       active_q;
   logic       sample_head;
   logic       timeout;
+  logic       wait_over;
   logic       start_sample;
   logic       start_empty;
   logic       beat_done;
@@ -79,10 +85,11 @@ module tpe_frame_ctrl (
   logic       strobe_taken;
 
   assign sample_head  = head_valid && !head_config;
-  assign timeout      = timer_q == 9'd511 && !sample_head;
+  assign timeout      = gap_q == 9'd511 && !stream_sample;
+  assign wait_over    = wait_q == 9'd511 && !sample_head;
   // A mover-state beat still on its way to the Kalman lane holds the start for a cycle
   assign start_sample = state_q == IDLE && sample_head && pending_q && !active_q && !state_busy;
-  assign start_empty  = state_q != WALK && timeout && pending_q && !active_q && !state_busy;
+  assign start_empty  = state_q != WALK && wait_over && pending_q && !active_q && !state_busy;
   assign frame_start  = start_sample || start_empty;
 
   assign item_free  = router_ready && !end_pending_q;
@@ -140,14 +147,27 @@ module tpe_frame_ctrl (
     end
   end
 
-  // Cycles without a sample beat at the head, or since the pending frame may start, held at 511
+  // Gap counter: cycles without a sample beat on offer at s_axis or held in the stream input, held at 511. It
+  // ends a walk or a dropping, and neither a strobe nor a frame's end restarts it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      timer_q <= '0;
+      gap_q <= '0;
+    end else if (stream_sample) begin
+      gap_q <= '0;
+    end else if (gap_q != 9'd511) begin
+      gap_q <= gap_q + 9'd1;
+    end
+  end
+
+  // Wait counter: cycles since the later of the strobe, the previous frame's end and the last sample beat at the
+  // head, held at 511. It starts a pending frame empty.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      wait_q <= '0;
     end else if (sample_head || frame_drained || frame_start || (strobe_taken && !active_q)) begin
-      timer_q <= '0;
-    end else if (timer_q != 9'd511) begin
-      timer_q <= timer_q + 9'd1;
+      wait_q <= '0;
+    end else if (wait_q != 9'd511) begin
+      wait_q <= wait_q + 9'd1;
     end
   end
 

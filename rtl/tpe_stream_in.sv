@@ -22,6 +22,7 @@ module tpe_stream_in (
   output logic [1:0]  head_fault,
   output logic        head_high,
   output logic [63:0] head_data,
+  output logic        stream_sample,
 
   // what becomes of the head beat
   input  logic        walk_item,
@@ -148,6 +149,11 @@ module tpe_stream_in (
   assign head_fault  = entry0_q[66:65];
   assign head_last   = entry0_q[67];
   assign head_high   = high_q;
+
+  // A sample beat is in the stream while one is on offer at s_axis or held in either entry; a walked beat leaves
+  // its entry when its high sensor is taken
+  assign stream_sample = (s_axis_tvalid && !s_axis_tuser[0]) || (valid0_q && !entry0_q[64]) ||
+                         (valid1_q && !entry1_q[64]);
 
   // Item
   assign item_valid       = walk_item || map_item || end_item;
