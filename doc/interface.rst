@@ -187,7 +187,8 @@ coast pass for each before its own predict.
 A frame starts when a strobe is pending, no frame is in progress and the next beat in the stream is a sample beat.
 Configuration beats before that sample beat are carried out first, so a table load that the strobe interrupts is
 completed. If no sample beat comes within 512 cycles of the later of the strobe and the previous frame's end, the frame
-starts anyway with an empty walk (short frame, timeout bit set), so the estimates advance by the true time.
+starts anyway with an empty walk (short frame, timeout bit set), so the estimates advance by the true time. A sample
+beat dropped during this wait restarts it.
 
 At the start of a frame the block runs the coast passes, then predicts every mover, and then walks the sample packet.
 The walk ends at beat 256, at ``s_axis_tlast``, or when 512 cycles pass without a sample beat in the stream
@@ -195,6 +196,24 @@ The walk ends at beat 256, at ``s_axis_tlast``, or when 512 cycles pass without 
 sample beat while no strobe is pending and no walk is open is dropped, and so are the following sample beats up to
 ``s_axis_tlast`` or the timeout. A frame is in progress from its start until its status beat has moved on
 ``m_axis``.
+
+A sample beat is in the stream from the first cycle in which it is offered on ``s_axis`` until the walk takes its
+high sensor or it is dropped. Configuration beats ahead of it do not take it out of the stream, so a register write
+that waits for the frame's end, or a map write that waits for the lanes, never lets the walk or the dropping time
+out while sample beats wait behind it. The timeouts take effect at these edges of ``clk``:
+
+================================  ====================================================================================
+Timeout                           Edge
+================================  ====================================================================================
+Walk, or dropping of beats        The 512th edge after the last sample beat left the stream. The walk takes a beat two
+                                  edges after it moved unless it is held back, and a dropped beat leaves at the edge
+                                  after it moved, so this is the 514th edge after the last walked beat moved, or the
+                                  513th after the last dropped beat moved. A sample beat on offer at that edge keeps
+                                  the walk or the dropping open. Neither a strobe nor a frame's end restarts it.
+Start of a pending frame with     The 513th edge after the latest of the edge that first samples ``frame_strobe``
+an empty walk                     high, the edge at which the previous frame's status beat moved, and the edge at which
+                                  the last dropped sample beat moved
+================================  ====================================================================================
 
 Requests that meet
 ------------------
@@ -232,7 +251,8 @@ logic behind it is in reset. A beat that moved before that edge is lost with the
 
 Reset returns every register to its reset value: no frame is in progress, no strobe is pending, no packet is open,
 the mover count is zero and every mover is unloaded, so no estimate leaves until the host loads the movers and the
-count again. The linearity, noise and state memories keep their contents. Every register, ``s_axis_tready``'s
+count again. A strobe needs ``frame_strobe`` sampled low after reset and then high, so a pin that is high when reset
+ends makes no strobe. The linearity, noise and state memories keep their contents. Every register, ``s_axis_tready``'s
 included, is cleared by the synchronized reset, so ``s_axis_tready`` rises at the first edge at which the logic is out
 of reset (the third edge after ``rst_n`` rises), and a beat offered from then on is accepted at the next edge.
 

@@ -297,13 +297,17 @@ control keeps:
 - the pending strobe and its overrun bit, the coast count of the pending frame, and the count of strobes dropped
   since then, which becomes the coast count of the next strobe taken;
 - the frame-in-progress bit, from frame start until the status beat moves;
-- the walk state (open, ended, dropping a long frame's rest, dropping beats outside a frame) and a 512-cycle timeout
-  counter of cycles with no sample beat at the head of the stream input;
+- the walk state (open, ended, dropping a long frame's rest, dropping beats outside a frame);
+- the gap counter, of cycles in which no sample beat is on offer at ``s_axis`` or held in the stream input's two
+  entries, and the wait counter, of cycles since the later of the pending strobe, the previous frame's end and the
+  last sample beat at the head, both held at 511;
 - the frame's sensor-fault flag and counters.
 
-The timeout answers a missing or cut packet: without it the walk would stay open and every later frame would slip.
-It also ends the dropping of a long frame's rest and starts a pending frame whose packet never comes, so a frame
-always ends within about 1,100 cycles of its start. A frame that ends this way predicts every mover and runs the
+The gap counter ends a walk whose packet is cut or missing: without it the walk would stay open and every later frame
+would slip. It also ends the dropping of a long frame's rest or of beats outside a frame. Strobes and frame ends
+leave it alone, and a configuration beat waiting at the head (a register write held until the frame's end, or a map
+write held by the router) does not let it run while sample beats wait behind. The wait counter starts a pending
+frame whose packet never comes, so a frame always ends within about 1,100 cycles of its start. A frame that ends this way predicts every mover and runs the
 finals and emits like any other, so the estimates advance by the true time.
 
 Coast passes answer dropped strobes: a mover at 0.1 pitch per frame moves 0.7 pitch in seven frames, and predicting it
