@@ -17,7 +17,8 @@ Port               Dir    Width  Edge  Function
 ``frame_strobe``   in     1      N     Frame strobe from the chip timer; a rising edge is one strobe
 ``s_axis_tdata``   in     64     W     Sample or configuration beat
 ``s_axis_tuser``   in     3      W     Bit 0: configuration beat. Bit 1: on a sample beat, fault of the low sensor; on a
-                                       configuration beat, packet header. Bit 2: fault of the high sensor
+                                       configuration beat, packet header. Bit 2: fault of the high sensor (ignored on
+                                       configuration beats)
 ``s_axis_tvalid``  in     1      W     Beat offered
 ``s_axis_tlast``   in     1      W     Last beat of a sample packet (ignored on configuration beats)
 ``s_axis_tready``  out    1      W     Beat accepted when high together with ``s_axis_tvalid``
@@ -74,7 +75,8 @@ Bits      Field
 others    Ignored
 ========  =============================================================================
 
-Each entry takes a fixed number of payload beats, and the entry address rises by one after each entry.
+Each entry takes a fixed number of payload beats, and the entry address rises by one after each entry. A dropped
+payload beat still takes its place in its entry.
 
 =============  ============  ======================================================================
 Table          Beats/entry   Payload
@@ -105,7 +107,7 @@ Each of the following drops the beat (it is accepted and has no effect) and adds
   above 127);
 - a register or mover-state payload beat while a frame's walk is open (see Frame sequence);
 - a header that arrives while the previous packet still expects payload; the old packet ends there, and the new
-  header is taken.
+  header is taken. If that header also names an invalid table, it counts two errors.
 
 Registers
 ---------
@@ -132,7 +134,9 @@ Index  Name                Bits          Meaning                                
 =====  ==================  ============  ===============================================================  ===========
 
 A mover at or above ``mover_count`` is not tracked and its state is not advanced, so the host loads a mover's state
-again whenever it raises ``mover_count`` over it. Segments must be entered in rising order of first sensor and of track position. Sensor ``s`` belongs to the last
+again whenever it raises ``mover_count`` over it. A state written while the mover is at or above ``mover_count`` holds
+only until the next frame starts, so the host writes it between the same two frames as the raise, or after the raise.
+Segments must be entered in rising order of first sensor and of track position. Sensor ``s`` belongs to the last
 segment in use whose first sensor is at most ``s`` (segment 0 if none), and lies at track position
 ``position + s - first`` pitches.
 
@@ -148,7 +152,8 @@ Estimate beat (``m_axis_tuser[1]`` low):
 ========  ========================================================================
 Bits      Field
 ========  ========================================================================
-0         Estimate valid: the mover is loaded and not lost
+0         Estimate valid: the mover is loaded and not lost, and the frame's sensor-fault flag is
+          clear
 7:1       Mover number
 31:8      Velocity, Q8.16 signed, pitches per frame
 63:32     Position, Q16.16 unsigned, pitches along the track
@@ -164,7 +169,7 @@ Bits      Field
 7:0       Frame number, counting from 0 after reset (modulo 256)
 15:8      Faulty sensors in the frame's walk (saturates at 255)
 23:16     Measurements dropped because their mover had four already (saturates at 255)
-31:24     Samples rejected as weak (saturates at 255)
+31:24     Samples matched to a mover, not faulty, and rejected as weak (saturates at 255)
 35:32     Strobes dropped before this frame's strobe; the frame ran one coast pass for each
 36        Short frame: the walk ended by ``s_axis_tlast`` before beat 256, or by the walk timeout
 37        Long frame: beat 256 came without ``s_axis_tlast``; the beats after it were dropped up to ``s_axis_tlast``
@@ -173,20 +178,25 @@ Bits      Field
 47:40     Sample beats dropped outside a walk, counted from the previous frame's start to this frame's start
           (saturates at 255)
 55:48     Configuration errors, counted from the previous frame's start to this frame's start (saturates at 255)
-63:56     Estimate beats of this frame with the valid bit set
+63:56     Estimates of this frame whose mover is loaded and not lost (the fault flag does not clear this
+          count)
 ========  ================================================================================================
 
 Frame sequence
 --------------
 
-A rising edge on ``frame_strobe`` is a strobe. A strobe that comes while no other strobe is waiting becomes the
-pending strobe; if a frame is in progress at that moment, the new frame is marked as an overrun. A strobe that comes
-while one is already pending is dropped and counted, up to 15, and the frame of the next strobe to be taken runs one
-coast pass for each before its own predict.
+A rising edge on ``frame_strobe`` is a strobe. A sample beat that moves at least one edge after the first edge that
+samples ``frame_strobe`` high belongs to that strobe. An earlier one is handled as if the strobe had not come. A
+strobe that comes while no other strobe is waiting becomes the pending strobe; if a frame is in progress at that
+moment, the new frame is marked as an overrun. A strobe first sampled at or before the edge at which the status beat
+moves marks an overrun. A second strobe seen within two edges of the pending frame's start may become the next
+pending strobe or be dropped and counted. A strobe that comes while one is already pending is dropped and counted,
+up to 15, and the frame of the next strobe to be taken runs one coast pass for each before its own predict.
 
 A frame starts when a strobe is pending, no frame is in progress and the next beat in the stream is a sample beat.
 Configuration beats before that sample beat are carried out first, so a table load that the strobe interrupts is
-completed. If no sample beat comes within 512 cycles of the later of the strobe and the previous frame's end, the frame
+completed. Configuration beats are not sample beats, so a load that a strobe or a packet interrupts must end within
+512 cycles. Otherwise the frame starts empty, or the walk times out, and the packet that follows is dropped. If no sample beat comes within 512 cycles of the later of the strobe and the previous frame's end, the frame
 starts anyway with an empty walk (short frame, timeout bit set), so the estimates advance by the true time. A sample
 beat dropped during this wait restarts it.
 
@@ -195,7 +205,8 @@ The walk ends at beat 256, at ``s_axis_tlast``, or when 512 cycles pass without 
 (timeout). Beats after beat 256 without ``s_axis_tlast`` are dropped up to ``s_axis_tlast`` or the same timeout. A
 sample beat while no strobe is pending and no walk is open is dropped, and so are the following sample beats up to
 ``s_axis_tlast`` or the timeout. A frame is in progress from its start until its status beat has moved on
-``m_axis``.
+``m_axis``. The fate of a sample beat (walked, held for the pending frame, or dropped) is decided when the beats
+ahead of it have left the input, so a strobe seen before then counts for it.
 
 A sample beat is in the stream from the first cycle in which it is offered on ``s_axis`` until the walk takes its
 high sensor or it is dropped. Configuration beats ahead of it do not take it out of the stream, so a register write
@@ -221,22 +232,27 @@ Requests that meet
 ========================================  ==========================================================================
 Case                                      Outcome
 ========================================  ==========================================================================
-Map write and lane read of the same       Stream order decides: a sample beat after the write's last beat sees the
-sensor                                    new word, one before it sees the old word.
+Map write and lane read of the same       Stream order decides for each payload beat, which writes one macro word:
+sensor                                    a sample beat after it sees the new word, and one before it sees the old
+                                          word.
 Mover-state or register write during a    Dropped and counted as a configuration error; waiting would stall the
 frame's walk                              walk's own samples behind it.
 Mover-state or register write after the   Waits with ``s_axis_tready`` low until the frame's status beat has moved,
 walk, before the frame ends               then takes effect for the next frame. This takes a few hundred cycles.
 Mover-state or register write between a   Carried out before the frame starts.
 strobe and the frame's first sample
+Mover-state or register write at the      May be dropped and counted, or may wait. Either outcome is allowed.
+head in the cycle in which the walk
+times out
 Two strobes                               The first is pending, the second is dropped and counted (see Frame
                                           sequence); a strobe during a frame waits for it to end (overrun).
 Sample beats of a pending frame           Wait with ``s_axis_tready`` low until the previous frame ends.
 Estimate back-pressure                    Every estimate is kept. The block stops issuing final updates while its
                                           16-beat output buffer is full, so ``m_axis_tready`` low for any length of
                                           time delays the frame but never drops or reorders a beat.
-Reset during a map write                  The word being written may keep its old value or take the new one; no
-                                          other word changes. The host repeats any write that reset may have cut.
+Reset during a map write                  The words whose payload beats moved within the 8 edges before reset takes
+                                          effect may keep their old values. No other word changes, and the host
+                                          repeats those writes.
 Reset during a configuration packet       The packet ends. Payload beats after reset are dropped and counted until
                                           a header arrives.
 ========================================  ==========================================================================
