@@ -54,6 +54,7 @@ module rubellite_tpe #(
   logic             head_high;
   logic [63:0]      head_data;
   logic             stream_sample;
+  logic             sensor_held;
   logic             walk_item;
   logic             drop_beat;
   logic             config_pop;
@@ -147,6 +148,7 @@ module rubellite_tpe #(
     .head_fault    (head_fault),
     .head_high     (head_high),
     .stream_sample (stream_sample),
+    .sensor_held   (sensor_held),
     .router_ready  (item_ready),
     .walk_item     (walk_item),
     .drop_beat     (drop_beat),
@@ -233,6 +235,7 @@ module rubellite_tpe #(
     .item_write_noise (item_write_noise),
     .item_write_macro (item_write_macro),
     .item_ready       (item_ready),
+    .sensor_held      (sensor_held),
     .mover_count      (mover_count),
     .segment_count    (segment_count),
     .segment_first    (segment_first),

@@ -1,11 +1,11 @@
 // Frame control: strobes, the frame sequence at the head of the stream input, and the frame's status fields.
 // A strobe becomes pending, and its frame starts at the first sample beat once no frame is in progress. The walk
-// state decides for every sample beat at the head whether it is walked, dropped or held. Two counters time it:
-// the gap counter ends a walk or a dropping after 512 cycles without a sample beat in the stream, and the wait
+// state decides for every sample beat at the head whether it is walked, dropped or held. The gap counter ends a walk
+// or a dropping after 512 cycles with no sample beat in the stream and no sensor waiting in the router, and the wait
 // counter starts a pending frame empty 512 cycles after the later of its strobe, the previous frame's end and the
-// last sample beat at the head. A walk-end item
-// follows the walk's last sensor down the lanes. The walk counts as done when that item leaves the lanes, so the
-// fault and weak-sample counts are complete by then and the status fields hold until the status beat moves.
+// last sample beat at the head. A walk-end item follows the walk's last sensor down the lanes. The walk counts as
+// done when that item leaves the lanes, so the fault and weak-sample counts are complete by then and the status
+// fields hold until the status beat moves.
 
 module tpe_frame_ctrl (
   input  logic        clk,
@@ -20,6 +20,7 @@ module tpe_frame_ctrl (
   input  logic [1:0]  head_fault,
   input  logic        head_high,
   input  logic        stream_sample,
+  input  logic        sensor_held,
   input  logic        router_ready,
   output logic        walk_item,
   output logic        drop_beat,
@@ -85,7 +86,7 @@ module tpe_frame_ctrl (
   logic       strobe_taken;
 
   assign sample_head  = head_valid && !head_config;
-  assign timeout      = gap_q == 9'd511 && !stream_sample;
+  assign timeout      = gap_q == 9'd511 && !stream_sample && !sensor_held;
   assign wait_over    = wait_q == 9'd511 && !sample_head;
   // A mover-state beat still on its way to the Kalman lane holds the start for a cycle
   assign start_sample = state_q == IDLE && sample_head && pending_q && !active_q && !state_busy;
@@ -147,12 +148,13 @@ module tpe_frame_ctrl (
     end
   end
 
-  // Gap counter: cycles without a sample beat on offer at s_axis or held in the stream input, held at 511. It
-  // ends a walk or a dropping, and neither a strobe nor a frame's end restarts it.
+  // Gap counter: cycles without a sample beat on offer at s_axis or held in the stream input, and without a sensor
+  // waiting in the router, held at 511. It ends a walk or a dropping, and neither a strobe nor a frame's end
+  // restarts it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       gap_q <= '0;
-    end else if (stream_sample) begin
+    end else if (stream_sample || sensor_held) begin
       gap_q <= '0;
     end else if (gap_q != 9'd511) begin
       gap_q <= gap_q + 9'd1;

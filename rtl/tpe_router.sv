@@ -18,6 +18,7 @@ module tpe_router (
   input  logic            item_write_noise,
   input  logic [1:0]      item_write_macro,
   output logic            item_ready,
+  output logic            sensor_held,
 
   // registers
   input  logic [7:0]      mover_count,
@@ -98,7 +99,8 @@ module tpe_router (
   logic  spare_valid_q;
   logic  take;
 
-  assign item_ready = !spare_valid_q;
+  assign item_ready  = !spare_valid_q;
+  assign sensor_held = (main_valid_q && main_q.kind == KIND_SENSOR) || (spare_valid_q && spare_q.kind == KIND_SENSOR);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
