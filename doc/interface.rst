@@ -208,19 +208,20 @@ sample beat while no strobe is pending and no walk is open is dropped, and so ar
 ``m_axis``. The fate of a sample beat (walked, held for the pending frame, or dropped) is decided when the beats
 ahead of it have left the input, so a strobe seen before then counts for it.
 
-A sample beat is in the stream from the first cycle in which it is offered on ``s_axis`` until the walk takes its
-high sensor or it is dropped. Configuration beats ahead of it do not take it out of the stream, so a register write
-that waits for the frame's end, or a map write that waits for the lanes, never lets the walk or the dropping time
-out while sample beats wait behind it. The timeouts take effect at these edges of ``clk``:
+A sample beat is in the stream from the first cycle in which it is offered on ``s_axis`` until it is dropped, or
+until the walk has matched both its sensors against the movers, which waits for the movers' predictions at the
+start of a walk. Configuration beats ahead of it do not take it out of the stream, so a register write that waits
+for the frame's end, or a map write that waits for the lanes, never lets the walk or the dropping time out while
+sample beats wait behind it. The timeouts take effect at these edges of ``clk``:
 
 ================================  ====================================================================================
 Timeout                           Edge
 ================================  ====================================================================================
-Walk, or dropping of beats        The 512th edge after the last sample beat left the stream. The walk takes a beat two
-                                  edges after it moved unless it is held back, and a dropped beat leaves at the edge
-                                  after it moved, so this is the 514th edge after the last walked beat moved, or the
-                                  513th after the last dropped beat moved. A sample beat on offer at that edge keeps
-                                  the walk or the dropping open. Neither a strobe nor a frame's end restarts it.
+Walk, or dropping of beats        The 512th edge after the last sample beat left the stream. A walked beat leaves at
+                                  the third edge after it moved unless it is held back, and a dropped beat at the
+                                  edge after it moved, so this is the 515th edge after the last walked beat moved, or
+                                  the 513th after the last dropped beat moved. A sample beat on offer at that edge
+                                  keeps the walk or the dropping open. Neither a strobe nor a frame's end restarts it.
 Start of a pending frame with     The 513th edge after the latest of the edge that first samples ``frame_strobe``
 an empty walk                     high, the edge at which the previous frame's status beat moved, and the edge at which
                                   the last dropped sample beat moved

@@ -299,7 +299,7 @@ control keeps:
 - the frame-in-progress bit, from frame start until the status beat moves;
 - the walk state (open, ended, dropping a long frame's rest, dropping beats outside a frame);
 - the gap counter, of cycles in which no sample beat is on offer at ``s_axis`` or held in the stream input's two
-  entries, and the wait counter, of cycles since the later of the pending strobe, the previous frame's end and the
+  entries and no sensor waits in the router's input, and the wait counter, of cycles since the later of the pending strobe, the previous frame's end and the
   last sample beat at the head, both held at 511;
 - the frame's sensor-fault flag and counters.
 
