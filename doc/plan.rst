@@ -527,3 +527,7 @@ The function is unchanged beat for beat (the locked bench, its cases and the mod
 cycles), and the outline, pins, grid, walls and channels stay as frozen: the floorplan takes the frozen core and
 places the pins from release 1.1's abstract. The RTL is frozen again as of commit ``a1421c0``; the gated RTL fills
 53.4% of the frozen core (floorplan stage).
+
+Release 1.3 changes frame control's timeouts and the strobe registers' reset (Frame sequence). The outline, pins,
+grid, walls and channels stay, and every earlier bench case keeps its expected beats. The RTL is frozen again as of
+commit ``66cfdca``.
