@@ -397,7 +397,7 @@ class TpeModel:
         self.output = []
         self.frames = []
         self.boundaries = []
-        self.reset_windows = []
+        self.reset_windows = [(Stamp(-8), Stamp(timing.reset_to_accept))]
         self.strobe_log = []
         self.strobes = deque()
         self.ready = ReadySchedule()
@@ -418,7 +418,8 @@ class TpeModel:
         self.frame_number = 0
         self.beats_dropped = 0
         self.config_errors = 0
-        self.last_sample = time
+        self.last_stream = time
+        self.last_head = time
         self.last_frame_end = time
         self.last_timeout = None
 
@@ -446,8 +447,11 @@ class TpeModel:
 
     # whole run
 
-    def run(self, records, strobes, ready=None):
-        self.strobes = deque(sorted(strobes))
+    def run(self, records, strobes, ready=None, levels=()):
+        """`strobes` are one-cycle pulses of frame_strobe and `levels` (first cycle, length) hold it high. A rise
+        before cycle 0 comes before or during the initial reset and is no strobe."""
+        rises = [first for first, length in levels if first >= 0]
+        self.strobes = deque(sorted(list(strobes) + rises))
         self.ready = ready if ready is not None else ReadySchedule()
         free = Stamp(0)
         accepted = Stamp(0)
@@ -463,13 +467,14 @@ class TpeModel:
                 times.append(None)
                 continue
             offer = latest(Stamp(record.not_before), free)
-            accepted = self.head(record, offer)
+            accepted = self.head(record, offer, records[index + 1:index + 3])
             free = accepted.plus(1)
             times.append(accepted.cycle)
         self.record_index = None
         self.advance(None)
         self.check_strobes()
-        end = max([f.end.cycle for f in self.frames] + [free.cycle] + [s for s in self.strobe_log] + [0])
+        end = max([f.end.cycle for f in self.frames] + [free.cycle] + [s for s in self.strobe_log]
+                  + [first + length for first, length in levels] + [0])
         return Result(self.output, self.hazards, self.frames, end, times)
 
     def advance(self, limit, sample_waiting=False):
@@ -482,9 +487,9 @@ class TpeModel:
                 if limit is None or self.frame.end.cycle <= limit.cycle:
                     events.append((self.frame.end.cycle, 1))
             if not sample_waiting:
-                fire = self.timeout_time()
-                if fire is not None and (limit is None or fire.cycle <= limit.cycle):
-                    events.append((fire.cycle, 2))
+                for kind, fire in ((2, self.gap_time()), (3, self.wait_time())):
+                    if fire is not None and (limit is None or fire.cycle <= limit.cycle):
+                        events.append((fire.cycle, kind))
             if not events:
                 return
             cycle, kind = min(events)
@@ -493,22 +498,30 @@ class TpeModel:
                 self.strobe(Stamp(cycle))
             elif kind == 1:
                 self.end_frame()
+            elif kind == 2:
+                self.timeout(self.gap_time())
             else:
-                self.timeout(self.timeout_time())
+                self.start_empty(self.wait_time())
 
-    def timeout_time(self):
+    def gap_time(self):
+        """Walk or drop timeout: cycles without a sample beat on offer or held in the input buffer."""
         if self.mode in (WALK, DROP_REST, DROP_OUTSIDE):
-            return self.last_sample.plus(self.timing.timeout)
+            return self.last_stream.plus(self.timing.timeout)
+        return None
+
+    def wait_time(self):
+        """Start wait of a pending frame, from the later of its strobe, the last frame end and the last sample
+        beat at the head."""
         if self.pending is not None and self.frame is None:
-            return latest(self.pending.time, self.last_frame_end, self.last_sample).plus(self.timing.timeout)
+            return latest(self.pending.time, self.last_frame_end, self.last_head).plus(self.timing.timeout)
         return None
 
     def check_timeout(self, time, what):
         if self.last_timeout is not None:
             self.near(time, self.last_timeout, f"{what} after a timeout")
-        fire = self.timeout_time()
-        if fire is not None:
-            self.near(time, fire, f"{what} before a timeout")
+        for fire in (self.gap_time(), self.wait_time()):
+            if fire is not None:
+                self.near(time, fire, f"{what} before a timeout")
 
     def check_strobes(self):
         for cycle in self.strobe_log:
@@ -527,9 +540,9 @@ class TpeModel:
         self.strobe_log.append(time.cycle)
         if time.cycle < self.reset_until:
             return
-        fire = self.timeout_time()
+        fire = self.wait_time()
         if fire is not None:
-            self.near(time, fire, "strobe before a timeout")
+            self.near(time, fire, "strobe before a frame's start wait ends")
         if self.pending is not None:
             self.dropped_strobes = min(15, self.dropped_strobes + 1)
         else:
@@ -539,24 +552,24 @@ class TpeModel:
     def timeout(self, time):
         self.last_timeout = time
         self.boundaries.append((time, "a timeout", -1))
+        wait = self.wait_time()
+        if wait is not None:
+            self.near(time, wait, "the walk or drop timeout against a frame's start wait")
         if self.mode == WALK:
-            self.mode = IDLE
             self.end_walk(time, short=True, timeout=True)
-        elif self.mode in (DROP_REST, DROP_OUTSIDE):
-            if self.pending is not None and self.frame is None:
-                self.hazard(f"timeout at {time.cycle} ends dropping while a frame is pending")
-            self.mode = IDLE
-        else:
-            self.start_frame(time)
-            self.mode = IDLE
-            self.end_walk(time, short=True, timeout=True)
-        self.last_sample = time
+        self.mode = IDLE
+
+    def start_empty(self, time):
+        """The start wait ends: the pending frame starts with an empty walk, and any dropping goes on."""
+        self.last_timeout = time
+        self.boundaries.append((time, "a timeout", -1))
+        mode = self.mode
+        self.start_frame(time)
+        self.end_walk(time, short=True, timeout=True)
+        self.mode = mode
 
     def end_frame(self):
         frame = self.frame
-        fire = self.timeout_time() if self.mode != IDLE else None
-        if fire is not None:
-            self.near(frame.end, fire, "frame end before a timeout")
         self.output.extend(frame.output)
         self.frames.append(frame)
         self.boundaries.append((frame.end, f"the end of frame {frame.number}", frame.start.cycle))
@@ -591,15 +604,33 @@ class TpeModel:
 
     # stream input
 
-    def head(self, record, offer):
+    def head(self, record, offer, behind=()):
         self.advance(offer)
         self.check_timeout(offer, "beat")
         if record.config:
             time = offer
             if self.config_waits(record):
-                self.advance(self.frame.end)
+                # A sample beat offered or buffered behind the waiting beat holds the walk or drop timeout
+                sample = self.sample_behind(offer, behind)
+                if sample is not None and sample.cycle < self.frame.end.cycle:
+                    self.advance(sample)
+                    self.check_timeout(sample, "sample beat behind a waiting configuration beat")
+                else:
+                    sample = None
+                self.advance(self.frame.end, sample_waiting=sample is not None)
                 time = latest(offer, self.last_frame_end.plus(1))
-                self.advance(time)
+                self.advance(time, sample_waiting=sample is not None)
+                if sample is not None:
+                    self.last_stream = time
+            elif self.mode == WALK and self.frame.walk_beats == 1 and self.map_payload(record):
+                # The walk's first beat leaves at once and a map write behind it waits at the head until the walk
+                # may take its next sensor. With no sample beat behind the write, the walk may time out first.
+                fire = self.frame.start.plus(self.timing.timeout)
+                ready = self.frame.ready
+                if (self.sample_behind(offer, behind) is None
+                        and ready.cycle + ready.slack + self.timing.exact_margin > fire.cycle):
+                    self.hazard(f"frame {self.frame.number}: a map write behind the walk's first beat waits for "
+                                f"the walk's next sensor at {ready.cycle}, near the walk timeout at {fire.cycle}")
             self.configure(record, time)
             return time
         time = offer
@@ -622,8 +653,26 @@ class TpeModel:
             self.boundaries.append((time, "a sample beat outside a frame", -1))
             self.mode = DROP_OUTSIDE
             self.drop(record)
-        self.last_sample = time
+        self.last_stream = time
+        self.last_head = time
         return time
+
+    def sample_behind(self, offer, behind):
+        """When a sample beat joins the stream behind a configuration beat held at the head from `offer`. The
+        input buffer holds two beats, so the second record behind is still offered at the port."""
+        joined = offer
+        for record in behind:
+            if record.kind != BEAT:
+                return None
+            joined = latest(Stamp(record.not_before), joined.plus(1))
+            if not record.config:
+                return joined
+        return None
+
+    def map_payload(self, record):
+        packet = self.packet
+        return (not record.header and packet is not None and packet.expects()
+                and packet.table in (TABLE_LINEARITY, TABLE_NOISE))
 
     def config_waits(self, record):
         packet = self.packet
@@ -837,13 +886,26 @@ class TpeModel:
 
         timing = self.timing
         first = max(time.cycle + timing.close_latency, frame.predict_done.cycle + timing.loop) + timing.output_latency
+        end = self.last_move(first, frame.movers)
+        slack = timing.margin + frame.coasts * timing.loop
+
+        # When m_axis_tready holds back every beat of a frame that fits the output buffer, the beats move one a
+        # cycle from its rise, and the frame's end is exact.
+        if frame.movers < timing.buffer and all(self.last_move(first + shift, frame.movers) == end
+                                                for shift in (-slack, slack)):
+            slack = 0
+        frame.end = Stamp(end, slack)
+
+    def last_move(self, first, movers):
+        """Cycle at which the status beat moves, when the first estimate is ready at `first`."""
+        timing = self.timing
         moves = []
-        for k in range(frame.movers + 1):
+        for k in range(movers + 1):
             available = first + k
             if k >= timing.buffer:
                 available = max(available, moves[k - timing.buffer] + timing.buffer)
             if moves:
                 available = max(available, moves[-1] + 1)
             moves.append(self.ready.next_high(available))
-        frame.end = Stamp(moves[-1], timing.margin + frame.coasts * timing.loop)
+        return moves[-1]
 

@@ -286,8 +286,8 @@ def field(status, low, width):
     return (status >> low) & ((1 << width) - 1)
 
 
-def run(records, strobes, ready=()):
-    result = tm.TpeModel(18).run(records, strobes, tm.ReadySchedule(ready))
+def run(records, strobes, ready=(), levels=()):
+    result = tm.TpeModel(18).run(records, strobes, tm.ReadySchedule(ready), levels)
     assert result.hazards == []
     return result
 
@@ -484,6 +484,85 @@ def test_covariance_beat_alone_takes_the_position_kept_through_reset():
     assert beats[2] == tm.estimate_beat(0, 0, 0, False)
     assert beats[4] == tm.estimate_beat(0, start + 2 * 99, 99, True)
     assert field(beats[5], 48, 8) == 1
+
+
+def test_strobe_does_not_lengthen_dropping_outside_a_frame():
+    # the last dropped beat moves at 1019, the strobe 300 cycles later, the packet 610 cycles after that beat
+    records = packet(20, tlast=False, not_before=1000) + packet(4, not_before=1629)
+    result = run(records, [1319])
+    status = statuses(result)[0]
+    assert field(status, 36, 4) == 0b0001
+    assert field(status, 40, 8) == 20
+    assert result.frames[0].start.cycle == 1629
+
+
+def test_frame_end_does_not_lengthen_dropping():
+    """A long frame's rest is dropped up to 1,155 and its status beat held until 1,275, so the drop timeout ends
+    the dropping at 1,667 and the packet at 1,765 starts the pending frame, 22 cycles before the start wait
+    would start it empty."""
+    records = [header(0, 0, 1)] + payload(1) + packet(256, tlast=False, not_before=300)
+    records += packet(6, tlast=False, not_before=1150) + packet(4, not_before=1765)
+    result = run(records, [200, 500], ready=[(400, 0), (1274, 1)])
+    assert result.frames[0].end == tm.Stamp(1275, 0)
+    first, second = statuses(result)
+    assert field(first, 36, 4) == 0b0010
+    assert field(second, 36, 4) == 0b1001
+    assert field(second, 40, 8) == 6
+    assert result.frames[1].start.cycle == 1765
+
+
+def test_frame_end_is_uncertain_unless_held_by_the_servo():
+    records = [header(0, 0, 1)] + payload(1) + packet(4, not_before=300)
+    assert run(records, [200]).frames[0].end.slack == 300
+    assert run(records, [200], ready=[(250, 0), (900, 1)]).frames[0].end.slack == 300
+    assert run(records, [200], ready=[(0, 0), (900, 1)]).frames[0].end == tm.Stamp(901, 0)
+
+
+def test_waiting_configuration_beat_with_a_sample_behind_holds_the_drop_timeout():
+    """A register payload waits at the head for the end of a long frame, held for 900 cycles. The beats behind
+    it keep the rest of the long frame dropping, so they never start the pending frame."""
+    records = [header(0, 0, 1)] + payload(1) + packet(256, tlast=False, not_before=300)
+    records += [header(0, tm.Q11, 1)] + payload(16) + packet(40) + packet(4, not_before=2000)
+    result = run(records, [200, 900], ready=[(400, 0), (1800, 1)])
+    first, second = statuses(result)
+    assert field(first, 36, 4) == 0b0010
+    assert field(second, 36, 4) == 0b1001
+    assert field(second, 40, 8) == 40
+
+
+def test_waiting_configuration_beat_alone_lets_the_drop_time_out():
+    records = [header(0, 0, 1)] + payload(1) + packet(256, tlast=False, not_before=300)
+    records += [header(0, tm.Q11, 1)] + payload(16) + packet(40, not_before=2000) + packet(4, not_before=2700)
+    result = run(records, [200, 900], ready=[(400, 0), (1800, 1)])
+    second = statuses(result)[1]
+    assert field(second, 36, 4) == 0b1001
+    assert (field(second, 40, 8), result.frames[1].walk_beats) == (0, 40)
+
+
+def test_map_write_behind_the_first_beat_of_a_late_walk():
+    """With five coast passes the walk takes its second sensor some 660 cycles after its first. Two map beats
+    with the next sample behind them keep the walk open, three leave its outcome to the walk timeout."""
+    movers = [header(0, 0, 1)] + payload(128)
+    strobes = [900] + [905 + 5 * i for i in range(5)] + [3000]
+    walk = packet(4, not_before=3020)
+    records = movers + packet(4, not_before=1100) + walk[:1] + [header(1, 300, 1)] + payload(1, 2)
+    records += walk[1:2] + payload(3, 4) + walk[2:]
+    result = run(records, strobes)
+    assert field(statuses(result)[1], 36, 4) == 0b0001
+    records = movers + packet(4, not_before=1100) + walk[:1] + [header(1, 300, 1)] + payload(1, 2, 3, 4)
+    records += walk[1:]
+    assert tm.TpeModel(18).run(records, strobes).hazards
+
+
+def test_strobe_held_across_reset_is_no_strobe():
+    records = [header(0, 0, 1)] + payload(1) + packet(256, not_before=200) + packet(4, not_before=1300)
+    result = run(records, [1000], levels=[(-12, 25)])
+    status = statuses(result)[0]
+    assert len(result.frames) == 1
+    assert field(status, 0, 8) == 0 and field(status, 40, 8) == 255
+    # a strobe held high from after the reset is one strobe
+    result = run(packet(4, not_before=1300), [], levels=[(1000, 200)])
+    assert result.frames[0].strobe == 1000
 
 
 def test_close_events_are_reported_as_hazards():
