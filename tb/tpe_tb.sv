@@ -65,6 +65,8 @@ module tpe_tb;
   int watchdog = -1;
 
   string test_name = "";
+  string run_name = "";
+  string next_cases[$];
   real period_ns = 8.333;
   realtime high_ns = 4.166;
   realtime low_ns = 4.167;
@@ -92,21 +94,19 @@ module tpe_tb;
                      beat[63:32], beat[64], beat[66]);
   endfunction
 
-  // settings and files
-  initial begin
-    int period_ps;
-    int high_ps;
+  // strobe records: kind 1 is high for one cycle, kind 2 is held high for [59:32] cycles
+  function automatic int strobe_first(input int index);
+    return int'(strobe_records[index][31:0]);
+  endfunction
+
+  function automatic int strobe_last(input int index);
+    if (strobe_records[index][63:60] == 4'h2) return strobe_first(index) + int'(strobe_records[index][59:32]) - 1;
+    return strobe_first(index);
+  endfunction
+
+  // case files
+  task automatic load_case();
     string folder;
-
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    high_ps = period_ps / 2;
-    high_ns = high_ps / 1000.0;
-    low_ns = (period_ps - high_ps) / 1000.0;
-
-    if (!$value$plusargs("test=%s", test_name)) report(-8, "no +test=NAME given");
-    if ($value$plusargs("ready_percent=%d", ready_percent) && (ready_percent < 1 || ready_percent > 99))
-      report(-8, $sformatf("+ready_percent=%0d is outside 1 to 99", ready_percent));
 
     // clear first, because gate-level runs start variables from random values
     for (int i = 0; i < BEAT_DEPTH; i++) beat_records[i] = '0;
@@ -146,12 +146,14 @@ module tpe_tb;
     strobe_count = -1;
     for (int i = 0; i < STROBE_DEPTH; i++) begin
       if (strobe_records[i][63:60] == 4'hf) strobe_count = i;
-      else if (strobe_records[i][63:60] != 4'h1) begin
+      else if (strobe_records[i][63:60] != 4'h1 && strobe_records[i][63:60] != 4'h2) begin
         if (strobe_records[i][63:60] != 4'h0)
           report(-8, $sformatf("strobes.hex record %0d has kind %0h", i, strobe_records[i][63:60]));
         break;
-      end else if (i > 0 && strobe_records[i][31:0] <= strobe_records[i - 1][31:0])
-        report(-8, $sformatf("strobes.hex record %0d is not later than the one before", i));
+      end else if (strobe_records[i][63:60] == 4'h2 && strobe_records[i][59:32] == 0)
+        report(-8, $sformatf("strobes.hex record %0d holds the strobe for no cycle", i));
+      else if (i > 0 && strobe_first(i) <= strobe_last(i - 1) + 1)
+        report(-8, $sformatf("strobes.hex record %0d does not start after a low cycle", i));
       if (strobe_count >= 0) break;
     end
     ready_count = -1;
@@ -164,6 +166,7 @@ module tpe_tb;
       end
       if (ready_count >= 0) break;
     end
+    watchdog = -1;
     for (int i = META_DEPTH - 1; i >= 0; i--)
       if (meta_records[i][63:60] == 4'h1) watchdog = int'(meta_records[i][31:0]);
 
@@ -178,8 +181,40 @@ module tpe_tb;
       $fatal(1, "case files of '%s' unusable", test_name);
     end
     $display("test %s: %0d input records, %0d expected beats, %0d strobes, watchdog at cycle %0d, clock %0.3f ns%s",
-             test_name, beat_count, expect_count, strobe_count, watchdog, period_ps / 1000.0,
+             test_name, beat_count, expect_count, strobe_count, watchdog, period_ns,
              ready_percent != 0 ? $sformatf(", m_axis_tready %0d%%", ready_percent) : "");
+  endtask
+
+  // settings
+  initial begin
+    int period_ps;
+    int high_ps;
+    string then_list;
+    int from;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    high_ns = high_ps / 1000.0;
+    low_ns = (period_ps - high_ps) / 1000.0;
+
+    if (!$value$plusargs("test=%s", test_name)) report(-8, "no +test=NAME given");
+    if ($value$plusargs("ready_percent=%d", ready_percent) && (ready_percent < 1 || ready_percent > 99))
+      report(-8, $sformatf("+ready_percent=%0d is outside 1 to 99", ready_percent));
+    run_name = test_name;
+
+    // cases that follow in the same run
+    if ($value$plusargs("then=%s", then_list)) begin
+      from = 0;
+      for (int i = 0; i <= then_list.len(); i++)
+        if (i == then_list.len() || then_list[i] == ",") begin
+          if (i > from) next_cases.push_back(then_list.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+
+    load_case();
+    frame_strobe = strobe_count > 0 && strobe_first(0) <= -8;
     loaded = 1'b1;
   end
 
@@ -231,7 +266,7 @@ module tpe_tb;
 
   task automatic finish_run(input string reason);
     $display("FIGURE frame_cycles %0d", frame_cycles);
-    if (test_name == "workload") begin
+    if (run_name == "workload") begin
       if (peak_end_ns < 0.0) report(cycle, $sformatf("power window: frame %0d never ended its sample packet", PEAK_FRAME));
       else begin
         $display("FIGURE peak_start_ns %0d", $rtoi(peak_start_ns));
@@ -248,6 +283,38 @@ module tpe_tb;
     $finish;
   endtask
 
+  // The next case of the run starts with the bench's initial reset, and its cycles count from that reset as in
+  // the first case. A strobe held high from before the reset starts the case that many cycles early.
+  task automatic start_next_case();
+    $display("%0d beats received of %0d expected, %0d of %0d input records sent, ended at cycle %0d (complete)",
+             expect_index, expect_count, record_index, beat_count, cycle);
+    test_name = next_cases.pop_front();
+    load_case();
+
+    cycle = -9;
+    if (strobe_count > 0 && strobe_first(0) < -8) cycle = strobe_first(0) - 1;
+    record_index = 0;
+    offering = 1'b0;
+    last_accept = -1;
+    offer_floor = 0;
+    reset_planned = 1'b0;
+    reset_fall = 0;
+    reset_rise = 0;
+    low_from = -6;
+    low_to = 1;
+    accept_by = 3;
+    strobe_index = 0;
+    ready_index = 0;
+    last_input_event = 0;
+    m_axis_tready = 1'b1;
+    expect_index = 0;
+    last_output = 0;
+    previous_stall = 1'b0;
+    complete = 1'b0;
+    frame_start = -1;
+    peak_open = 1'b0;
+  endtask
+
   always @(negedge clk) begin
     logic [127:0] record;
     logic [127:0] expected;
@@ -257,7 +324,8 @@ module tpe_tb;
 
     cycle++;
 
-    // reset release, then the next reset record
+    // initial reset of a following case, its release, then the next reset record
+    if (cycle == -8) rst_n = 1'b0;
     if (cycle == reset_rise) rst_n = 1'b1;
     if (!offering && record_index < beat_count && beat_records[record_index][127:124] == 4'h2 && cycle > reset_rise)
     begin
@@ -298,10 +366,10 @@ module tpe_tb;
 
     // frame strobe
     frame_strobe = 1'b0;
-    if (strobe_index < strobe_count && cycle == int'(strobe_records[strobe_index][31:0])) begin
+    if (strobe_index < strobe_count && cycle >= strobe_first(strobe_index)) begin
       frame_strobe = 1'b1;
       last_input_event = cycle;
-      strobe_index++;
+      if (cycle >= strobe_last(strobe_index)) strobe_index++;
     end
 
     // output readiness
@@ -391,8 +459,10 @@ module tpe_tb;
     end else if (cycle > HARD_LIMIT) begin
       report(cycle, "hard cycle limit reached");
       finish_run("hard limit");
-    end else if (complete && cycle >= last_output + QUIET_CYCLES && cycle >= last_input_event + QUIET_CYCLES)
-      finish_run("complete");
+    end else if (complete && cycle >= last_output + QUIET_CYCLES && cycle >= last_input_event + QUIET_CYCLES) begin
+      if (next_cases.size() != 0) start_next_case();
+      else finish_run("complete");
+    end
   end
 
 endmodule
