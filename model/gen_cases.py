@@ -106,6 +106,7 @@ class Run:
         self.rng = random.Random(seed)
         self.records = []
         self.strobes = []
+        self.levels = []
         self.ready = []
         self.segments = [(0, 0)]
         self.segment_count = 1
@@ -217,11 +218,16 @@ class Run:
         self.strobes.append(cycle)
         self.strobe_index[cycle] = (index, self.truth)
 
-    def packet(self, k, not_before, beats=tm.WALK_BEATS, tlast=True, faults=None, interleave=None):
+    def strobe_level(self, first, length):
+        """frame_strobe held high for `length` cycles from `first`, which may lie before cycle 0."""
+        self.levels.append((first, length))
+
+    def packet(self, k, not_before, beats=tm.WALK_BEATS, tlast=True, faults=None, interleave=None, pauses=None):
         """Sample packet taken at physical frame k; `faults` maps sensor to a fault, `interleave` maps a beat
-        number to records sent before that beat."""
+        number to records sent before that beat, and `pauses` a beat number to its not-before cycle."""
         faults = faults or set()
         interleave = interleave or {}
+        pauses = pauses or {}
         movers = self.positions(k)
         first = None
         for j in range(beats):
@@ -239,7 +245,7 @@ class Run:
                 if sensor in faults:
                     fault_bits |= 1 << half
             record = self.beat(tm.sample_record(data, fault_bits, tlast=tlast and j == beats - 1,
-                                                not_before=not_before if j == 0 else 0))
+                                                not_before=not_before if j == 0 else pauses.get(j, 0)))
             if first is None:
                 first = record
         for record in interleave.get(beats, []):
@@ -282,7 +288,9 @@ def write_case(folder, run, result, watchdog):
     lines.append(hex_line(0xF << 124, 32))
     (folder / "beats.hex").write_text("\n".join(lines) + "\n")
 
-    lines = [FIRST_LINE] + [hex_line(1 << 60 | cycle, 16) for cycle in sorted(run.strobes)]
+    strobes = [(cycle, 1 << 60 | cycle) for cycle in run.strobes]
+    strobes += [(first, 2 << 60 | length << 32 | first & tm.MASK32) for first, length in run.levels]
+    lines = [FIRST_LINE] + [hex_line(value, 16) for first, value in sorted(strobes)]
     lines.append(hex_line(0xF << 60, 16))
     (folder / "strobes.hex").write_text("\n".join(lines) + "\n")
 
@@ -310,6 +318,12 @@ def frame_span(beats, movers, coasts=0, delay=300, timing=tm.Timing()):
     first = max(walk_end + timing.close_latency,
                 delay + timing.predict_latency + (coasts + 1) * pass_cycles + timing.loop) + timing.output_latency
     return first + movers + 1
+
+
+def walk_cycle(start, beat, movers, coasts=0, timing=tm.Timing()):
+    """Cycle at which the walk of a frame started at `start` takes beat `beat`, if the beats wait for it."""
+    pass_cycles = max(movers, timing.loop) if movers else 0
+    return start + timing.predict_latency + coasts * pass_cycles + timing.walk_latency + timing.beat_cycles * beat
 
 
 def next_strobe(strobe, beats, movers, coasts=0, delay=300):
@@ -742,7 +756,7 @@ RUNS = {
 
 def evaluate(run, ready, timing=tm.Timing()):
     model = tm.TpeModel(run.cov_width, timing)
-    return model.run(run.records, run.strobes, ready)
+    return model.run(run.records, run.strobes, ready, run.levels)
 
 
 SLOW = tm.Timing(predict_latency=12, walk_latency=50, close_latency=90, output_latency=30)
@@ -785,7 +799,7 @@ def generate(name, run, out):
     watchdog = max(ends) + 4000
     write_case(out / name, run, result, watchdog)
     beats = sum(1 for record in run.records if record.kind == tm.BEAT)
-    print(f"{name:13s} {beats:6d} input beats {len(result.output):6d} expected beats {len(result.frames):4d} frames"
+    print(f"{name:14s} {beats:6d} input beats {len(result.output):6d} expected beats {len(result.frames):4d} frames"
           f" {max(ends):7d} cycles, tracking error {tracking_error(run, result):.4f} pitch")
     return max(ends)
 
