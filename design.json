@@ -31,13 +31,13 @@
       "+test=workload",
       "+test=fault_last",
       "+test=coast",
-      "+test=overrun",
+      "+test=overrun +then=drop_strobe,drop_frame_end",
       "+test=walk_end",
       "+test=backpressure +ready_percent=60",
-      "+test=state_load",
+      "+test=state_load +then=register_wait,map_wait",
       "+test=reset",
       "+test=gap",
-      "+test=mixed",
+      "+test=mixed +then=strobe_reset",
       "+test=clamps",
       "+test=segments"
     ],

@@ -736,6 +736,105 @@ def segments(run):
         t = next_strobe(t, 256, len(starts))
 
 
+def drop_strobe(run):
+    run.platoon(8.0, 10.4, 0.05)
+    run.bring_up(16, -1)
+
+    # A strobe 300 cycles after the last of 20 beats dropped outside a frame does not lengthen the dropping, so
+    # the packet 610 cycles after that beat starts the frame. Its second beat waits for the walk and must lie
+    # the walk's uncertainty past the drop timeout, hence not 600.
+    t = 5000
+    run.packet(0, t, beats=20, tlast=False)
+    last = t + 19
+    run.strobe(last + 300, 0)
+    run.packet(0, last + 610)
+    t = next_strobe(last + 310, 256, 16)
+    run.strobe(t, 1)
+    run.packet(1, t + 300)
+
+
+def drop_frame_end(run):
+    run.platoon(8.0, 10.4, 0.05)
+    run.bring_up(8, -1)
+
+    # The six beats past beat 256 come after a pause that is longer than the walk's uncertainty, so the last
+    # dropped beat and everything timed from it are exact.
+    t = 5000
+    start = t + 300
+    run.strobe(t, 0)
+    resume = walk_cycle(start, 255, 8) + 300
+    run.packet(0, start, beats=262, tlast=False, pauses={256: resume})
+    run.strobe(start + 200, 1)
+    last = resume + 5
+
+    # The status beat moves 120 cycles after the last dropped beat. The drop timeout ends the dropping 512
+    # cycles after that beat, and the frame's end must not restart it. The packet comes 22 cycles before the
+    # start wait would end, and its second beat the walk's uncertainty after the drop timeout.
+    run.ready.append((start + 100, 0))
+    run.ready.append((last + 120 - 8, 1))
+    run.packet(1, last + 610)
+
+
+def register_wait(run):
+    run.platoon(8.0, 10.4, 0.05)
+    run.bring_up(8, -1)
+
+    # A register write waits at the head for the frame's end with the next packet's 40 beats behind it, which
+    # keeps the long frame's rest dropping through a status beat held for 700 cycles.
+    t = 5000
+    start = t + 16
+    run.strobe(t, 0)
+    run.packet(0, start, tlast=False)
+    run.registers({tm.Q11: 3 * Q11})
+    run.packet(1, 0, beats=40)
+    last = walk_cycle(start, 255, 8)
+    run.strobe(last + 100, 1)
+    status = frame_span(256, 8, delay=16) + t
+    run.ready.append((start + 100, 0))
+    run.ready.append((status + 700, 1))
+    run.packet(1, status + 700 + 8 + 100)
+
+
+def map_wait(run):
+    run.platoon(4.0, 1.3, 0.04)
+    run.bring_up(128, -1)
+
+    # Five strobes dropped behind frame 0's give frame 1 five coast passes
+    t = 5000
+    run.strobe(t, 0)
+    for index in range(1, 6):
+        run.strobe(t + 5 * index, index)
+    run.packet(0, t + 300)
+    t = next_strobe(t, 256, 128)
+
+    # Frame 1's walk takes its first beat at once and then waits some 660 cycles for its first predicted
+    # position. Two payload beats of a linearity write for sensors 300 and 301 wait at the head through it,
+    # with beat 1 behind them. A whole entry of four beats would keep beat 1 out of the input buffer.
+    bins = []
+    for sensor in (300, 301):
+        bins += run.linearity_payload(sensor, [b - 20 for b in run.track.sensors[sensor].linearity_bins()])
+    write = [tm.config_record(tm.header_beat(tm.TABLE_LINEARITY, 300, 2), header=True)]
+    write += [tm.config_record(data) for data in bins]
+    run.strobe(t, 6)
+    run.packet(6, t + 20, interleave={1: write[:3], 2: write[3:]})
+
+
+def strobe_reset(run):
+    run.platoon(8.0, 10.4, 0.05)
+
+    # frame_strobe high from before the reset to 10 cycles after the logic leaves it, so no strobe since reset
+    run.strobe_level(-12, 25)
+    run.physical = 16
+    run.setup_registers(16)
+    run.load_movers(range(16), -1)
+    run.packet(0, 200)
+
+    run.maps()
+    t = 5200
+    run.strobe(t, 0)
+    run.packet(0, t + 300)
+
+
 RUNS = {
     "workload": workload,
     "fault_last": fault_last,
@@ -749,6 +848,11 @@ RUNS = {
     "mixed": mixed,
     "clamps": clamps,
     "segments": segments,
+    "drop_strobe": drop_strobe,
+    "drop_frame_end": drop_frame_end,
+    "register_wait": register_wait,
+    "map_wait": map_wait,
+    "strobe_reset": strobe_reset,
 }
 
 
