@@ -276,7 +276,8 @@ module tpe_tb;
     $display("%0d beats received of %0d expected, %0d of %0d input records sent, ended at cycle %0d (%s)",
              expect_index, expect_count, record_index, beat_count, cycle, reason);
     if (errors != 0) begin
-      $display("BENCH FAIL: %0d errors, first at cycle %0d", errors, first_error_cycle);
+      $display("BENCH FAIL: %0d errors, first at cycle %0d%s", errors, first_error_cycle,
+               test_name != run_name ? {" of case ", test_name} : "");
       $fatal(1, "test %s failed", test_name);
     end
     $display("BENCH PASS");
