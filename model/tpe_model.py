@@ -504,7 +504,9 @@ class TpeModel:
                 self.start_empty(self.wait_time())
 
     def gap_time(self):
-        """Walk or drop timeout: cycles without a sample beat on offer or held in the input buffer."""
+        """Walk or drop timeout: cycles without a sample beat on offer, held in the input buffer or with a sensor
+        waiting in the router. A walked beat is timed when the router matches it, so the first beat of a walk holds
+        the timeout until the movers' predictions are ready."""
         if self.mode in (WALK, DROP_REST, DROP_OUTSIDE):
             return self.last_stream.plus(self.timing.timeout)
         return None
@@ -622,15 +624,6 @@ class TpeModel:
                 self.advance(time, sample_waiting=sample is not None)
                 if sample is not None:
                     self.last_stream = time
-            elif self.mode == WALK and self.frame.walk_beats == 1 and self.map_payload(record):
-                # The walk's first beat leaves at once and a map write behind it waits at the head until the walk
-                # may take its next sensor. With no sample beat behind the write, the walk may time out first.
-                fire = self.frame.start.plus(self.timing.timeout)
-                ready = self.frame.ready
-                if (self.sample_behind(offer, behind) is None
-                        and ready.cycle + ready.slack + self.timing.exact_margin > fire.cycle):
-                    self.hazard(f"frame {self.frame.number}: a map write behind the walk's first beat waits for "
-                                f"the walk's next sensor at {ready.cycle}, near the walk timeout at {fire.cycle}")
             self.configure(record, time)
             return time
         time = offer
@@ -668,11 +661,6 @@ class TpeModel:
             if not record.config:
                 return joined
         return None
-
-    def map_payload(self, record):
-        packet = self.packet
-        return (not record.header and packet is not None and packet.expects()
-                and packet.table in (TABLE_LINEARITY, TABLE_NOISE))
 
     def config_waits(self, record):
         packet = self.packet

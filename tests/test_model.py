@@ -540,18 +540,27 @@ def test_waiting_configuration_beat_alone_lets_the_drop_time_out():
 
 
 def test_map_write_behind_the_first_beat_of_a_late_walk():
-    """With five coast passes the walk takes its second sensor some 660 cycles after its first. Two map beats
-    with the next sample behind them keep the walk open, three leave its outcome to the walk timeout."""
+    """With five coast passes the walk matches its first beat some 660 cycles after the frame starts at 3,020, and
+    the beat's sensors wait in the router until then. A map write right behind the beat leaves the walk open
+    whether or not the next sample beat follows it closely, and the walk timeout counts from the match."""
     movers = [header(0, 0, 1)] + payload(128)
     strobes = [900] + [905 + 5 * i for i in range(5)] + [3000]
     walk = packet(4, not_before=3020)
-    records = movers + packet(4, not_before=1100) + walk[:1] + [header(1, 300, 1)] + payload(1, 2)
-    records += walk[1:2] + payload(3, 4) + walk[2:]
-    result = run(records, strobes)
-    assert field(statuses(result)[1], 36, 4) == 0b0001
-    records = movers + packet(4, not_before=1100) + walk[:1] + [header(1, 300, 1)] + payload(1, 2, 3, 4)
-    records += walk[1:]
-    assert tm.TpeModel(18).run(records, strobes).hazards
+    write = payload(1, 2, 3, 4)
+    for split in (2, 4):
+        records = movers + packet(4, not_before=1100) + walk[:1] + [header(1, 300, 1)] + write[:split]
+        records += walk[1:2] + write[split:] + walk[2:]
+        result = run(records, strobes)
+        assert field(statuses(result)[1], 36, 4) == 0b0001
+        assert result.frames[1].walk_beats == 4
+
+    # the rest 800 cycles after the start is walked, 1,400 cycles after it comes past the timeout
+    for rest, bits, walked in ((3820, 0b0001, 4), (4420, 0b0101, 1)):
+        records = movers + packet(4, not_before=1100) + walk[:1] + [header(1, 300, 1)] + write
+        records += packet(3, not_before=rest)
+        result = run(records, strobes)
+        assert field(statuses(result)[1], 36, 4) == bits
+        assert result.frames[1].walk_beats == walked
 
 
 def test_strobe_held_across_reset_is_no_strobe():
