@@ -37,7 +37,7 @@
       "+test=state_load +then=register_wait,map_wait",
       "+test=reset",
       "+test=gap",
-      "+test=mixed +then=strobe_reset",
+      "+test=mixed +then=strobe_reset,router_wait",
       "+test=clamps",
       "+test=segments"
     ],

@@ -835,6 +835,37 @@ def strobe_reset(run):
     run.packet(0, t + 300)
 
 
+def router_wait(run):
+    run.platoon(4.0, 1.3, 0.04)
+    run.bring_up(128, -1)
+
+    # Strobes dropped behind a pending one count for the next frame taken, so four of them behind frame 0's
+    # strobe give frame 1 its four coast passes
+    t = 5000
+    run.strobe(t, 0)
+    for index in range(1, 5):
+        run.strobe(t + 5 * index, index)
+    run.packet(0, t + 300)
+    t = next_strobe(t, 256, 128)
+
+    # Five strobes 5 cycles apart with no frame in progress, of which the last four go to frame 2. Frame 1's
+    # first beat comes 20 cycles after the last of them, with a linearity write for sensors 300 and 301 right
+    # behind it and the rest of the packet behind the write. The beat's sensors wait in the router through the
+    # coast passes, some 540 cycles, which is longer than the walk timeout, while the write holds the head.
+    for index in range(5):
+        run.strobe(t + 5 * index, 5 + index)
+    bins = []
+    for sensor in (300, 301):
+        bins += run.linearity_payload(sensor, [b + 20 for b in run.track.sensors[sensor].linearity_bins()])
+    write = [tm.config_record(tm.header_beat(tm.TABLE_LINEARITY, 300, 2), header=True)]
+    write += [tm.config_record(data) for data in bins]
+    run.packet(5, t + 40, interleave={1: write})
+    t = next_strobe(t, 256, 128, coasts=4)
+
+    run.strobe(t, 10)
+    run.packet(10, t + 300)
+
+
 RUNS = {
     "workload": workload,
     "fault_last": fault_last,
@@ -853,6 +884,7 @@ RUNS = {
     "register_wait": register_wait,
     "map_wait": map_wait,
     "strobe_reset": strobe_reset,
+    "router_wait": router_wait,
 }
 
 
