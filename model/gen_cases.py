@@ -106,6 +106,7 @@ class Run:
         self.rng = random.Random(seed)
         self.records = []
         self.strobes = []
+        self.levels = []
         self.ready = []
         self.segments = [(0, 0)]
         self.segment_count = 1
@@ -217,11 +218,16 @@ class Run:
         self.strobes.append(cycle)
         self.strobe_index[cycle] = (index, self.truth)
 
-    def packet(self, k, not_before, beats=tm.WALK_BEATS, tlast=True, faults=None, interleave=None):
+    def strobe_level(self, first, length):
+        """frame_strobe held high for `length` cycles from `first`, which may lie before cycle 0."""
+        self.levels.append((first, length))
+
+    def packet(self, k, not_before, beats=tm.WALK_BEATS, tlast=True, faults=None, interleave=None, pauses=None):
         """Sample packet taken at physical frame k; `faults` maps sensor to a fault, `interleave` maps a beat
-        number to records sent before that beat."""
+        number to records sent before that beat, and `pauses` a beat number to its not-before cycle."""
         faults = faults or set()
         interleave = interleave or {}
+        pauses = pauses or {}
         movers = self.positions(k)
         first = None
         for j in range(beats):
@@ -239,7 +245,7 @@ class Run:
                 if sensor in faults:
                     fault_bits |= 1 << half
             record = self.beat(tm.sample_record(data, fault_bits, tlast=tlast and j == beats - 1,
-                                                not_before=not_before if j == 0 else 0))
+                                                not_before=not_before if j == 0 else pauses.get(j, 0)))
             if first is None:
                 first = record
         for record in interleave.get(beats, []):
@@ -282,7 +288,9 @@ def write_case(folder, run, result, watchdog):
     lines.append(hex_line(0xF << 124, 32))
     (folder / "beats.hex").write_text("\n".join(lines) + "\n")
 
-    lines = [FIRST_LINE] + [hex_line(1 << 60 | cycle, 16) for cycle in sorted(run.strobes)]
+    strobes = [(cycle, 1 << 60 | cycle) for cycle in run.strobes]
+    strobes += [(first, 2 << 60 | length << 32 | first & tm.MASK32) for first, length in run.levels]
+    lines = [FIRST_LINE] + [hex_line(value, 16) for first, value in sorted(strobes)]
     lines.append(hex_line(0xF << 60, 16))
     (folder / "strobes.hex").write_text("\n".join(lines) + "\n")
 
@@ -310,6 +318,12 @@ def frame_span(beats, movers, coasts=0, delay=300, timing=tm.Timing()):
     first = max(walk_end + timing.close_latency,
                 delay + timing.predict_latency + (coasts + 1) * pass_cycles + timing.loop) + timing.output_latency
     return first + movers + 1
+
+
+def walk_cycle(start, beat, movers, coasts=0, timing=tm.Timing()):
+    """Cycle at which the walk of a frame started at `start` takes beat `beat`, if the beats wait for it."""
+    pass_cycles = max(movers, timing.loop) if movers else 0
+    return start + timing.predict_latency + coasts * pass_cycles + timing.walk_latency + timing.beat_cycles * beat
 
 
 def next_strobe(strobe, beats, movers, coasts=0, delay=300):
@@ -722,6 +736,136 @@ def segments(run):
         t = next_strobe(t, 256, len(starts))
 
 
+def drop_strobe(run):
+    run.platoon(8.0, 10.4, 0.05)
+    run.bring_up(16, -1)
+
+    # A strobe 300 cycles after the last of 20 beats dropped outside a frame does not lengthen the dropping, so
+    # the packet 610 cycles after that beat starts the frame. Its second beat waits for the walk and must lie
+    # the walk's uncertainty past the drop timeout, hence not 600.
+    t = 5000
+    run.packet(0, t, beats=20, tlast=False)
+    last = t + 19
+    run.strobe(last + 300, 0)
+    run.packet(0, last + 610)
+    t = next_strobe(last + 310, 256, 16)
+    run.strobe(t, 1)
+    run.packet(1, t + 300)
+
+
+def drop_frame_end(run):
+    run.platoon(8.0, 10.4, 0.05)
+    run.bring_up(8, -1)
+
+    # The six beats past beat 256 come after a pause that is longer than the walk's uncertainty, so the last
+    # dropped beat and everything timed from it are exact.
+    t = 5000
+    start = t + 300
+    run.strobe(t, 0)
+    resume = walk_cycle(start, 255, 8) + 300
+    run.packet(0, start, beats=262, tlast=False, pauses={256: resume})
+    run.strobe(start + 200, 1)
+    last = resume + 5
+
+    # The status beat moves 120 cycles after the last dropped beat. The drop timeout ends the dropping 512
+    # cycles after that beat, and the frame's end must not restart it. The packet comes 22 cycles before the
+    # start wait would end, and its second beat the walk's uncertainty after the drop timeout.
+    run.ready.append((start + 100, 0))
+    run.ready.append((last + 120 - 8, 1))
+    run.packet(1, last + 610)
+
+
+def register_wait(run):
+    run.platoon(8.0, 10.4, 0.05)
+    run.bring_up(8, -1)
+
+    # A register write waits at the head for the frame's end with the next packet's 40 beats behind it, which
+    # keeps the long frame's rest dropping through a status beat held for 700 cycles.
+    t = 5000
+    start = t + 16
+    run.strobe(t, 0)
+    run.packet(0, start, tlast=False)
+    run.registers({tm.Q11: 3 * Q11})
+    run.packet(1, 0, beats=40)
+    last = walk_cycle(start, 255, 8)
+    run.strobe(last + 100, 1)
+    status = frame_span(256, 8, delay=16) + t
+    run.ready.append((start + 100, 0))
+    run.ready.append((status + 700, 1))
+    run.packet(1, status + 700 + 8 + 100)
+
+
+def map_wait(run):
+    run.platoon(4.0, 1.3, 0.04)
+    run.bring_up(128, -1)
+
+    # Five strobes dropped behind frame 0's give frame 1 five coast passes
+    t = 5000
+    run.strobe(t, 0)
+    for index in range(1, 6):
+        run.strobe(t + 5 * index, index)
+    run.packet(0, t + 300)
+    t = next_strobe(t, 256, 128)
+
+    # Frame 1's walk takes its first beat at once and then waits some 660 cycles for its first predicted
+    # position. Two payload beats of a linearity write for sensors 300 and 301 wait at the head through it,
+    # with beat 1 behind them. A whole entry of four beats would keep beat 1 out of the input buffer.
+    bins = []
+    for sensor in (300, 301):
+        bins += run.linearity_payload(sensor, [b - 20 for b in run.track.sensors[sensor].linearity_bins()])
+    write = [tm.config_record(tm.header_beat(tm.TABLE_LINEARITY, 300, 2), header=True)]
+    write += [tm.config_record(data) for data in bins]
+    run.strobe(t, 6)
+    run.packet(6, t + 20, interleave={1: write[:3], 2: write[3:]})
+
+
+def strobe_reset(run):
+    run.platoon(8.0, 10.4, 0.05)
+
+    # frame_strobe high from before the reset to 10 cycles after the logic leaves it, so no strobe since reset
+    run.strobe_level(-12, 25)
+    run.physical = 16
+    run.setup_registers(16)
+    run.load_movers(range(16), -1)
+    run.packet(0, 200)
+
+    run.maps()
+    t = 5200
+    run.strobe(t, 0)
+    run.packet(0, t + 300)
+
+
+def router_wait(run):
+    run.platoon(4.0, 1.3, 0.04)
+    run.bring_up(128, -1)
+
+    # Strobes dropped behind a pending one count for the next frame taken, so four of them behind frame 0's
+    # strobe give frame 1 its four coast passes
+    t = 5000
+    run.strobe(t, 0)
+    for index in range(1, 5):
+        run.strobe(t + 5 * index, index)
+    run.packet(0, t + 300)
+    t = next_strobe(t, 256, 128)
+
+    # Five strobes 5 cycles apart with no frame in progress, of which the last four go to frame 2. Frame 1's
+    # first beat comes 20 cycles after the last of them, with a linearity write for sensors 300 and 301 right
+    # behind it and the rest of the packet behind the write. The beat's sensors wait in the router through the
+    # coast passes, some 540 cycles, which is longer than the walk timeout, while the write holds the head.
+    for index in range(5):
+        run.strobe(t + 5 * index, 5 + index)
+    bins = []
+    for sensor in (300, 301):
+        bins += run.linearity_payload(sensor, [b + 20 for b in run.track.sensors[sensor].linearity_bins()])
+    write = [tm.config_record(tm.header_beat(tm.TABLE_LINEARITY, 300, 2), header=True)]
+    write += [tm.config_record(data) for data in bins]
+    run.packet(5, t + 40, interleave={1: write})
+    t = next_strobe(t, 256, 128, coasts=4)
+
+    run.strobe(t, 10)
+    run.packet(10, t + 300)
+
+
 RUNS = {
     "workload": workload,
     "fault_last": fault_last,
@@ -735,6 +879,12 @@ RUNS = {
     "mixed": mixed,
     "clamps": clamps,
     "segments": segments,
+    "drop_strobe": drop_strobe,
+    "drop_frame_end": drop_frame_end,
+    "register_wait": register_wait,
+    "map_wait": map_wait,
+    "strobe_reset": strobe_reset,
+    "router_wait": router_wait,
 }
 
 
@@ -742,7 +892,7 @@ RUNS = {
 
 def evaluate(run, ready, timing=tm.Timing()):
     model = tm.TpeModel(run.cov_width, timing)
-    return model.run(run.records, run.strobes, ready)
+    return model.run(run.records, run.strobes, ready, run.levels)
 
 
 SLOW = tm.Timing(predict_latency=12, walk_latency=50, close_latency=90, output_latency=30)
@@ -785,7 +935,7 @@ def generate(name, run, out):
     watchdog = max(ends) + 4000
     write_case(out / name, run, result, watchdog)
     beats = sum(1 for record in run.records if record.kind == tm.BEAT)
-    print(f"{name:13s} {beats:6d} input beats {len(result.output):6d} expected beats {len(result.frames):4d} frames"
+    print(f"{name:14s} {beats:6d} input beats {len(result.output):6d} expected beats {len(result.frames):4d} frames"
           f" {max(ends):7d} cycles, tracking error {tracking_error(run, result):.4f} pitch")
     return max(ends)
 
