@@ -30,7 +30,12 @@ set fault_net [register_net {u_stream_out.fault_flag_q*}]
 set status_net [register_net {u_stream_out.status_q*}]
 
 # The port must be driven from the valid register through buffers (the port buffer, and a hold
-# buffer where the repair put one in front of the port); the gate goes in front of the first
+# buffer or delay cell where the repair put one in front of the port); the gate goes in front of
+# the first
+proc is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
 set port_buffer ""
 set net [[$block findBTerm {m_axis_tdata[0]}] getNet]
 for {set hop 0} {$hop < 8} {incr hop} {
@@ -40,7 +45,7 @@ for {set hop 0} {$hop < 8} {incr hop} {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    if {$driver eq "" || ![is_buffer $driver]} break
     set net [[$driver findITerm A] getNet]
     if {$net eq $valid_net} {
         set port_buffer $driver
@@ -69,7 +74,7 @@ proc buffered_from {net source} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![is_buffer $driver]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
