@@ -144,6 +144,18 @@ XOR found 0 of 16 layers different, the views check passed, and the reset check 
 ECO's netlist; its release run at ``5f17be7`` on the work tree's identical layout passed too (SIGNOFF PASS, 33
 passed).
 
+Release 1.3
+-----------
+
+Release 1.3 is laid out anew from the mended frame control. Its hold repair put a delay cell (``hold51020``,
+``sg13g2_dlygate4sd3_1``) between the port buffer of ``m_axis_tdata[0]`` and the port, where release 1.2 had a
+buffer, so the script found no buffer chain back to the valid register and stopped. It now follows delay cells as
+well as buffers, and the gate still goes in front of the port buffer that reads the valid register. The status flag
+came from ``channel_refeed_net_38``, and the nearest unused spares were ``spare_eco_inv`` (16.7 um),
+``spare_eco_nor2b`` (23.0 um) and ``spare_26_nor2`` (40.1 um); nine nets were touched, six of them with wires. The
+patch in ``eco/`` applies to the release 1.3 RTL, model and testbench unchanged, and the patched model's cases
+include the new cases that later runs play after their first.
+
 Release 1.2.1
 -------------
 
