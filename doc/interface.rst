@@ -196,9 +196,10 @@ up to 15, and the frame of the next strobe to be taken runs one coast pass for e
 A frame starts when a strobe is pending, no frame is in progress and the next beat in the stream is a sample beat.
 Configuration beats before that sample beat are carried out first, so a table load that the strobe interrupts is
 completed. Configuration beats are not sample beats, so a load that a strobe or a packet interrupts must end within
-512 cycles. Otherwise the frame starts empty, or the walk times out, and the packet that follows is dropped. If no sample beat comes within 512 cycles of the later of the strobe and the previous frame's end, the frame
-starts anyway with an empty walk (short frame, timeout bit set), so the estimates advance by the true time. A sample
-beat dropped during this wait restarts it.
+512 cycles. Otherwise the frame starts empty, or the walk times out, and the packet that follows is dropped. If no
+sample beat comes within 512 cycles of the later of the strobe and the previous frame's end, the frame starts anyway
+with an empty walk (short frame, timeout bit set), so the estimates advance by the true time. A sample beat dropped
+during this wait restarts it.
 
 At the start of a frame the block runs the coast passes, then predicts every mover, and then walks the sample packet.
 The walk ends at beat 256, at ``s_axis_tlast``, or when 512 cycles pass without a sample beat in the stream
@@ -211,8 +212,9 @@ ahead of it have left the input, so a strobe seen before then counts for it.
 A sample beat is in the stream from the first cycle in which it is offered on ``s_axis`` until it is dropped, or
 until the walk has matched both its sensors against the movers, which waits for the movers' predictions at the
 start of a walk. Configuration beats ahead of it do not take it out of the stream, so a register write that waits
-for the frame's end, or a map write that waits for the lanes, never lets the walk or the dropping time out while
-sample beats wait behind it. The timeouts take effect at these edges of ``clk``:
+for the frame's end never lets the dropping time out while sample beats wait behind it. A map write waits for the
+lanes only behind a sensor that the walk has not yet matched, so it never lets the walk time out either. The
+timeouts take effect at these edges of ``clk``:
 
 ================================  ====================================================================================
 Timeout                           Edge
