@@ -7,14 +7,11 @@ from the north, and the scan ports sit on the south edge. This page gives what t
 and test the block. What each port does is in the Rubellite-TPE interface document (Ports), and the design of the
 block is in the Rubellite-TPE plan.
 
-The figures come from release 1.2.1, whose layout was signed off with its record renewed (``make signoff
+The figures come from release 1.3, whose layout was signed off with its record renewed (``make signoff
 SIGNOFF_ARGS=--record``: SIGNOFF PASS on the block, 31 checks passed, and on the ECO, 32 passed) and built again by one
-``make signoff`` in a fresh clone with an empty build folder (see the release record). Release 1.2 lowered the power:
-linearity reads only where the sample's bins lie, clock gates on every bank that loads under a condition, and a clock
-tree sized by load. Release 1.2.1 keeps that RTL, no longer zeroes the clock trim's pad loads
-(twelve more pads, the related skew 165 ps at the slow corner against 193) and draws the density fill no narrower than the kit's filler
-width. Against release 1.1 the cells, the clock tree and with them the clock insertion, the port timing, the drop and
-the views have changed; the outline, the pins and the power grid have not.
+``make signoff`` in a fresh clone with an empty build folder (see the release record). Release 1.3 mends frame
+control's timeouts and is laid out anew, so against release 1.2.1 the cells, the clock tree and with it the clock
+insertion, the port timing, the drop and the views have changed; the outline, the pins and the power grid have not.
 
 Outline and pins
 ----------------
@@ -83,13 +80,13 @@ Drop budget
 
 The specification allows 2% static drop at 1.25 times peak power. Drop scales with current, so the limit at peak power
 is 1.6% of 1.2 V (19.2 mV). Sign-off measures the drop from the ten taps of each rail, held ideal, at the peak power
-of the workload bench, 112.2 mW (release 1.1: 152.9 mW). The ECO's sign-off run reads the same figures.
+of the workload bench, 110.7 mW (release 1.1: 152.9 mW). The ECO's sign-off run reads the same figures.
 
 ======  ===================  ==================  ===================
 Rail    Worst drop           Worst point (um)    Left for the chip
 ======  ===================  ==================  ===================
-VDD     0.64% (7.66 mV)      (809.7, 650.3)      0.96% (11.54 mV)
-VSS     0.59% (7.08 mV)      (966.2, 571.1)      1.01% (12.12 mV)
+VDD     0.61% (7.37 mV)      (796.1, 1110.7)     0.99% (11.83 mV)
+VSS     0.56% (6.75 mV)      (847.4, 918.5)      1.04% (12.45 mV)
 ======  ===================  ==================  ===================
 
 The chip's own drop from its supply to the taps adds to these figures. The last column is what the block leaves of the
@@ -116,13 +113,14 @@ ports meet comes from the sign-off run of that layout:
 ======  ==================  =========  ====================================
 Corner  Insertion delay     Mean       Mean arrival at the port registers
 ======  ==================  =========  ====================================
-slow    2.01 to 2.39 ns     2.15 ns    2.147 ns
-fast    0.85 to 1.08 ns     0.94 ns    0.940 ns
+slow    1.72 to 1.98 ns     1.85 ns    1.850 ns
+fast    0.74 to 0.90 ns     0.80 ns    0.803 ns
 ======  ==================  =========  ====================================
 
 Release 1.1's tree had 1.59 to 1.98 ns (mean 1.76 ns) at the slow corner and 0.64 to 0.87 ns (mean 0.72 ns) at the
-fast one. The clock gates of release 1.2 add a level in front of most registers, so the tree is about 0.4 ns longer
-at the slow corner.
+fast one, and release 1.2.1's 2.01 to 2.39 ns (mean 2.15 ns) and 0.85 to 1.08 ns (mean 0.94 ns). The clock gates of
+release 1.2 add a level in front of most registers; release 1.3's tree, built anew on the same flow, came out 0.3 ns
+shorter than release 1.2.1's at the slow corner and needed 48 trim pads where that one took 414.
 
 The port budgets count from that mean arrival. The insertion delay is part of the timing models' arcs, so the chip
 does not add it again. The models' clock-to-output arcs come without the block's derates (see Hand-off views).
@@ -185,8 +183,8 @@ project's spare check (``make check-spares``) reads on the routed layout:
 
 ============================  ===========================================================
 Groups                        120 (119 on the grid and in the channels, 1 at the east port)
-Spare cells                   719, 1.36% of 52,675 instances
-Farthest cell from a group    88.9 um (limit 100 um)
+Spare cells                   719, 1.42% of 50,489 instances
+Farthest cell from a group    90.0 um (limit 100 um)
 ============================  ===========================================================
 
 Every input of a spare logic cell is tied low, and the spare flip-flops are clocked from ``clk`` as sinks of the tree.
@@ -204,7 +202,7 @@ may have fed. Status beats are unchanged, and their count of valid estimates (bi
 the gate. Ports, pins, placement and clock tree are the same in both revisions (the ECO sign-off's frozen checks), and
 the views describe the ECO revision.
 
-The change uses the ``inv`` and ``nor2b`` of the east group and the ``nor2`` of a grid group 44.7 um away, with nine
+The change uses the ``inv`` and ``nor2b`` of the east group and the ``nor2`` of a grid group 40.1 um away, with nine
 nets routed again, and ``make check-xor`` finds none of the 16 base layers of the two GDS files different. The
 ``nor2b`` reads the status flag on the net that feeds the port buffers of ``m_axis_tuser[1]`` and ``m_axis_tlast``,
 a buffered copy of the status register beside the pins, so no port net carries internal logic.
@@ -292,8 +290,8 @@ still differs between a model and flat timing on the same parasitics:
   the model, which has no reconvergence credit, loses none on them.
 - Tables: each model arc is interpolated between the slew and load points at which it was written, and the top's
   driver sees the block's input as the model's pin capacitance where flat timing sees the wire behind the pin. This
-  is the one difference left, and it can go either way. Measured: -10 to +5 ps over all 1,248 port figures (release
-  1.1: -8 to +5 ps).
+  is the one difference left, and it can go either way. Measured: -5 to +5 ps over all 1,248 port figures (release
+  1.2.1: -10 to +5 ps).
 
 The window is about two and a half times the measured difference on each side, and is one-sided in the sense that a
 model may be pessimistic by more than it may be optimistic. Release 1.0's check allowed 50 ps plus 15% of the longest
@@ -305,17 +303,17 @@ ranges.
 ======  ================  ================  ================  ================  ==============
 Corner  Outputs, setup    Outputs, hold     Inputs, setup     Inputs, hold      Minimum period
 ======  ================  ================  ================  ================  ==============
-slow    -0.003 to -0.000  +0.001 to +0.005  +0.001 to +0.004  -0.008 to +0.001  -0.000
-fast    -0.002 to -0.000  +0.001 to +0.002  +0.001 to +0.003  -0.003 to +0.000  -0.006
+slow    -0.005 to -0.000  +0.001 to +0.005  +0.002 to +0.004  -0.001 to +0.002  -0.001
+fast    -0.003 to -0.001  +0.001 to +0.003  +0.001 to +0.003  -0.001 to +0.000  -0.000
 ======  ================  ================  ================  ================  ==============
 
-The check fails on release 1.0's models (``make check-views-faults``): with the top and block as above, 1,178 of the
-1,252 figures lie outside the window, the first ``frame_strobe`` at the slow corner, 19 ps optimistic in setup and
-14 ps optimistic in hold, and ``m_axis_tdata[0]`` 398 ps pessimistic in hold (release 1.0's models are of another
+The check fails on release 1.0's models (``make check-views-faults``): with the top and block as above, 1,210 of the
+1,252 figures lie outside the window, the first ``frame_strobe`` at the slow corner, 233 ps pessimistic in setup and
+211 ps optimistic in hold, and ``m_axis_tdata[0]`` 335 ps optimistic in setup (release 1.0's models are of another
 layout now, as well as of other parasitics). It also fails on a fast model written
 in a session with both corners loaded, whose minimum period then comes from the slow corner (2 of 1,252 figures). Release 1.0's
 advice to keep 105 ps of extra hold margin at the block's inputs is withdrawn: the fast model now reads the inputs'
-hold within 3 ps of the block.
+hold within 1 ps of the block.
 
 The outline and all 162 pins of the abstract equal the routed layout's.
 

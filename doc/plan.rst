@@ -498,16 +498,17 @@ first sample to the last estimate is about a sixth lower.
 A macro is enabled only in the cycles in which the function reads or writes it, and every register bank that loads
 under a condition sits behind a clock gate that opens on that condition (see Clocks, modes and resets), so that
 between frames only the free-running registers and the tree that reaches them toggle. The figures come from
-sign-off's power analysis of the workload run. Release 1.2.1 keeps release 1.2's RTL and adds twelve trim pads:
+sign-off's power analysis of the workload run. Release 1.2.1 keeps release 1.2's RTL and adds twelve trim pads, and
+release 1.3 is laid out anew from the mended frame control, with a clock tree that needed only 48 trim pads:
 
-=======================================  ============  ============  =============
-Window                                   Release 1.1   Release 1.2   Release 1.2.1
-=======================================  ============  ============  =============
-Peak (fourth frame's sample packet)      152.89 mW     112.16 mW     112.20 mW
-Clock network at the peak                19.28 mW      13.58 mW      13.62 mW
-Frame average (20 us, idle included)     45.38 mW      25.81 mW      25.83 mW
-Idle between frames                      29.11 mW      9.87 mW       9.89 mW
-=======================================  ============  ============  =============
+=======================================  ============  ============  =============  ===========
+Window                                   Release 1.1   Release 1.2   Release 1.2.1  Release 1.3
+=======================================  ============  ============  =============  ===========
+Peak (fourth frame's sample packet)      152.89 mW     112.16 mW     112.20 mW      110.70 mW
+Clock network at the peak                19.28 mW      13.58 mW      13.62 mW       12.53 mW
+Frame average (20 us, idle included)     45.38 mW      25.81 mW      25.83 mW       25.19 mW
+Idle between frames                      29.11 mW      9.87 mW       9.89 mW        9.51 mW
+=======================================  ============  ============  =============  ===========
 
 The power record in ``runs/`` breaks these down by unit and kind and gives the macro accesses.
 

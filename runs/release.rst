@@ -1,3 +1,102 @@
+Release 1.3 run
+===============
+
+Release 1.3 mends frame control and is laid out anew with release 1.2.1's flow. It was built by one ``make
+signoff`` in a fresh clone of commit ``8f35f77`` with an empty build folder, on eight threads, with ``HOME`` set, in
+52 minutes. Commits after it change only documents and run records.
+
+Both configurations passed, each with its record check holding the figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS rubellite_tpe: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS rubellite_tpe_eco: 33 passed; not applicable: levels
+
+==================================  ==========================  ==========================
+Figure                              Release 1.2.1               Release 1.3
+==================================  ==========================  ==========================
+Setup, func, slow                   +0.277 ns                   +0.352 ns
+Setup, shift, slow                  +0.413 ns                   +0.250 ns
+Hold, fast                          +0.117 ns                   +0.116 ns
+Hold, slow                          +0.294 ns                   +0.272 ns
+Drop VDD / VSS                      0.64% / 0.59%               0.61% / 0.56%
+Power at the workload peak          112.20 mW                   110.70 mW
+Clock network's power (same)        13.62 mW                    12.53 mW
+Frame average / idle                25.83 / 9.89 mW             25.19 / 9.51 mW
+Related skew, slow / fast           165 / 122 ps                160 / 89 ps
+SRAM skew, slow / fast              +100 / +54 ps               +107 / -64 ps
+Synthesized cells                   35,621                      35,776
+Mutants caught                      28 of 30, 18 of 20          28 of 30, 19 of 20
+Global route over the reserves      196 tracks, 0 edges short   622 tracks, 6 edges short
+DRC, LVS, antenna, router           clean                       clean
+==================================  ==========================  ==========================
+
+The ECO's figures equal the block's but for its nine rerouted nets. The shift-mode worst path runs from ``rst_n``
+into ``u_state_2.write_q``; func mode's from ``u_noise_2``'s macro output into its read register. The project's
+checks all passed::
+
+    check_clock_skew: pass, slow insertion 1.72 to 1.98 ns (mean 1.85), skew 255 ps, related 160 ps, macro +107 ps;
+    fast insertion 0.74 to 0.90 ns (mean 0.80), skew 155 ps, related 89 ps, macro -64 ps
+
+and so did utilization (53.48% of the frozen core), decap (89.2%), spares (719 in 120 groups, 1.42%, worst 90.0 um),
+supply rails (0 of 394 without a stack), SRAM clocks (20 of 20), the four-state reset check and the scan shift on
+the routed and the ECO's netlists, and the base-layer XOR (0 of 16 layers). The views check passed with every timed
+port within -5 to +5 ps of the block timed flat (window -25 to +10 ps), and failed, as it must, on release 1.0's
+models (1,210 figures outside) and on a fast model written with both corners loaded (2). LVS compared 98,514
+instances. The clean run's final and ECO DEF files and its abstract are byte-identical to the work build's.
+
+Release bars. ``signoff run --release`` in runs of their own on the clean run's build folder, after that run: the
+block passed (SIGNOFF PASS, 32 passed) and the ECO passed (SIGNOFF PASS, 33 passed).
+
+Extra DRC rules. ``make drc-extra`` on the work build's final GDS, whose layout is the clean run's, passed: 862 rules
+and density, no marker (32 minutes on three threads).
+
+Cause and fix. Frame control timed the walk, the dropping of beats and the wait for a pending frame's first sample
+with one counter of cycles without a sample beat at the head of the input. A strobe taken outside a frame and a
+frame's end restarted it, so the dropping of beats went on past its 512 cycles and swallowed the next packet. It
+also ran while the block held a configuration beat at the head: a register write waiting for the frame's end with
+sample beats behind it, or a map write held by the router while the first beat's sensors waited for their
+predictions, so a walk timed out or a dropping ended in the middle of the stream. And the strobe registers reset low,
+so a ``frame_strobe`` pin high across reset made a strobe at the first edge. The walk and the dropping now run on a
+gap counter of cycles with no sample beat on offer, in the input buffer or waiting in the router (``66cfdca``), the
+start wait on its own counter, and the strobe registers reset high (``3b99c33``). A first version counted only the
+input side, and the bench case ``router_wait`` showed that a map write held by the router still let the walk time
+out; the router's term followed. The planted fault ``no_walk_timeout`` was rebased onto the gap counter.
+
+New bench cases, played after the first case of three runs (``+then``), each failing on the RTL of release 1.2.1
+and passing on release 1.3's:
+
+=================  ==================================================  ===============================================
+Case (run)         What it holds                                       Release 1.2.1's RTL
+=================  ==================================================  ===============================================
+``drop_strobe``    A strobe during a dropping outside a frame; the     ``ERROR cycle 6463: beat 0 mismatch``
+(overrun)          next packet starts the frame
+``drop_frame_end`` A frame's end during a long packet's dropped rest   ``ERROR cycle 7568: beat 9 mismatch`` (short
+(overrun)                                                              and timeout bits, 255 dropped beats)
+``register_wait``  A register write with 40 sample beats behind it     ``ERROR cycle 6448: beat 9 mismatch``
+(state_load)       during a long hold on the status beat
+``map_wait``       A map write between a walk's first sample beats     ``ERROR cycle 7296: beat 129 mismatch``
+(state_load)       with the next beat on offer
+``strobe_reset``   ``frame_strobe`` high across reset                  ``ERROR cycle 757: beat 0 mismatch``
+(mixed)
+``router_wait``    A map write behind a frame's first beat while its   ``ERROR cycle 7188: beat 129 mismatch``, also
+(mixed)            sensors wait 540 cycles for predictions             on ``3b99c33``
+=================  ==================================================  ===============================================
+
+``drop_frame_end``, ``map_wait`` and ``router_wait`` were run alone on the old RTL, since a run stops at its first
+failing case. Every earlier case file is unchanged and passes, and the three runs that play the new cases are now
+named ``test=overrun,then=drop_strobe,drop_frame_end``, ``test=state_load,then=register_wait,map_wait`` and
+``test=mixed,then=strobe_reset,router_wait``. The frame control's strobe-edge mutant (its previous value held
+high), which survived in release 1.2.1, is now caught; three survive (the linearity read margin's bit 2, the noise
+unit's ``walk_end`` without reset and ``u_queue_0``'s read capture held high).
+
+Layout. Synthesis gave 155 cells more. The new tree came out at 183 ps related and 139 ps SRAM at the slow corner
+before the trim, which placed 48 pads (414 in release 1.2.1). The hold repair put a delay cell in front of
+``m_axis_tdata[0]``, which the ECO script did not expect and now follows (ECO record). The global route ended 622
+tracks over the router's reserves, with 6 gcell edges short of their physical tracks, all in the port pockets at
+the east and west edges (release 1.2.1: 196 tracks, none short); detailed routing finished with no violation. This
+was not worked on, since the release changes only what frame control needs.
+
+Not run: ``TRIM_PAD_NAMES=fresh`` (the release keeps the old pad names).
+
 Release 1.2.1 run
 =================
 

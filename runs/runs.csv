@@ -83,3 +83,4 @@ p4-trim-pad-wires-120,2026-12-23,c004be2,ECO GDS and sign-off (record run),0.277
 release-1.2,2026-12-23,fb64cf9,ECO GDS and sign-off,0.284,0.00,0.117,196,0,945360
 release-1.2.1,2026-12-23,c1ee579,ECO GDS and sign-off,0.277,0.00,0.117,196,0,945636
 t3-trim-fresh-pad-names,2026-12-23,191df57,final GDS (trim stage figures),0.274,0.00,0.117,196,0,n/a
+release-1.3,2026-12-23,8f35f77,ECO GDS and sign-off,0.250,0.00,0.116,622,0,924081
