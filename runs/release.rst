@@ -64,22 +64,22 @@ out; the router's term followed. The planted fault ``no_walk_timeout`` was rebas
 New bench cases, played after the first case of three runs (``+then``), each failing on the RTL of release 1.2.1
 and passing on release 1.3's:
 
-=================  ==================================================  ===============================================
-Case (run)         What it holds                                       Release 1.2.1's RTL
-=================  ==================================================  ===============================================
-``drop_strobe``    A strobe during a dropping outside a frame; the     ``ERROR cycle 6463: beat 0 mismatch``
-(overrun)          next packet starts the frame
-``drop_frame_end`` A frame's end during a long packet's dropped rest   ``ERROR cycle 7568: beat 9 mismatch`` (short
-(overrun)                                                              and timeout bits, 255 dropped beats)
-``register_wait``  A register write with 40 sample beats behind it     ``ERROR cycle 6448: beat 9 mismatch``
-(state_load)       during a long hold on the status beat
-``map_wait``       A map write between a walk's first sample beats     ``ERROR cycle 7296: beat 129 mismatch``
-(state_load)       with the next beat on offer
-``strobe_reset``   ``frame_strobe`` high across reset                  ``ERROR cycle 757: beat 0 mismatch``
+===================  ==================================================  ===============================================
+Case (run)           What it holds                                       Release 1.2.1's RTL
+===================  ==================================================  ===============================================
+``drop_strobe``      A strobe during a dropping outside a frame; the     ``ERROR cycle 6463: beat 0 mismatch``
+(overrun)            next packet starts the frame
+``drop_frame_end``   A frame's end during a long packet's dropped rest   ``ERROR cycle 7568: beat 9 mismatch`` (short
+(overrun)                                                                and timeout bits, 255 dropped beats)
+``register_wait``    A register write with 40 sample beats behind it     ``ERROR cycle 6448: beat 9 mismatch``
+(state_load)         during a long hold on the status beat
+``map_wait``         A map write between a walk's first sample beats     ``ERROR cycle 7296: beat 129 mismatch``
+(state_load)         with the next beat on offer
+``strobe_reset``     ``frame_strobe`` high across reset                  ``ERROR cycle 757: beat 0 mismatch``
 (mixed)
-``router_wait``    A map write behind a frame's first beat while its   ``ERROR cycle 7188: beat 129 mismatch``, also
-(mixed)            sensors wait 540 cycles for predictions             on ``3b99c33``
-=================  ==================================================  ===============================================
+``router_wait``      A map write behind a frame's first beat while its   ``ERROR cycle 7188: beat 129 mismatch``, also
+(mixed)              sensors wait 540 cycles for predictions             on ``3b99c33``
+===================  ==================================================  ===============================================
 
 ``drop_frame_end``, ``map_wait`` and ``router_wait`` were run alone on the old RTL, since a run stops at its first
 failing case. Every earlier case file is unchanged and passes, and the three runs that play the new cases are now
