@@ -258,16 +258,16 @@ layout. Skew is the worst related pair and the worst SRAM pair at the slow and t
 detailed routing, in tracks over the router's reserves; none exceeds the physical tracks. ``runs/power.csv`` holds the
 same rows with the shares and the frame average where it was measured.
 
-=====================  ======  =====  =====  ======  ======  ======  ========  =======  ========
-Trial                  Peak    Clock  Macro  Setup   Setup   Hold    Related   SRAM     Overflow
+=====================  ======  =====  =====  ======  ======  ======  ========  ========  ========
+Trial                  Peak    Clock  Macro  Setup   Setup   Hold    Related   SRAM      Overflow
                        mW      mW     mW     func    shift   fast    slow/fst  slow/fst
-=====================  ======  =====  =====  ======  ======  ======  ========  =======  ========
-Release 1.1            152.89  19.28  76.34  +0.472  +0.372  +0.112  172/126   131/94   1,454
-p1 linearity reads     124.76  17.03  52.90  +0.175  +0.855  +0.092  162/75    122/80   1,728
-p2 all gates           115.99  16.67  52.89  +0.288  +0.051  +0.119  195/120   135/91   1,866
-p3 tree sized by load  112.16  13.58  52.89  +0.284  +0.413  +0.117  193/122   99/54    196
-p4 pads laid anew      112.20  13.62  52.89  +0.277  +0.413  +0.117  165/122   100/54   196
-=====================  ======  =====  =====  ======  ======  ======  ========  =======  ========
+=====================  ======  =====  =====  ======  ======  ======  ========  ========  ========
+Release 1.1            152.89  19.28  76.34  +0.472  +0.372  +0.112  172/126   131/94    1,454
+p1 linearity reads     124.76  17.03  52.90  +0.175  +0.855  +0.092  162/75    122/80    1,728
+p2 all gates           115.99  16.67  52.89  +0.288  +0.051  +0.119  195/120   135/91    1,866
+p3 tree sized by load  112.16  13.58  52.89  +0.284  +0.413  +0.117  193/122   99/54     196
+p4 pads laid anew      112.20  13.62  52.89  +0.277  +0.413  +0.117  165/122   100/54    196
+=====================  ======  =====  =====  ======  ======  ======  ========  ========  ========
 
 p1 carries the linearity reads and the gates on the lane's stages 9 to 11 and the stream input, on the outline
 that the old floorplan sized from its smaller netlist; its power was taken on the trimmed DEF with ``--only
