@@ -241,7 +241,8 @@ With measurement ``z`` and variance ``R``:
 
 The seed error is at most about 2^-(n+1) relative, and one Newton step squares it, so ``n = ceil(C/2)`` index bits
 reach ``C`` bits of gain. Over every ``S`` at every width the model finds ``r1`` within one unit of 2^-C relative, and
-``K1`` within 1.55 units of ``2^C * P11 / S`` (the truncations of the gain multiply add to the reciprocal's error).
+``K1`` within 2 units of ``2^C * P11 / S`` (under one from the reciprocal, and under one from the truncation of the gain
+multiply).
 
 Estimate
 ^^^^^^^^

@@ -103,10 +103,10 @@ def test_reciprocal_within_one_unit_for_every_s(width):
 
 @pytest.mark.parametrize("width", WIDTHS)
 def test_gain_k1_error(width):
-    """K1 against 2^C P11 / S at the largest P11 that each S allows, where the error is largest.
+    """K1 against 2^C P11 / S at the largest P11 that each S allows, and at two more for every sixteenth S.
 
-    The reciprocal error and the final shift together reach 1.55 LSB, so the bound checked is 2 LSB. At a
-    width of 20 every third S is taken."""
+    K1 lies within 2 LSB: under one from the reciprocal, and under one from the truncation of the gain
+    multiply. At a width of 20 every third S is taken."""
     worst = 0.0
     for s in range(1, 1 << (width + 1), 3 if width == 20 else 1):
         high = min(s - 1, (1 << width) - 1)
