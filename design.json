@@ -38,7 +38,7 @@
       "+test=reset",
       "+test=gap",
       "+test=mixed +then=strobe_reset,router_wait",
-      "+test=clamps",
+      "+test=clamps +then=unit_s",
       "+test=segments"
     ],
     "timescale": "1ns/1ps"

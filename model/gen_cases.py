@@ -866,6 +866,45 @@ def router_wait(run):
     run.packet(10, t + 300)
 
 
+def unit_s(run):
+    # S = P11 + R at its least, 1: the noise maps of sensors 0 to 63 are zero, so R clamps at 1 under every mover,
+    # and each mover's predicted P11 is 0. The normalizing shift is then C, the largest there is, K1 is 0 and K2
+    # is P12 / S = P12 itself, clamped to -2 to 2.
+    run.platoon(8.0, 10.4, 0.05)
+    run.physical = 6
+    run.setup_registers(6, extra={tm.Q11: 0, tm.Q12: 0, tm.Q22: 0})
+    run.maps()
+    payload = []
+    for sensor in range(64):
+        payload += run.noise_payload(sensor, [(0, 0)] * 8)
+    run.config(tm.TABLE_NOISE, 0, payload)
+
+    # Covariances in host units (16 to a unit at C = 16), chosen so that the predict brings P11 to 0. In frames 0
+    # and 1 it clamps P11 + 2 P12 + P22 at 0 from below; mover 4 keeps P11 at 1 unit (S = 2) and mover 5 ends with
+    # a positive P12. From frame 2 on, p11_ceiling is 15, which is 0 in covariance units, so P11 is 0 whatever
+    # the state holds, also with a positive P12.
+    below = ((0, -16, 0), (0, -48, 16), (16, -32, 16), (0, -(1 << 19), 0), (16, 0, 0), (0, -80, 144))
+    ceiling = ((1024, 16, 0), (1024, 0, 256), (0, -16, 0), (tm.ALL_ONES, 32, 0), (16, 0, 0), (1024, -48, 256))
+    errors = (0.021, -0.017, 0.012, -0.025, 0.015, -0.011)
+
+    # Every mover is loaded again before each frame, so that it predicts a known distance from its magnet.
+    def load(k, covariances, not_before):
+        payload = []
+        for mover, covariance in enumerate(covariances):
+            x, v = run.truth(mover, k)
+            payload += tm.state_beats(fixed(x + errors[mover]) - fixed(v) & tm.MASK32, fixed(v), *covariance)
+        run.config(tm.TABLE_STATE, 0, payload, not_before=not_before)
+
+    t = 6000
+    for k in range(4):
+        if k == 2:
+            run.registers({tm.P11_CEILING: 15}, not_before=t - 300)
+        load(k, below if k < 2 else ceiling, t - 200)
+        run.strobe(t, k)
+        run.packet(k, t + 300)
+        t = next_strobe(t, 256, 6)
+
+
 RUNS = {
     "workload": workload,
     "fault_last": fault_last,
@@ -885,6 +924,7 @@ RUNS = {
     "map_wait": map_wait,
     "strobe_reset": strobe_reset,
     "router_wait": router_wait,
+    "unit_s": unit_s,
 }
 
 
