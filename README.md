@@ -31,6 +31,13 @@ Release 1.3 mends frame control and is laid out anew with release 1.2.1's flow, 
 - peak power is 110.70 mW, the clock network 12.53 mW, the frame average 25.19 mW and the idle power 9.51 mW, and
   the related skew is 160 ps at the slow corner against our 200 ps bound.
 
+After release 1.3 the bench gained one case, `unit_s`, played after `clamps` in the same run: updates whose sum
+`S = P11 + R` is 1, so that the Kalman lane's normalizing shift reaches `COV_WIDTH` (see
+[tests/cases/README.rst](tests/cases/README.rst)). It fails on a lane whose shift counter is one bit narrower, which
+every other case passes. The RTL and the layout are release 1.3's: one `make signoff` of commit 8db241d with an empty
+build folder (56 minutes) gave SIGNOFF PASS on the block (32 passed) and on the ECO (33 passed), with the new case in
+the bench and in the gate-level runs, the same figures as below and every project check passing.
+
 Release 1.2 had cut the power at the workload peak by 26.6% against release 1.1 ([runs/power.rst](runs/power.rst)),
 and release 1.2.1 fixed the clock trim's pad loads and the fill's widths ([runs/release.rst](runs/release.rst)).
 
